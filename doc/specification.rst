@@ -1,0 +1,493 @@
+..
+   ----------------------------------------------------------------------------
+   specification.rst
+   Multangular-RFIX block specification
+   ----------------------------------------------------------------------------
+
+==========================================
+Multangular-RFIX block specification
+==========================================
+
+1 Design
+========
+
+The block ``rfix`` removes radio-frequency interference (RFI) from weather
+radar dwells and reduces each dwell to one moment record. It serves all 16
+beam-polarization channels of a phased-array receiver, 48 MS/s in total, at a
+core clock of 120 MHz.
+
+Samples arrive corner-turned over AXI4-Stream, so the 128 pulses of one range
+gate's dwell arrive in order. Each group of 16 pulses (a frame) is windowed
+and transformed by a 16-point FFT. The power of each Doppler bin is stored, so
+that a dwell forms a tile of 8 frames by 16 bins. The detector estimates a
+background for each bin, flags cells above a programmed multiple of it,
+extends the flags to a mask by a cluster rule, and the accumulator sums the
+kept cells into power, lag-one autocorrelation and a kept-cell count. One
+128-bit record leaves per dwell.
+
+The block is hardened flat on IHP SG13G2 as one level named ``rfix`` with top
+module ``rfix``. The configuration arrives on a daisy-chained register ring
+with its own asynchronous 20 MHz clock.
+
+1.1 Data flow
+-------------
+
+The units below are one module each. The cell counts are the plan's estimates,
+corrected by synthesis in the run records.
+
+.. table:: Units of the block
+
+   ====================  ======================  ===================================================
+   Unit                  Module                  Function
+   ====================  ======================  ===================================================
+   Input buffer          ``rfix_input_buffer``   AXI4-Stream slave, 512-word sample FIFO, dwell tags
+   Window                ``rfix_window``         Hann ROM, window multipliers, load port
+   Register file         ``rfix_regfile``        32 x 36 bits, ports R0 R1 R2 and W0 W1 W2
+   Butterfly             ``rfix_butterfly``      radix-2 butterfly, halving, rounding
+   Sequencer             ``rfix_fft_sequencer``  window timing, schedule table, drain order
+   Power                 ``rfix_power``          power of each drained bin, tile write
+   Tile buffer           ``rfix_tile_buffer``    four 256x32 SRAMs as pairs A and B
+   Detector              ``rfix_detector``       background, threshold, flags, mask register
+   Cluster               ``rfix_cluster``        neighbour and whole-frame masking
+   Accumulator           ``rfix_accumulator``    kept sums, autocorrelation, count, scaling
+   Record output         ``rfix_record_out``     record assembly, AXI4-Stream master
+   Configuration ring    ``rfix_config_ring``    ring shift register, crossing into ``clk``
+   ====================  ======================  ===================================================
+
+The SRAMs, clock gates and synchronizers are used only through the wrappers
+``rfix_sram_512x32``, ``rfix_sram_256x32``, ``rfix_clock_gate``, ``rfix_sync``
+and ``rfix_reset_sync``.
+
+1.2 Rates
+---------
+
+The data rates are fixed by the input. A frame of 16 samples arrives in 32
+cycles at one sample per two cycles, the FFT runs 32 butterflies in a 32-cycle
+window, and a dwell of 8 frames fills one tile pair in 256 cycles while the
+detector and accumulator work on the other pair. The sustained rate is one
+record every 256 cycles.
+
+The top parameter ``LANES`` sets the bins per cycle of the detector and
+accumulator. At 2, the default, the three passes over a tile take 192 cycles.
+At 1 they take 384 cycles, a record leaves every 384 cycles and only 13 of the
+16 channels fit.
+
+2 Numeric formats
+=================
+
+All rounding in the block is round half to even, written ``rhe(v / 2^s)`` for
+an exact integer ``v`` shifted right by ``s`` bits. Every result is bit-exact
+against the reference model. Integers are two's complement where signed.
+
+.. table:: Numeric formats
+
+   ===========================  ======  ======================================================
+   Quantity                     Bits    Format
+   ===========================  ======  ======================================================
+   Input sample I, Q            16      signed integer
+   Hann coefficient ``w[n]``    16      unsigned, ``w[n] = rhe(16384 * (1 - cos(2*pi*n/16)))``
+   FFT datum, each component    18      signed integer
+   Twiddle ``W16^k``            16 + 16 signed Q2.14, ``rhe(2^14 * cos)``, ``rhe(-2^14 * sin)``
+   Power ``P``                  32      unsigned integer
+   Threshold multiple ``K``     12      unsigned U8.4 (value ``K / 16``)
+   Lag-one coefficient          16 + 16 signed Q2.14, ``rhe(2^14 * cos)``, ``rhe(2^14 * sin)``
+   Reciprocal ``recip[n]``      25      unsigned, ``recip[n] = rhe(2^24 / n)``, n = 1 to 128
+   ===========================  ======  ======================================================
+
+The coefficients are evaluated in double precision before rounding, and no
+value lies on a rounding tie. The Hann window is the periodic one, so
+``w[0] = 0`` and ``w[8] = 32768``.
+
+2.1 Window
+----------
+
+Frame ``f`` of a dwell holds pulses ``16f`` to ``16f + 15``, and ``x[n]`` is
+pulse ``16f + n``. Each component of the windowed datum is
+``y[n] = rhe(x[n] * w[n] / 2^14)``. Its magnitude is at most 2^16, so a
+component never exceeds 18 bits and the complex modulus stays below 92,682.
+
+2.2 FFT
+-------
+
+The transform is a decimation-in-time radix-2 FFT of 16 points in four stages
+of eight butterflies, computed in place. Stage ``s`` (1 to 4) pairs addresses
+``i`` and ``i + h`` with ``h = 2^(s-1)`` inside each group of ``2h`` addresses,
+with twiddle index ``k = (i mod h) * 8 / h``. A butterfly with operands ``a``
+and ``b`` and twiddle ``W`` computes ``t = b * W`` exactly as
+
+- ``t.re = b.re * W.re - b.im * W.im``
+- ``t.im = b.re * W.im + b.im * W.re``
+
+and writes ``rhe((a * 2^14 + t) / 2^15)`` to address ``i`` and
+``rhe((a * 2^14 - t) / 2^15)`` to address ``i + h``, each component on its
+own. Each stage therefore halves its result. Because ``|W|`` exceeds 1 by
+less than 2 * 10^-5, the modulus of every datum stays below 92,700 and no
+stage needs saturation. Sample ``x[n]`` is loaded at address ``bitrev4(n)``,
+so bin ``X[k]`` ends at address ``k``.
+
+2.3 Power
+---------
+
+The power of bin ``k`` in frame ``f`` is ``P(f,k) = rhe((re^2 + im^2) / 4)``,
+32 bits unsigned. The modulus bound of Section 2.2 keeps it below 2^31.
+
+2.4 Detector
+------------
+
+The background ``B(k)`` of bin ``k`` is the fourth smallest of
+``P(0,k)`` to ``P(7,k)`` (the value at index 3 of the eight sorted in
+ascending order). Cell ``(f,k)`` is flagged when ``16 * P(f,k) > K * B(k)``,
+an exact integer comparison, so no threshold is rounded.
+
+2.5 Cluster rule
+----------------
+
+The mask follows the elementary circuit of the topological trigger in "The
+Second Level Topological Trigger of the H1 Experiment at HERA I", sections 5.4
+and 5.4.1, with frames in place of the polar angle and bins in place of the
+azimuth. Cells are 8-connected. Bins wrap around (bin 15 neighbours bin 0),
+as the azimuth does there, and frames do not (the rows outside frames 0 and
+7 hold no flags). With ``F(f,k)`` the flag of cell ``(f,k)``:
+
+- ``row(f',k)`` is ``F(f',k-1) | F(f',k) | F(f',k+1)``, the part of the 3x3
+  square of ``(f,k)`` that lies in frame ``f'``.
+- ``col(f,k')`` is ``F(f-1,k') | F(f,k') | F(f+1,k')``.
+- Cell ``(f,k)`` is a pivot when ``F(f,k)`` is set and either
+  ``row(f-1,k) & row(f+1,k)`` or ``col(f,k-1) & col(f,k+1)`` holds.
+- Cell ``(f,k)`` is masked when ``F(f,k)`` is set, or, with neighbour masking
+  enabled, ``F(f,k-1)`` or ``F(f,k+1)`` is set.
+- Frame ``f'`` is masked, with frame masking enabled, when some pivot
+  ``(f,k)`` with ``|f - f'| <= 1`` has ``row(f',k)`` set.
+
+Every cluster that does not fit in a 2x2 square has a pivot, and no smaller
+cluster has one, so a frame is masked only around a cluster larger than 2x2.
+With excision disabled no cell is masked, and the flags are still counted in
+the record's status. A cell is kept when excision is disabled, or when neither
+the cell nor its frame is masked.
+
+2.6 Accumulator and record fields
+---------------------------------
+
+Over the kept cells the accumulator forms, exactly,
+
+- the kept power ``S = sum P(f,k)``, at most 39 bits,
+- the kept count ``n``, 0 to 128,
+- the lag-one autocorrelation ``R = sum P(f,k) * c(k)`` with
+  ``c(k) = C(k) + j * D(k)``, ``C(k) = rhe(2^14 * cos(2*pi*k/16))`` and
+  ``D(k) = rhe(2^14 * sin(2*pi*k/16))``, at most 54 bits signed for each
+  component.
+
+Because ``R`` is linear, it can be formed per bin as
+``R = sum_k c(k) * S_k`` with ``S_k`` the kept power of bin ``k``. The record
+fields are then
+
+.. table:: Moment fields
+
+   ==================  ===========================================  =============================
+   Field               Value                                        Range and saturation
+   ==================  ===========================================  =============================
+   ``power``           ``rhe(S * recip[n] / 2^24)``                 unsigned 32 bits, clips at
+                                                                    ``2^32 - 1``
+   ``lag_re``          ``rhe(R.re * recip[n] / 2^39)``              signed 32 bits, clips at
+                                                                    ``-2^31`` and ``2^31 - 1``
+   ``lag_im``          ``rhe(R.im * recip[n] / 2^39)``              as ``lag_re``
+   ``count``           ``n``                                        0 to 128
+   ==================  ===========================================  =============================
+
+``S * 128 / n`` equals ``S * recip[n] / 2^17``, so ``power`` carries bits 38:7
+of ``S * 128 / n``, the mean kept-cell power, which never exceeds one 32-bit
+cell. The autocorrelation fields carry ``R * 128 / n`` with one more bit of
+shift, because ``|R|`` can equal ``S``. Only the rounding of ``recip[n]``
+can push a field past its range. A clipped field sets its saturation flag.
+With ``n = 0`` the three moment fields are zero and the empty flag is set.
+
+3 Record
+========
+
+A record is 128 bits, one per dwell, in dwell order.
+
+.. table:: Record layout (``m_axis_tdata``)
+
+   ===========  =========  ==========================================================
+   Bits         Field      Meaning
+   ===========  =========  ==========================================================
+   31:0         power      mean kept-cell power (Section 2.6)
+   63:32        lag_re     real part of the scaled lag-one autocorrelation
+   95:64        lag_im     imaginary part
+   103:96       count      kept cells ``n``
+   111:104      status     flags, below
+   115:112      channel    ``s_axis_tuser[15:12]`` of the dwell's first sample
+   127:116      gate       ``s_axis_tuser[11:0]`` of the dwell's first sample
+   ===========  =========  ==========================================================
+
+The status flags are listed in the next table.
+
+.. table:: Record status flags
+
+   =====  ===================  ===================================================================
+   Bit    Name                 Set when
+   =====  ===================  ===================================================================
+   0      ``power_sat``        ``power`` was clipped
+   1      ``lag_sat``          ``lag_re`` or ``lag_im`` was clipped
+   2      ``empty``            no cell was kept (``n = 0``)
+   3      ``short``            ``tlast`` came before the 128th pulse, and the dwell was padded
+   4      ``long``             the 128th pulse lacked ``tlast``, and the dwell was cut there
+   5      ``frame_masked``     at least one whole frame was masked
+   6      ``flagged``          at least one cell was flagged
+   7      ``new_config``       the dwell is the first computed with a newly captured configuration
+   =====  ===================  ===================================================================
+
+3.1 Malformed dwells
+--------------------
+
+The input buffer counts pulses from the first sample after a dwell ends. A
+dwell ends at the sample with ``s_axis_tlast`` set or at its 128th sample,
+whichever comes first.
+
+- If ``tlast`` comes at pulse ``p < 127``, the dwell is completed with
+  ``127 - p`` zero samples, which the buffer writes on its own while
+  ``s_axis_tready`` is low, and the record has ``short`` set.
+- If the 128th sample lacks ``tlast``, the dwell ends there and its record has
+  ``long`` set. The samples that follow are accepted and discarded, up to and
+  including the next one with ``tlast``, and the next dwell starts after it.
+
+Channel and gate are taken from the first sample of a dwell.
+
+4 Configuration ring
+====================
+
+The ring is a 32-bit shift register clocked by ``ring_clk``. At each rising
+edge with ``ring_shift`` high it shifts right, taking ``ring_din`` into bit 31,
+and ``ring_dout`` is bit 0. A host therefore shifts a word in LSB last and
+reads the previous contents LSB first.
+
+.. table:: Ring register bit map
+
+   =======  ============  =======================================================  =========
+   Bits     Name          Meaning                                                  Default
+   =======  ============  =======================================================  =========
+   11:0     ``k``         threshold multiple ``K``, U8.4                           0x0A0
+   12       ``excise``    excision enable                                          1
+   13       ``neighbour`` neighbour masking enable                                 1
+   14       ``frame``     frame masking enable                                     1
+   15       ``clear``     clear the sticky status bits at capture                  0
+   27:16    ``records``   records sent, modulo 4096 (status)                       ``-``
+   28       ``malformed`` a short or long dwell was seen (status, sticky)          ``-``
+   29       ``saturated`` a saturation flag was sent (status, sticky)              ``-``
+   30       ``flagged``   a flagged cell was seen (status, sticky)                 ``-``
+   31       ``busy``      the last ``ring_update`` was refused (status)            ``-``
+   =======  ============  =======================================================  =========
+
+The default configuration (``0x70A0``) is the one that the ``clk`` domain holds
+after its reset. Bits 31:16 are written by the block at every ``ring_update``
+and read back by shifting.
+
+4.1 Update and crossing
+-----------------------
+
+A ``ring_update`` is a ``ring_clk`` edge with ``ring_update`` high and
+``ring_shift`` low. The crossing into ``clk`` is a four-phase request and
+acknowledge, each through a two-flop synchronizer (``rfix_sync``).
+
+1. At an update, the ring samples its idle state, ``idle = !req & !ack_sync``.
+   If idle, the shadow register (16 bits, no reset) takes bits 15:0 of the
+   ring and ``req`` rises. Otherwise the shadow and ``req`` are left alone.
+   In both cases bits 31:16 of the ring take the status word, with ``busy``
+   set to ``!idle``.
+2. The ``clk`` side captures the shadow into its pending register while the
+   synchronized request is high and its own acknowledge is low, and raises
+   the acknowledge. In the same edge it captures the status snapshot of
+   bits 30:16 into a hold register, and clears the sticky bits if the captured
+   ``clear`` bit is set (after the snapshot).
+3. The ring drops ``req`` when it sees the synchronized acknowledge, and
+   copies the status hold register into its status register while the
+   synchronized acknowledge is high.
+4. The ``clk`` side drops the acknowledge when the synchronized request is
+   low.
+
+The shadow therefore never changes while a capture can take it, and an update
+that arrives during a transfer is refused as a whole and reported as ``busy``.
+The host repeats a refused update. A host that reads the ring after every
+update sees the outcome of that update in bit 31.
+
+4.2 Configuration in use
+------------------------
+
+The captured configuration waits in the pending register and takes effect
+when the detector starts its next tile, so every record is computed with one
+configuration. The record of the first tile computed with a newly captured
+configuration has ``new_config`` set.
+
+5 FFT engine
+============
+
+5.1 Register file
+-----------------
+
+The register file holds 32 entries of 36 bits in two banks of 16, bank 0 at
+addresses 0 to 15 and bank 1 at 16 to 31. Frame ``F`` (counted over all
+frames since reset) uses bank ``F mod 2``. An entry holds the real part in
+bits 17:0 and the imaginary part in bits 35:18. The ports are listed below.
+
+.. table:: Register file ports
+
+   ======  =========  ============================================================
+   Port    Kind       Use
+   ======  =========  ============================================================
+   R0      read       butterfly operand ``a``
+   R1      read       butterfly operand ``b``
+   R2      read       drain to the power stage
+   W0      write      butterfly result ``a + t``
+   W1      write      butterfly result ``a - t``
+   W2      write      windowed sample from the window unit
+   ======  =========  ============================================================
+
+A read address is loaded into the port's address register in the issue cycle
+and the datum is in the operand register at the end of that cycle, one cycle
+from address register to operand register. A read and a write of one entry in
+one cycle return the old datum. The schedule never writes one entry from two
+ports in one cycle. Should it happen, W2 wins over W1, and W1 over W0. Each
+entry has its own clock gate, enabled when a write port addresses it.
+
+5.2 Latencies
+-------------
+
+A butterfly issued in slot ``t`` reads its operands in slot ``t`` and writes
+both results back at the end of slot ``t + 6``, so a dependent butterfly can
+issue in slot ``t + 7``. There is no bypass. Sample ``x[n]`` of a window's new
+frame is read from the input SRAM in slot ``2n`` and written through W2 at the
+end of slot ``2n + 3``, so it can be read from slot ``2n + 4``.
+
+5.3 Windows
+-----------
+
+The sequencer runs windows of 32 slots. A window issues exactly one butterfly
+in every slot, starts the 16 loads of a new frame, and drains 16 bins of
+earlier frames through R2. Consecutive frames overlap, so a window holds the
+late stages of earlier frames and the early stages of the new one.
+
+The input SRAM has write and read slots on alternate cycles, and a window
+starts only on the read-slot phase, so its loads always use read slots. A
+window starts when it has work (the input buffer holds the 16 samples of the
+next frame, or a frame is still in flight) and the tile buffer can take every
+bin that the window drains. When no frame is ready the window runs with the
+new frame's slots empty, so the frames already in flight finish, and its
+drains of the empty frame write nothing. A started window never stops, so
+back-pressure only delays the start of the next window.
+
+5.4 Schedule
+------------
+
+The schedule table of 32 slots is generated by the reference model and is
+read by the sequencer. Bins are drained in the order in which their
+addresses were loaded (addresses 0, 8, 4, 12, 2, 10, and so on), since a
+natural-order drain would hold address 8 longer than two banks allow. The
+model checks every table against these rules:
+
+- every slot issues one butterfly, and each operand is read at least 7 slots
+  after the write-back of its producer, or at least one slot after its load;
+- every address is drained after its last write-back and before the load of
+  the frame two later in the same bank, and at most 63 cycles after its own
+  load;
+- every address is drained no later than the end of the window that reads
+  its next sample from the input SRAM, so that a gap between windows never
+  lets a load that is already in flight overwrite an undrained bin;
+- drains leave in load order, at most one a slot.
+
+The model checks the table with gaps of every length from 0 to 40 cycles
+between windows, as well as back to back. The figures of the generated table
+are given in the FFT schedule table.
+
+.. include:: fft_schedule.rst
+
+6 Detector and accumulator
+==========================
+
+The tile of a dwell lies in one tile pair. Within a pair, SRAM 0 holds the
+even bins and SRAM 1 the odd bins, at address ``8f + (k >> 1)``. The power
+stage writes each drained bin there. A pair is free, filling, full or in use
+by the detector. The sequencer takes a free pair for the first bin of a
+dwell's frame 0, and the pair becomes full after the last bin of frame 7.
+
+The detector starts a full pair when it is idle and the accumulator has no
+record waiting. It first loads the pending configuration (Section 4.2). Lane
+``l`` of ``LANES`` reads the bins with ``k mod LANES = l``, one SRAM word per
+cycle, in three passes:
+
+1. background, with each of the bin's eight powers inserted into four sorted
+   registers, then ``K * B(k)`` once per bin;
+2. flags, into the 8x16 mask register;
+3. accumulation of the kept cells after the cluster logic of Section 2.5.
+
+The pair is released when the third pass has read its last word. Scaling by
+``recip[n]`` and the record's assembly may overlap the next tile.
+
+7 Interfaces
+============
+
+The ports, their timing and the outcome of every meeting of requests are
+specified in the interface specification. In brief, samples enter on
+``s_axis_*`` on the west edge, records leave on ``m_axis_*`` on the east edge,
+and the ring, scan, clock and reset ports lie on the south edge.
+
+8 Clocks, resets and modes
+==========================
+
+8.1 Clocks
+----------
+
+There are two clock domains, which are asynchronous to each other.
+
+.. table:: Clocks by mode
+
+   =======  ==================================  ==================================  ===========================
+   Mode     ``clk``                             ``ring_clk``                        Case analysis
+   =======  ==================================  ==================================  ===========================
+   func     8.333 ns, 0.25 ns setup, 0.05 hold  50 ns, 1.5 ns setup, 0.05 ns hold   ``scan_mode`` 0, ``scan_en`` 0
+   shift    50 ns, 0.25 ns setup, 0.05 hold     50 ns, 1.5 ns setup, 0.05 ns hold   ``scan_mode`` 1, ``scan_en`` 1
+   =======  ==================================  ==================================  ===========================
+
+8.2 Resets
+----------
+
+Each reset asserts asynchronously and releases through a two-flop reset
+synchronizer (``rfix_reset_sync``) in its own domain. A reset of one domain
+clears that domain alone.
+
+.. table:: Resets
+
+   ================  ===============  ===========================================================
+   Reset             Minimum length   Effect
+   ================  ===============  ===========================================================
+   ``rst_n``         4 ``clk``        clears the ``clk`` domain, restores the default
+                     cycles           configuration, ``s_axis_tready`` and ``m_axis_tvalid``
+                                      low; a ring request still pending at release is captured
+   ``ring_rst_n``    4 ``ring_clk``   clears the ring register and request; ``ring_dout`` low;
+                     cycles           shift and update ignored; never causes a capture
+   ================  ===============  ===========================================================
+
+The minimum lengths cover the synchronizers of both handshakes, since 4
+``ring_clk`` cycles (200 ns) exceed the 3 ``clk`` cycles that the acknowledge
+needs to follow a dropped request. The internal ``clk`` reset releases at the
+second rising ``clk`` edge after ``rst_n`` rises, and ``s_axis_tready`` can rise
+at the third. The ring accepts ``ring_shift`` and ``ring_update`` from the
+third rising ``ring_clk`` edge after ``ring_rst_n`` rises, and ignores them at
+the first two. A record on ``m_axis_tdata`` when ``rst_n`` falls may or may
+not have been taken by the consumer, and ``m_axis_tdata`` has no reset.
+
+8.3 Scan
+--------
+
+Scan is full scan with mux-D flops, inserted by the flow after synthesis, in
+eight chains. Chains 0 to 6 hold the ``clk`` domain, balanced, and chain 7
+holds the ``ring_clk`` domain. No chain ends on the first stage of a
+synchronizer. ``scan_mode`` bypasses both reset synchronizers, and
+``scan_en`` drives the test enable of every clock gate. In the RTL,
+``scan_out`` is held low unless ``scan_mode`` is high, so it is constant in
+the functional mode.
+
+9 Floorplan and clocking
+========================
+
+The floorplan, its sizes and margins, the pin sides and the clock structure
+are derived in the floorplan specification.

@@ -1,0 +1,64 @@
+# ------------------------------------------------------------------------------
+# rfix.toml
+# Sign-off configuration of the rfix block
+# ------------------------------------------------------------------------------
+
+include = "signoff/rfix.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/rfix/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/rfix/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/rfix/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/rfix_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/rfix_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through rfix_reset_sync in their own domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_ring.request", "u_config_ring.acknowledge"]
+reason = "four-phase configuration handshake between ring_clk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_ring.shadow*", "u_config_ring.status_hold*"]
+reason = "held while the request or the acknowledge that qualifies it is high"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by the flow after placement"
