@@ -21,34 +21,34 @@ The table gives each finding of the first review.
 
 .. table:: Findings of the plan review
 
-   ====  ========  ===================================================  ====================================================  ==========================================================
-   Id    Severity  Failing case                                         Fix                                                   Covered by
-   ====  ========  ===================================================  ====================================================  ==========================================================
-   R1    serious   A natural-order drain needs address 8 for 65         Drain in load order; the model generates the table    model schedule check; FFT bench (issue count and
-                   cycles, so the next frame overwrites it.             and checks RAW distances and lifetimes.               read-after-write); bench workload, bit-exact
-   R2    serious   Strong clutter overflows the 32-bit record fields.   Power carries bits 38:7 of S*128/n, lag one more      bench run clutter, bit-exact with flags
+   ===  ========  ====================================================  ==================================================  ======================================================
+   Id   Severity  Failing case                                          Fix                                                 Covered by
+   ===  ========  ====================================================  ==================================================  ======================================================
+   R1   serious   A natural-order drain needs address 8 for 65          Drain in load order; the model generates the table  model schedule check; FFT bench (issue count and
+                  cycles, so the next frame overwrites it.              and checks RAW distances and lifetimes.             read-after-write); bench workload, bit-exact
+   R2   serious   Strong clutter overflows the 32-bit record fields.    Power carries bits 38:7 of S*128/n, lag one more    bench run clutter, bit-exact with flags
                                                                         bit; rounding and saturation with a flag.
-   R3    serious   A registered ``m_axis_tready`` presents each record  ``m_axis_tready`` enables the output register.       bench runs backpressure_one and backpressure_random
-                   twice.
-   R4    serious   A toggle crossing gives a one-sided reset two        Four-phase request and acknowledge, shadow without    bench runs reset_core, reset_ring, reset_both;
-                   outcomes.                                            reset, no capture on a ring reset.                    sign-off crossings
-   R5    serious   An update in mid-dwell changes K in mid-tile.        The configuration takes effect at the next tile       bench run config_update
+   R3   serious   A registered ``m_axis_tready`` presents each record   ``m_axis_tready`` enables the output register.      bench runs backpressure_one and backpressure_random
+                  twice.
+   R4   serious   A toggle crossing gives a one-sided reset two         Four-phase request and acknowledge, shadow without  bench runs reset_core, reset_ring, reset_both;
+                  outcomes.                                             reset, no capture on a ring reset.                  sign-off crossings
+   R5   serious   An update in mid-dwell changes K in mid-tile.         The configuration takes effect at the next tile     bench run config_update
                                                                         start.
-   R6    serious   The south macro row does not fit a smaller outline.  Input SRAM on the west edge, pair B alone on the     floorplan generator at the trial outline; CI floorplan
-                                                                        south edge.                                           check
-   R7    serious   An outline sized from synthesis ends near 60%        Size with scan flops and 3,000 tree and repair        CI utilization check; routed figure at RTL freeze
-                   utilization.                                         cells; freeze from the routed design.
-   R8    serious   SRAM input hold binds at the slow corner.            Hold repaired at both corners; SRAM clocks early.     sign-off slack at both corners (not yet run)
-   M1    minor     ``rst_n`` can change a record inside the consumer's  ``m_axis_tdata`` has no reset; delivery of that      bench run reset_core
-                   setup window.                                        record is stated as either.
-   M2    minor     A shift in the first ``ring_clk`` cycle after        The specification names the first accepting edge.     bench run reset_ring
-                   release is lost.
-   M3    minor     South pins land on pair B and the input SRAM.        All south pins in the gap west of pair B.             CI pin-side check
-   M4    minor     The input SRAM read leaves 0.94 ns, and the stage    Budgets of 0.9 ns and 6.5 ns.                          placed timing at the slow corner
-                   budget had no skew term.
-   M5    minor     A window delayed by an odd number of cycles puts its Windows start on the read-slot phase.                FFT bench with odd gaps; bench run gaps
-                   loads on write slots.
-   ====  ========  ===================================================  ====================================================  ==========================================================
+   R6   serious   The south macro row does not fit a smaller outline.   Input SRAM on the west edge, pair B alone on the    floorplan generator at the trial outline; CI floorplan
+                                                                        south edge.                                         check
+   R7   serious   An outline sized from synthesis ends near 60%         Size with scan flops and 3,000 tree and repair      CI utilization check; routed figure at RTL freeze
+                  utilization.                                          cells; freeze from the routed design.
+   R8   serious   SRAM input hold binds at the slow corner.             Hold repaired at both corners; SRAM clocks early.   sign-off slack at both corners (not yet run)
+   M1   minor     ``rst_n`` can change a record inside the consumer's   ``m_axis_tdata`` has no reset; delivery of that     bench run reset_core
+                  setup window.                                         record is stated as either.
+   M2   minor     A shift in the first ``ring_clk`` cycle after         The specification names the first accepting edge.   bench run reset_ring
+                  release is lost.
+   M3   minor     South pins land on pair B and the input SRAM.         All south pins in the gap west of pair B.           CI pin-side check
+   M4   minor     The input SRAM read leaves 0.94 ns, and the stage     Budgets of 0.9 ns and 6.5 ns.                       placed timing at the slow corner
+                  budget had no skew term.
+   M5   minor     A window delayed by an odd number of cycles puts its  Windows start on the read-slot phase.               FFT bench with odd gaps; bench run gaps
+                  loads on write slots.
+   ===  ========  ====================================================  ==================================================  ======================================================
 
 2 Later cases
 =============
@@ -57,12 +57,12 @@ The table gives the cases of the second reading that held for the plan.
 
 .. table:: Cases of the second reading
 
-   ====  ========  ===================================================  ====================================================  ==========================================================
-   Id    Severity  Failing case                                         Fix                                                   Covered by
-   ====  ========  ===================================================  ====================================================  ==========================================================
-   C1    serious   An update that arrives while a request is pending    The shadow loads only while the request and the       bench run config_reset; interface table of meeting
-                   rewrites the shadow, so the pending register can     synchronized acknowledge are low. Any other update    requests
-                   take a mixture, or the update is lost.               is refused and ``busy`` reports it.
-   C2    serious   A delayed window lets a load in flight overwrite a   Every address is drained by the end of the window     model schedule check with gaps of 0 to 40 cycles; FFT
-                   bin that is not yet drained.                         that reads its next sample.                           bench with gaps
-   ====  ========  ===================================================  ====================================================  ==========================================================
+   ===  ========  ==================================================  ==================================================  =====================================================
+   Id   Severity  Failing case                                        Fix                                                 Covered by
+   ===  ========  ==================================================  ==================================================  =====================================================
+   C1   serious   An update that arrives while a request is pending   The shadow loads only while the request and the     bench run config_reset; interface table of meeting
+                  rewrites the shadow, so the pending register can    synchronized acknowledge are low. Any other update  requests
+                  take a mixture, or the update is lost.              is refused and ``busy`` reports it.
+   C2   serious   A delayed window lets a load in flight overwrite a  Every address is drained by the end of the window   model schedule check with gaps of 0 to 40 cycles; FFT
+                  bin that is not yet drained.                        that reads its next sample.                         bench with gaps
+   ===  ========  ==================================================  ==================================================  =====================================================

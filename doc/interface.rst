@@ -87,20 +87,20 @@ specification. The table below gives its bit map once more for the host.
 
 .. table:: Ring register
 
-   =======  ============  ======  ==================================================
-   Bits     Field         Access  Description
-   =======  ============  ======  ==================================================
-   11:0     ``k``         RW      threshold multiple ``K``, U8.4, default 0x0A0
-   12       ``excise``    RW      excision enable, default 1
-   13       ``neighbour`` RW      neighbour masking enable, default 1
-   14       ``frame``     RW      frame masking enable, default 1
-   15       ``clear``     RW      clear the sticky status bits at capture, default 0
-   27:16    ``records``   RO      records sent modulo 4096
-   28       ``malformed`` RO      a short or long dwell was seen (sticky)
-   29       ``saturated`` RO      a record with a saturation flag was sent (sticky)
-   30       ``flagged``   RO      a flagged cell was seen (sticky)
-   31       ``busy``      RO      the update that loaded this word was refused
-   =======  ============  ======  ==================================================
+   =======  ===============  ======  ==================================================
+   Bits     Field            Access  Description
+   =======  ===============  ======  ==================================================
+   11:0     ``k``            RW      threshold multiple ``K``, U8.4, default 0x0A0
+   12       ``excise``       RW      excision enable, default 1
+   13       ``neighbour``    RW      neighbour masking enable, default 1
+   14       ``frame``        RW      frame masking enable, default 1
+   15       ``clear``        RW      clear the sticky status bits at capture, default 0
+   27:16    ``records``      RO      records sent modulo 4096
+   28       ``malformed``    RO      a short or long dwell was seen (sticky)
+   29       ``saturated``    RO      a record with a saturation flag was sent (sticky)
+   30       ``flagged``      RO      a flagged cell was seen (sticky)
+   31       ``busy``         RO      the update that loaded this word was refused
+   =======  ===============  ======  ==================================================
 
 The read-only bits are loaded into the ring at every update, so a host reads
 them by shifting after an update. A host writes a configuration as follows.

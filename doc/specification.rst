@@ -69,8 +69,8 @@ record every 256 cycles.
 
 The top parameter ``LANES`` sets the bins per cycle of the detector and
 accumulator. At 2, the default, the three passes over a tile take 192 cycles.
-At 1 they take 384 cycles, a record leaves every 384 cycles and only 13 of the
-16 channels fit.
+At 1 the passes take 384 cycles, a record leaves every 392 cycles and only 13
+of the 16 channels fit.
 
 2 Numeric formats
 =================
@@ -81,18 +81,18 @@ against the reference model. Integers are two's complement where signed.
 
 .. table:: Numeric formats
 
-   ===========================  ======  ======================================================
-   Quantity                     Bits    Format
-   ===========================  ======  ======================================================
-   Input sample I, Q            16      signed integer
-   Hann coefficient ``w[n]``    16      unsigned, ``w[n] = rhe(16384 * (1 - cos(2*pi*n/16)))``
-   FFT datum, each component    18      signed integer
-   Twiddle ``W16^k``            16 + 16 signed Q2.14, ``rhe(2^14 * cos)``, ``rhe(-2^14 * sin)``
-   Power ``P``                  32      unsigned integer
-   Threshold multiple ``K``     12      unsigned U8.4 (value ``K / 16``)
-   Lag-one coefficient          16 + 16 signed Q2.14, ``rhe(2^14 * cos)``, ``rhe(2^14 * sin)``
-   Reciprocal ``recip[n]``      25      unsigned, ``recip[n] = rhe(2^24 / n)``, n = 1 to 128
-   ===========================  ======  ======================================================
+   ===========================  =======  ======================================================
+   Quantity                     Bits     Format
+   ===========================  =======  ======================================================
+   Input sample I, Q            16       signed integer
+   Hann coefficient ``w[n]``    16       unsigned, ``w[n] = rhe(16384 * (1 - cos(2*pi*n/16)))``
+   FFT datum, each component    18       signed integer
+   Twiddle ``W16^k``            16 + 16  signed Q2.14, ``rhe(2^14 * cos)``, ``rhe(-2^14 * sin)``
+   Power ``P``                  32       unsigned integer
+   Threshold multiple ``K``     12       unsigned U8.4 (value ``K / 16``)
+   Lag-one coefficient          16 + 16  signed Q2.14, ``rhe(2^14 * cos)``, ``rhe(2^14 * sin)``
+   Reciprocal ``recip[n]``      25       unsigned, ``recip[n] = rhe(2^24 / n)``, n = 1 to 128
+   ===========================  =======  ======================================================
 
 The coefficients are evaluated in double precision before rounding, and no
 value lies on a rounding tie. The Hann window is the periodic one, so
@@ -120,16 +120,18 @@ and ``b`` and twiddle ``W`` computes ``t = b * W`` exactly as
 
 and writes ``rhe((a * 2^14 + t) / 2^15)`` to address ``i`` and
 ``rhe((a * 2^14 - t) / 2^15)`` to address ``i + h``, each component on its
-own. Each stage therefore halves its result. Because ``|W|`` exceeds 1 by
-less than 2 * 10^-5, the modulus of every datum stays below 92,700 and no
-stage needs saturation. Sample ``x[n]`` is loaded at address ``bitrev4(n)``,
-so bin ``X[k]`` ends at address ``k``.
+own. Each stage therefore halves its result. Since ``w[n] + w[n+8]`` is
+32768, the first stage leaves every component within 32,768 in magnitude.
+``|W|`` exceeds 1 by less than 2 * 10^-5, so the later stages keep the
+modulus of every datum below 46,400 and no stage needs saturation. Sample
+``x[n]`` is loaded at address ``bitrev4(n)``, so bin ``X[k]`` ends at
+address ``k``.
 
 2.3 Power
 ---------
 
 The power of bin ``k`` in frame ``f`` is ``P(f,k) = rhe((re^2 + im^2) / 4)``,
-32 bits unsigned. The modulus bound of Section 2.2 keeps it below 2^31.
+32 bits unsigned. The modulus bound of Section 2.2 keeps it below 2^30.
 
 2.4 Detector
 ------------
@@ -197,8 +199,10 @@ fields are then
 ``S * 128 / n`` equals ``S * recip[n] / 2^17``, so ``power`` carries bits 38:7
 of ``S * 128 / n``, the mean kept-cell power, which never exceeds one 32-bit
 cell. The autocorrelation fields carry ``R * 128 / n`` with one more bit of
-shift, because ``|R|`` can equal ``S``. Only the rounding of ``recip[n]``
-can push a field past its range. A clipped field sets its saturation flag.
+shift, because ``|R|`` can equal ``S``. Since every cell stays below 2^30,
+no field clips in operation. The clipping guards the full 32-bit cell, where
+the rounding of ``recip[n]`` or of the field itself can push a field past
+its range. A clipped field sets its saturation flag.
 With ``n = 0`` the three moment fields are zero and the empty flag is set.
 
 3 Record
@@ -263,20 +267,20 @@ reads the previous contents LSB first.
 
 .. table:: Ring register bit map
 
-   =======  ============  =======================================================  =========
-   Bits     Name          Meaning                                                  Default
-   =======  ============  =======================================================  =========
-   11:0     ``k``         threshold multiple ``K``, U8.4                           0x0A0
-   12       ``excise``    excision enable                                          1
-   13       ``neighbour`` neighbour masking enable                                 1
-   14       ``frame``     frame masking enable                                     1
-   15       ``clear``     clear the sticky status bits at capture                  0
-   27:16    ``records``   records sent, modulo 4096 (status)                       ``-``
-   28       ``malformed`` a short or long dwell was seen (status, sticky)          ``-``
-   29       ``saturated`` a saturation flag was sent (status, sticky)              ``-``
-   30       ``flagged``   a flagged cell was seen (status, sticky)                 ``-``
-   31       ``busy``      the last ``ring_update`` was refused (status)            ``-``
-   =======  ============  =======================================================  =========
+   =======  ===============  =======================================================  =========
+   Bits     Name             Meaning                                                  Default
+   =======  ===============  =======================================================  =========
+   11:0     ``k``            threshold multiple ``K``, U8.4                           0x0A0
+   12       ``excise``       excision enable                                          1
+   13       ``neighbour``    neighbour masking enable                                 1
+   14       ``frame``        frame masking enable                                     1
+   15       ``clear``        clear the sticky status bits at capture                  0
+   27:16    ``records``      records sent, modulo 4096 (status)                       ``-``
+   28       ``malformed``    a short or long dwell was seen (status, sticky)          ``-``
+   29       ``saturated``    a saturation flag was sent (status, sticky)              ``-``
+   30       ``flagged``      a flagged cell was seen (status, sticky)                 ``-``
+   31       ``busy``         the last ``ring_update`` was refused (status)            ``-``
+   =======  ===============  =======================================================  =========
 
 The default configuration (``0x70A0``) is the one that the ``clk`` domain holds
 after its reset. Bits 31:16 are written by the block at every ``ring_update``
@@ -325,8 +329,10 @@ configuration has ``new_config`` set.
 -----------------
 
 The register file holds 32 entries of 36 bits in two banks of 16, bank 0 at
-addresses 0 to 15 and bank 1 at 16 to 31. Frame ``F`` (counted over all
-frames since reset) uses bank ``F mod 2``. An entry holds the real part in
+addresses 0 to 15 and bank 1 at 16 to 31. Frame ``F``, counted over the
+frames loaded since reset, uses bank ``F mod 2``. The slots of an empty frame
+(Section 5.3) issue no load, no write-back and no drain, so they leave both
+banks alone. An entry holds the real part in
 bits 17:0 and the imaginary part in bits 35:18. The ports are listed below.
 
 .. table:: Register file ports
@@ -384,19 +390,20 @@ addresses were loaded (addresses 0, 8, 4, 12, 2, 10, and so on), since a
 natural-order drain would hold address 8 longer than two banks allow. The
 model checks every table against these rules:
 
-- every slot issues one butterfly, and each operand is read at least 7 slots
-  after the write-back of its producer, or at least one slot after its load;
+- every slot issues one butterfly, and each operand is read at least one
+  slot after the write-back of its load or of its producing butterfly, so a
+  dependent butterfly issues at least 7 slots after its producer;
 - every address is drained after its last write-back and before the load of
-  the frame two later in the same bank, and at most 63 cycles after its own
-  load;
+  the frame two later in the same bank, and at most 63 cycles after the
+  write-back of its own load;
 - every address is drained no later than the end of the window that reads
   its next sample from the input SRAM, so that a gap between windows never
   lets a load that is already in flight overwrite an undrained bin;
 - drains leave in load order, at most one a slot.
 
 The model checks the table with gaps of every length from 0 to 40 cycles
-between windows, as well as back to back. The figures of the generated table
-are given in the FFT schedule table.
+between windows, as well as back to back. The generated table and its
+figures follow.
 
 .. include:: fft_schedule.rst
 
