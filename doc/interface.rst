@@ -105,7 +105,7 @@ specification. The table below gives its bit map once more for the host.
 The read-only bits are loaded into the ring at every update, so a host reads
 them by shifting after an update. A host writes a configuration as follows.
 
-1. Shift 32 bits in with ``ring_shift`` high, bit 0 last.
+1. Shift 32 bits in with ``ring_shift`` high, bit 0 first.
 2. Pulse ``ring_update`` for one ``ring_clk`` cycle with ``ring_shift`` low.
 3. Shift 32 bits out (and in), reading bit 31 (``busy``) as the 32nd bit.
 4. If ``busy`` was set, repeat from step 1.

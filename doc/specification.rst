@@ -262,8 +262,8 @@ Channel and gate are taken from the first sample of a dwell.
 
 The ring is a 32-bit shift register clocked by ``ring_clk``. At each rising
 edge with ``ring_shift`` high it shifts right, taking ``ring_din`` into bit 31,
-and ``ring_dout`` is bit 0. A host therefore shifts a word in LSB last and
-reads the previous contents LSB first.
+and ``ring_dout`` is bit 0. A host therefore shifts a word in bit 0 first and
+reads the previous contents bit 0 first.
 
 .. table:: Ring register bit map
 
