@@ -312,7 +312,9 @@ acknowledge, each through a two-flop synchronizer (``rfix_sync``).
 The shadow therefore never changes while a capture can take it, and an update
 that arrives during a transfer is refused as a whole and reported as ``busy``.
 The host repeats a refused update. A host that reads the ring after every
-update sees the outcome of that update in bit 31.
+update sees the outcome of that update in bit 31. The other status bits
+loaded at an update hold the snapshot of the previous completed transfer,
+so they lag by one update.
 
 4.2 Configuration in use
 ------------------------
