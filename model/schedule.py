@@ -430,20 +430,22 @@ def simulate_all(table, seed=CHECK_SEED, frames_per_gap=24, mixed_windows=600):
 # ----------------------------------------------------------------------------
 
 PACKAGE_FIELDS = [
-    ("BUTTERFLY_A",       "logic [3:0]", "top",           4),
-    ("BUTTERFLY_B",       "logic [3:0]", "bottom",        4),
-    ("BUTTERFLY_TWIDDLE", "logic [2:0]", "twiddle",       3),
-    ("BUTTERFLY_AGE",     "logic [1:0]", "age",           2),
-    ("DRAIN_VALID",       "logic",       "drain_valid",   1),
-    ("DRAIN_ADDRESS",     "logic [3:0]", "drain_address", 4),
-    ("DRAIN_AGE",         "logic [1:0]", "drain_age",     2),
+    ("butterfly_a",   "logic [3:0]", "top",           4),
+    ("butterfly_b",   "logic [3:0]", "bottom",        4),
+    ("butterfly_k",   "logic [2:0]", "twiddle",       3),
+    ("butterfly_age", "logic [1:0]", "age",           2),
+    ("drain_valid",   "logic",       "drain_valid",   1),
+    ("drain_address", "logic [3:0]", "drain_address", 4),
+    ("drain_age",     "logic [1:0]", "drain_age",     2),
 ]
 
 GENERATOR = "python3 -m model schedule write"
-LABELS = {"BUTTERFLY_A": "Butterflies by slot", "DRAIN_VALID": "Drains by slot"}
+LABELS = {"butterfly_a": "Butterflies by slot", "drain_valid": "Drains by slot"}
 
 
 def package_text(table):
+    # Each table is a function of the slot, because Icarus rejects array
+    # parameters, packed or unpacked.
     lines = [
         "// ----------------------------------------------------------------------------",
         "// rfix_fft_schedule_pkg.sv",
@@ -456,18 +458,16 @@ def package_text(table):
     ]
     for name, kind, field, width in PACKAGE_FIELDS:
         base = "b" if width == 1 else "d"
-        values = [f"{width}'{base}{int(getattr(entry, field))}" for entry in table]
-        cell = max(len(value) for value in values) + 1
         lines.append("")
         if name in LABELS:
             lines.append(f"  // {LABELS[name]}")
-        lines.append(f"  localparam {kind} {name} [SLOTS] = '{{")
-        for row in range(0, SLOTS, 8):
-            chunk = values[row:row + 8]
-            text = " ".join((value + ",").ljust(cell + 1) if row + column < SLOTS - 1 else value
-                            for column, value in enumerate(chunk))
-            lines.append(f"    {text.rstrip()}")
-        lines.append("  };")
+        lines.append(f"  function automatic {kind} {name}(input logic [4:0] slot);")
+        lines.append("    case (slot)")
+        for slot, entry in enumerate(table):
+            label = f"5'd{slot}:"
+            lines.append(f"      {label:<7} return {width}'{base}{int(getattr(entry, field))};")
+        lines.append("    endcase")
+        lines.append("  endfunction")
     lines += ["", "endpackage", ""]
     return "\n".join(lines)
 
@@ -475,13 +475,13 @@ def package_text(table):
 def parse_package(text):
     columns = {}
     for name, _, field, _ in PACKAGE_FIELDS:
-        match = re.search(rf"{name}\s*\[SLOTS\]\s*=\s*'\{{(.*?)\}};", text, re.S)
+        match = re.search(rf"function automatic logic(?: \[\d+:0\])? {name}\(.*?endfunction", text, re.S)
         if match is None:
             raise ValueError(f"{name} missing from the package")
-        values = [int(item.split("'")[1][1:]) for item in re.findall(r"\d+'[bd]\d+", match.group(1))]
-        if len(values) != SLOTS:
-            raise ValueError(f"{name} holds {len(values)} values")
-        columns[field] = values
+        rows = re.findall(r"5'd(\d+):\s*return\s+\d+'[bd](\d+);", match.group(0))
+        if [int(slot) for slot, _ in rows] != list(range(SLOTS)):
+            raise ValueError(f"{name} does not list slots 0 to {SLOTS - 1} in order")
+        columns[field] = [int(value) for _, value in rows]
     table = []
     for slot in range(SLOTS):
         top = columns["top"][slot]

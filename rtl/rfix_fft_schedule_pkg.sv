@@ -8,54 +8,264 @@ package rfix_fft_schedule_pkg;
   localparam int SLOTS = 32;
 
   // Butterflies by slot
-  localparam logic [3:0] BUTTERFLY_A [SLOTS] = '{
-    4'd6,   4'd1,   4'd14,  4'd5,   4'd0,   4'd3,   4'd7,   4'd4,
-    4'd8,   4'd12,  4'd1,   4'd5,   4'd9,   4'd13,  4'd0,   4'd2,
-    4'd8,   4'd10,  4'd1,   4'd3,   4'd0,   4'd9,   4'd8,   4'd0,
-    4'd4,   4'd11,  4'd12,  4'd4,   4'd2,   4'd2,   4'd10,  4'd6
-  };
+  function automatic logic [3:0] butterfly_a(input logic [4:0] slot);
+    case (slot)
+      5'd0:   return 4'd6;
+      5'd1:   return 4'd1;
+      5'd2:   return 4'd14;
+      5'd3:   return 4'd5;
+      5'd4:   return 4'd0;
+      5'd5:   return 4'd3;
+      5'd6:   return 4'd7;
+      5'd7:   return 4'd4;
+      5'd8:   return 4'd8;
+      5'd9:   return 4'd12;
+      5'd10:  return 4'd1;
+      5'd11:  return 4'd5;
+      5'd12:  return 4'd9;
+      5'd13:  return 4'd13;
+      5'd14:  return 4'd0;
+      5'd15:  return 4'd2;
+      5'd16:  return 4'd8;
+      5'd17:  return 4'd10;
+      5'd18:  return 4'd1;
+      5'd19:  return 4'd3;
+      5'd20:  return 4'd0;
+      5'd21:  return 4'd9;
+      5'd22:  return 4'd8;
+      5'd23:  return 4'd0;
+      5'd24:  return 4'd4;
+      5'd25:  return 4'd11;
+      5'd26:  return 4'd12;
+      5'd27:  return 4'd4;
+      5'd28:  return 4'd2;
+      5'd29:  return 4'd2;
+      5'd30:  return 4'd10;
+      5'd31:  return 4'd6;
+    endcase
+  endfunction
 
-  localparam logic [3:0] BUTTERFLY_B [SLOTS] = '{
-    4'd7,   4'd9,   4'd15,  4'd13,  4'd2,   4'd11,  4'd15,  4'd6,
-    4'd10,  4'd14,  4'd3,   4'd7,   4'd11,  4'd15,  4'd4,   4'd6,
-    4'd12,  4'd14,  4'd5,   4'd7,   4'd1,   4'd13,  4'd9,   4'd8,
-    4'd5,   4'd15,  4'd13,  4'd12,  4'd3,   4'd10,  4'd11,  4'd14
-  };
+  function automatic logic [3:0] butterfly_b(input logic [4:0] slot);
+    case (slot)
+      5'd0:   return 4'd7;
+      5'd1:   return 4'd9;
+      5'd2:   return 4'd15;
+      5'd3:   return 4'd13;
+      5'd4:   return 4'd2;
+      5'd5:   return 4'd11;
+      5'd6:   return 4'd15;
+      5'd7:   return 4'd6;
+      5'd8:   return 4'd10;
+      5'd9:   return 4'd14;
+      5'd10:  return 4'd3;
+      5'd11:  return 4'd7;
+      5'd12:  return 4'd11;
+      5'd13:  return 4'd15;
+      5'd14:  return 4'd4;
+      5'd15:  return 4'd6;
+      5'd16:  return 4'd12;
+      5'd17:  return 4'd14;
+      5'd18:  return 4'd5;
+      5'd19:  return 4'd7;
+      5'd20:  return 4'd1;
+      5'd21:  return 4'd13;
+      5'd22:  return 4'd9;
+      5'd23:  return 4'd8;
+      5'd24:  return 4'd5;
+      5'd25:  return 4'd15;
+      5'd26:  return 4'd13;
+      5'd27:  return 4'd12;
+      5'd28:  return 4'd3;
+      5'd29:  return 4'd10;
+      5'd30:  return 4'd11;
+      5'd31:  return 4'd14;
+    endcase
+  endfunction
 
-  localparam logic [2:0] BUTTERFLY_TWIDDLE [SLOTS] = '{
-    3'd0,  3'd1,  3'd0,  3'd5,  3'd0,  3'd3,  3'd7,  3'd0,
-    3'd0,  3'd0,  3'd4,  3'd4,  3'd4,  3'd4,  3'd0,  3'd4,
-    3'd0,  3'd4,  3'd2,  3'd6,  3'd0,  3'd2,  3'd0,  3'd0,
-    3'd0,  3'd6,  3'd0,  3'd4,  3'd0,  3'd2,  3'd0,  3'd6
-  };
+  function automatic logic [2:0] butterfly_k(input logic [4:0] slot);
+    case (slot)
+      5'd0:   return 3'd0;
+      5'd1:   return 3'd1;
+      5'd2:   return 3'd0;
+      5'd3:   return 3'd5;
+      5'd4:   return 3'd0;
+      5'd5:   return 3'd3;
+      5'd6:   return 3'd7;
+      5'd7:   return 3'd0;
+      5'd8:   return 3'd0;
+      5'd9:   return 3'd0;
+      5'd10:  return 3'd4;
+      5'd11:  return 3'd4;
+      5'd12:  return 3'd4;
+      5'd13:  return 3'd4;
+      5'd14:  return 3'd0;
+      5'd15:  return 3'd4;
+      5'd16:  return 3'd0;
+      5'd17:  return 3'd4;
+      5'd18:  return 3'd2;
+      5'd19:  return 3'd6;
+      5'd20:  return 3'd0;
+      5'd21:  return 3'd2;
+      5'd22:  return 3'd0;
+      5'd23:  return 3'd0;
+      5'd24:  return 3'd0;
+      5'd25:  return 3'd6;
+      5'd26:  return 3'd0;
+      5'd27:  return 3'd4;
+      5'd28:  return 3'd0;
+      5'd29:  return 3'd2;
+      5'd30:  return 3'd0;
+      5'd31:  return 3'd6;
+    endcase
+  endfunction
 
-  localparam logic [1:0] BUTTERFLY_AGE [SLOTS] = '{
-    2'd1,  2'd2,  2'd1,  2'd2,  2'd1,  2'd2,  2'd2,  2'd1,
-    2'd1,  2'd1,  2'd1,  2'd1,  2'd1,  2'd1,  2'd1,  2'd1,
-    2'd1,  2'd1,  2'd1,  2'd1,  2'd0,  2'd1,  2'd0,  2'd1,
-    2'd0,  2'd1,  2'd0,  2'd1,  2'd0,  2'd1,  2'd0,  2'd1
-  };
+  function automatic logic [1:0] butterfly_age(input logic [4:0] slot);
+    case (slot)
+      5'd0:   return 2'd1;
+      5'd1:   return 2'd2;
+      5'd2:   return 2'd1;
+      5'd3:   return 2'd2;
+      5'd4:   return 2'd1;
+      5'd5:   return 2'd2;
+      5'd6:   return 2'd2;
+      5'd7:   return 2'd1;
+      5'd8:   return 2'd1;
+      5'd9:   return 2'd1;
+      5'd10:  return 2'd1;
+      5'd11:  return 2'd1;
+      5'd12:  return 2'd1;
+      5'd13:  return 2'd1;
+      5'd14:  return 2'd1;
+      5'd15:  return 2'd1;
+      5'd16:  return 2'd1;
+      5'd17:  return 2'd1;
+      5'd18:  return 2'd1;
+      5'd19:  return 2'd1;
+      5'd20:  return 2'd0;
+      5'd21:  return 2'd1;
+      5'd22:  return 2'd0;
+      5'd23:  return 2'd1;
+      5'd24:  return 2'd0;
+      5'd25:  return 2'd1;
+      5'd26:  return 2'd0;
+      5'd27:  return 2'd1;
+      5'd28:  return 2'd0;
+      5'd29:  return 2'd1;
+      5'd30:  return 2'd0;
+      5'd31:  return 2'd1;
+    endcase
+  endfunction
 
   // Drains by slot
-  localparam logic DRAIN_VALID [SLOTS] = '{
-    1'b0,  1'b0,  1'b1,  1'b1,  1'b1,  1'b1,  1'b1,  1'b1,
-    1'b1,  1'b1,  1'b1,  1'b1,  1'b1,  1'b1,  1'b1,  1'b1,
-    1'b0,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0,
-    1'b0,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0,  1'b1,  1'b1
-  };
+  function automatic logic drain_valid(input logic [4:0] slot);
+    case (slot)
+      5'd0:   return 1'b0;
+      5'd1:   return 1'b0;
+      5'd2:   return 1'b1;
+      5'd3:   return 1'b1;
+      5'd4:   return 1'b1;
+      5'd5:   return 1'b1;
+      5'd6:   return 1'b1;
+      5'd7:   return 1'b1;
+      5'd8:   return 1'b1;
+      5'd9:   return 1'b1;
+      5'd10:  return 1'b1;
+      5'd11:  return 1'b1;
+      5'd12:  return 1'b1;
+      5'd13:  return 1'b1;
+      5'd14:  return 1'b1;
+      5'd15:  return 1'b1;
+      5'd16:  return 1'b0;
+      5'd17:  return 1'b0;
+      5'd18:  return 1'b0;
+      5'd19:  return 1'b0;
+      5'd20:  return 1'b0;
+      5'd21:  return 1'b0;
+      5'd22:  return 1'b0;
+      5'd23:  return 1'b0;
+      5'd24:  return 1'b0;
+      5'd25:  return 1'b0;
+      5'd26:  return 1'b0;
+      5'd27:  return 1'b0;
+      5'd28:  return 1'b0;
+      5'd29:  return 1'b0;
+      5'd30:  return 1'b1;
+      5'd31:  return 1'b1;
+    endcase
+  endfunction
 
-  localparam logic [3:0] DRAIN_ADDRESS [SLOTS] = '{
-    4'd0,   4'd0,   4'd4,   4'd12,  4'd2,   4'd10,  4'd6,   4'd14,
-    4'd1,   4'd9,   4'd5,   4'd13,  4'd3,   4'd11,  4'd7,   4'd15,
-    4'd0,   4'd0,   4'd0,   4'd0,   4'd0,   4'd0,   4'd0,   4'd0,
-    4'd0,   4'd0,   4'd0,   4'd0,   4'd0,   4'd0,   4'd0,   4'd8
-  };
+  function automatic logic [3:0] drain_address(input logic [4:0] slot);
+    case (slot)
+      5'd0:   return 4'd0;
+      5'd1:   return 4'd0;
+      5'd2:   return 4'd4;
+      5'd3:   return 4'd12;
+      5'd4:   return 4'd2;
+      5'd5:   return 4'd10;
+      5'd6:   return 4'd6;
+      5'd7:   return 4'd14;
+      5'd8:   return 4'd1;
+      5'd9:   return 4'd9;
+      5'd10:  return 4'd5;
+      5'd11:  return 4'd13;
+      5'd12:  return 4'd3;
+      5'd13:  return 4'd11;
+      5'd14:  return 4'd7;
+      5'd15:  return 4'd15;
+      5'd16:  return 4'd0;
+      5'd17:  return 4'd0;
+      5'd18:  return 4'd0;
+      5'd19:  return 4'd0;
+      5'd20:  return 4'd0;
+      5'd21:  return 4'd0;
+      5'd22:  return 4'd0;
+      5'd23:  return 4'd0;
+      5'd24:  return 4'd0;
+      5'd25:  return 4'd0;
+      5'd26:  return 4'd0;
+      5'd27:  return 4'd0;
+      5'd28:  return 4'd0;
+      5'd29:  return 4'd0;
+      5'd30:  return 4'd0;
+      5'd31:  return 4'd8;
+    endcase
+  endfunction
 
-  localparam logic [1:0] DRAIN_AGE [SLOTS] = '{
-    2'd0,  2'd0,  2'd2,  2'd2,  2'd2,  2'd2,  2'd2,  2'd2,
-    2'd2,  2'd2,  2'd2,  2'd2,  2'd2,  2'd2,  2'd2,  2'd2,
-    2'd0,  2'd0,  2'd0,  2'd0,  2'd0,  2'd0,  2'd0,  2'd0,
-    2'd0,  2'd0,  2'd0,  2'd0,  2'd0,  2'd0,  2'd1,  2'd1
-  };
+  function automatic logic [1:0] drain_age(input logic [4:0] slot);
+    case (slot)
+      5'd0:   return 2'd0;
+      5'd1:   return 2'd0;
+      5'd2:   return 2'd2;
+      5'd3:   return 2'd2;
+      5'd4:   return 2'd2;
+      5'd5:   return 2'd2;
+      5'd6:   return 2'd2;
+      5'd7:   return 2'd2;
+      5'd8:   return 2'd2;
+      5'd9:   return 2'd2;
+      5'd10:  return 2'd2;
+      5'd11:  return 2'd2;
+      5'd12:  return 2'd2;
+      5'd13:  return 2'd2;
+      5'd14:  return 2'd2;
+      5'd15:  return 2'd2;
+      5'd16:  return 2'd0;
+      5'd17:  return 2'd0;
+      5'd18:  return 2'd0;
+      5'd19:  return 2'd0;
+      5'd20:  return 2'd0;
+      5'd21:  return 2'd0;
+      5'd22:  return 2'd0;
+      5'd23:  return 2'd0;
+      5'd24:  return 2'd0;
+      5'd25:  return 2'd0;
+      5'd26:  return 2'd0;
+      5'd27:  return 2'd0;
+      5'd28:  return 2'd0;
+      5'd29:  return 2'd0;
+      5'd30:  return 2'd1;
+      5'd31:  return 2'd1;
+    endcase
+  endfunction
 
 endpackage

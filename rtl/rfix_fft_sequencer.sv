@@ -36,11 +36,11 @@ module rfix_fft_sequencer
     int age;
     age = 0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (int'(BUTTERFLY_AGE[s]) > age) begin
-        age = int'(BUTTERFLY_AGE[s]);
+      if (int'(butterfly_age(5'(s))) > age) begin
+        age = int'(butterfly_age(5'(s)));
       end
-      if (DRAIN_VALID[s] && int'(DRAIN_AGE[s]) > age) begin
-        age = int'(DRAIN_AGE[s]);
+      if (drain_valid(5'(s)) && int'(drain_age(5'(s))) > age) begin
+        age = int'(drain_age(5'(s)));
       end
     end
     return age;
@@ -50,8 +50,8 @@ module rfix_fft_sequencer
     int age;
     age = 0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (DRAIN_VALID[s] && DRAIN_ADDRESS[s] == 4'd0) begin
-        age = int'(DRAIN_AGE[s]);
+      if (drain_valid(5'(s)) && drain_address(5'(s)) == 4'd0) begin
+        age = int'(drain_age(5'(s)));
       end
     end
     return age;
@@ -65,11 +65,14 @@ module rfix_fft_sequencer
     logic [2:0] index;
   } frame_t;
 
-  logic       window_active;
-  logic [4:0] slot;
-  logic [2:0] frame_count;
-  frame_t     frame_q    [AGES];
-  frame_t     frame_view [AGES];
+  logic              window_active;
+  logic [4:0]        slot;
+  logic [2:0]        frame_count;
+
+  // The records by age are packed arrays because Icarus cannot select a
+  // member of an unpacked array element
+  frame_t [AGES-1:0] frame_q;
+  frame_t [AGES-1:0] frame_view;
 
   // ----------------------------------------------------------------------------
   // Window start
@@ -152,12 +155,12 @@ module rfix_fft_sequencer
   frame_t butterfly_frame;
   frame_t drain_frame;
 
-  assign butterfly_frame = frame_view[BUTTERFLY_AGE[lead_slot]];
-  assign drain_frame     = frame_view[DRAIN_AGE[lead_slot]];
+  assign butterfly_frame = frame_view[butterfly_age(lead_slot)];
+  assign drain_frame     = frame_view[drain_age(lead_slot)];
 
-  assign read0_address = {butterfly_frame.index[0], BUTTERFLY_A[lead_slot]};
-  assign read1_address = {butterfly_frame.index[0], BUTTERFLY_B[lead_slot]};
-  assign read2_address = {drain_frame.index[0], DRAIN_ADDRESS[lead_slot]};
+  assign read0_address = {butterfly_frame.index[0], butterfly_a(lead_slot)};
+  assign read1_address = {butterfly_frame.index[0], butterfly_b(lead_slot)};
+  assign read2_address = {drain_frame.index[0], drain_address(lead_slot)};
 
   // ----------------------------------------------------------------------------
   // Issue, load and drain registers
@@ -176,18 +179,18 @@ module rfix_fft_sequencer
     end else begin
       butterfly_valid <= lead_active && butterfly_frame.valid;
       load_read       <= lead_active && !lead_slot[0] && frame_view[0].valid;
-      drain_valid_q   <= lead_active && DRAIN_VALID[lead_slot] && drain_frame.valid;
+      drain_valid_q   <= lead_active && drain_valid(lead_slot) && drain_frame.valid;
       bin_valid       <= drain_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    butterfly_twiddle  <= BUTTERFLY_TWIDDLE[lead_slot];
+    butterfly_twiddle  <= butterfly_k(lead_slot);
     butterfly_address0 <= read0_address;
     butterfly_address1 <= read1_address;
     load_index         <= lead_slot[4:1];
     load_bank          <= frame_view[0].index[0];
-    drain_index_q      <= DRAIN_ADDRESS[lead_slot];
+    drain_index_q      <= drain_address(lead_slot);
     drain_frame_q      <= drain_frame.index;
     bin_index          <= drain_index_q;
     bin_frame          <= drain_frame_q;

@@ -617,7 +617,7 @@ module rfix_fft_tb;
 
       // Issue against the table and the frames by age
       if (window_active) begin
-        age = int'(BUTTERFLY_AGE[slot]);
+        age = int'(butterfly_age(slot));
         if (view[age].valid) begin
           expected_issues++;
         end
@@ -626,9 +626,9 @@ module rfix_fft_tb;
         end
         if (butterfly_valid) begin
           issues++;
-          if (butterfly_address0 != {1'(view[age].frame % 2), BUTTERFLY_A[slot]}
-              || butterfly_address1 != {1'(view[age].frame % 2), BUTTERFLY_B[slot]}
-              || butterfly_twiddle != BUTTERFLY_TWIDDLE[slot]) begin
+          if (butterfly_address0 != {1'(view[age].frame % 2), butterfly_a(slot)}
+              || butterfly_address1 != {1'(view[age].frame % 2), butterfly_b(slot)}
+              || butterfly_twiddle != butterfly_k(slot)) begin
             fail($sformatf("slot %0d issues %0d,%0d twiddle %0d against the table", slot,
                            butterfly_address0, butterfly_address1, butterfly_twiddle));
           end
