@@ -55,6 +55,9 @@ module rfix_regfile_tb;
   int          same_cycle;
   int          swap_priority;
   int          port;
+  logic [35:0] old_value;
+  logic [35:0] new_value;
+  int          edge_checks;
 
   // Check, drive and update the reference on the falling edge
   initial begin
@@ -63,6 +66,7 @@ module rfix_regfile_tb;
     collisions    = 0;
     same_cycle    = 0;
     swap_priority = 0;
+    edge_checks   = 0;
     void'($value$plusargs("swap_priority=%d", swap_priority));
     for (int e = 0; e < 32; e++) begin
       known[e] = 1'b0;
@@ -131,7 +135,67 @@ module rfix_regfile_tb;
       end
     end
 
+    // --------------------------------------------------------------------------
+    // Write edge
+    // --------------------------------------------------------------------------
+
+    // Inputs change 1 ns after the rising edge here, as the sequencer's
+    // registers drive them, so a write taken on the falling edge reaches a
+    // read in its own cycle. That read must still return the old datum.
+    for (int e = 0; e < 32; e++) begin
+      for (int w = 0; w < 3; w++) begin
+        old_value = {$urandom, 4'($urandom)};
+        new_value = ~old_value;
+
+        // Old datum written
+        @(posedge clk);
+        #1;
+        for (int p = 0; p < 3; p++) begin
+          read_address[p]  = 5'(e);
+          write_enable[p]  = 1'b0;
+          write_address[p] = 5'(e);
+          write_data[p]    = old_value;
+        end
+        write_enable[w] = 1'b1;
+
+        // New datum written while every port reads the entry
+        @(posedge clk);
+        #1;
+        write_data[w] = new_value;
+
+        // Reads in the cycle of the write
+        @(posedge clk);
+        #1;
+        write_enable[w] = 1'b0;
+        for (int p = 0; p < 3; p++) begin
+          edge_checks++;
+          if (read_data[p] !== old_value) begin
+            errors++;
+            if (errors <= ERROR_LIMIT) begin
+              $display("ERROR entry %0d, write port %0d: read port %0d gives %09h in the write's cycle, not the old %09h",
+                       e, w, p, read_data[p], old_value);
+            end
+          end
+        end
+
+        // Reads in the cycle after
+        @(posedge clk);
+        #1;
+        for (int p = 0; p < 3; p++) begin
+          edge_checks++;
+          if (read_data[p] !== new_value) begin
+            errors++;
+            if (errors <= ERROR_LIMIT) begin
+              $display("ERROR entry %0d, write port %0d: read port %0d gives %09h after the write, not the new %09h",
+                       e, w, p, read_data[p], new_value);
+            end
+          end
+        end
+      end
+    end
+
     $display("FIGURE regfile_reads_checked %0d", checked);
+    $display("FIGURE regfile_edge_checks %0d", edge_checks);
     $display("FIGURE regfile_write_collisions %0d", collisions);
     $display("FIGURE regfile_read_write_same_cycle %0d", same_cycle);
     if (errors == 0 && collisions > 100 && same_cycle > 100) begin
