@@ -139,8 +139,9 @@ Where two requests can meet on one resource, the outcome is fixed as below.
                                                           tile that uses the new one.
    Two captures before a tile start                       The later one is used.
    ``m_axis_tready`` falling while a record is offered     The record stays on the port until it is taken.
-   Output back-pressure at a window start                 The window does not start until the tile pair that it
-                                                          would fill is free. A started window runs to its end.
+   Output back-pressure at a window start                 A dwell's first frame is not taken until the tile pair
+                                                          that it will fill is free. Windows with frames in flight
+                                                          still run, and a started window runs to its end.
    ``rst_n`` while a ring request is pending              The request is captured after the reset ends.
    ``ring_rst_n`` during a transfer                       The request drops. A capture already under way in
                                                           ``clk`` completes with the shadow, which has no reset.

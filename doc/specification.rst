@@ -68,9 +68,11 @@ detector and accumulator work on the other pair. The sustained rate is one
 record every 256 cycles.
 
 The top parameter ``LANES`` sets the bins per cycle of the detector and
-accumulator. At 2, the default, the three passes over a tile take 192 cycles.
-At 1 the passes take 384 cycles, a record leaves every 392 cycles and only 13
-of the 16 channels fit.
+accumulator. At 2 the three passes over a tile take 192 cycles and a record
+leaves every 256 cycles. At 1 the passes take 384 cycles, a record leaves
+every 392 cycles and only 13 of the 16 channels fit. The default is 1, chosen
+at the trial synthesis because the block synthesized far above its planned
+size (the run record of the trial synthesis gives the counts).
 
 2 Numeric formats
 =================
@@ -376,11 +378,14 @@ late stages of earlier frames and the early stages of the new one.
 
 The input SRAM has write and read slots on alternate cycles, and a window
 starts only on the read-slot phase, so its loads always use read slots. A
-window starts when it has work (the input buffer holds the 16 samples of the
-next frame, or a frame is still in flight) and the tile buffer can take every
-bin that the window drains. When no frame is ready the window runs with the
-new frame's slots empty, so the frames already in flight finish, and its
-drains of the empty frame write nothing. A started window never stops, so
+window starts when it has work, that is when the input buffer holds the 16
+samples of the next frame or a frame is still in flight. The first frame of a
+dwell is taken only while the tile pair that the dwell will fill is free.
+When no frame is ready or taken, the window runs with the new frame's slots
+empty, so the frames already in flight finish, and the empty frame issues no
+load, write-back or drain. A held first frame lets the previous dwell's last
+frames finish, so that dwell's pair becomes full without waiting for the
+detector to release the other pair. A started window never stops, so
 back-pressure only delays the start of the next window.
 
 5.4 Schedule

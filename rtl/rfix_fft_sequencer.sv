@@ -31,7 +31,7 @@ module rfix_fft_sequencer
   output logic [2:0] bin_frame
 );
 
-  // Oldest frame age in the table, and the age at which bin 0 is drained
+  // Oldest frame age in the table
   function automatic int oldest_age();
     int age;
     age = 0;
@@ -46,19 +46,7 @@ module rfix_fft_sequencer
     return age;
   endfunction
 
-  function automatic int first_bin_age();
-    int age;
-    age = 0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (drain_valid(5'(s)) && drain_address(5'(s)) == 4'd0) begin
-        age = int'(drain_age(5'(s)));
-      end
-    end
-    return age;
-  endfunction
-
-  localparam int AGES          = oldest_age() + 1;
-  localparam int FIRST_BIN_AGE = first_bin_age();
+  localparam int AGES = oldest_age() + 1;
 
   typedef struct packed {
     logic       valid;
@@ -83,7 +71,7 @@ module rfix_fft_sequencer
   logic [4:0] lead_slot;
   logic       boundary;
   logic       in_flight;
-  logic       pair_blocked;
+  logic       frame_take;
   logic       start;
   logic       lead_active;
 
@@ -97,12 +85,14 @@ module rfix_fft_sequencer
     end
   end
 
-  // A window that drains bin 0 of a dwell's first frame fills a new tile pair
-  assign pair_blocked = frame_q[FIRST_BIN_AGE-1].valid && (frame_q[FIRST_BIN_AGE-1].index == 3'd0) && !next_pair_free;
+  // A dwell's first frame is loaded only while the next tile pair is free.
+  // Otherwise its window would also carry the last drains of the previous
+  // dwell, so that dwell's pair would not be full until after the release.
+  assign frame_take = frame_ready && ((frame_count != 3'd0) || next_pair_free);
 
   // Slot 0 must be a read slot of the input SRAM, so a window is started
   // from a write slot
-  assign start       = boundary && !read_phase && (frame_ready || in_flight) && !pair_blocked;
+  assign start       = boundary && !read_phase && (frame_take || in_flight);
   assign lead_active = boundary ? start : 1'b1;
 
   // ----------------------------------------------------------------------------
@@ -112,7 +102,7 @@ module rfix_fft_sequencer
   // At a boundary the records are seen as they will be once the window starts
   always_comb begin
     if (boundary) begin
-      frame_view[0].valid = frame_ready;
+      frame_view[0].valid = frame_take;
       frame_view[0].index = frame_count;
       for (int a = 1; a < AGES; a++) begin
         frame_view[a] = frame_q[a-1];
@@ -141,7 +131,7 @@ module rfix_fft_sequencer
         for (int a = 0; a < AGES; a++) begin
           frame_q[a] <= frame_view[a];
         end
-        if (frame_ready) begin
+        if (frame_take) begin
           frame_count <= frame_count + 3'd1;
         end
       end

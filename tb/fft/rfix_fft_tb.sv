@@ -549,6 +549,9 @@ module rfix_fft_tb;
   int          windows_full;
   int          windows_empty;
   int          windows_late;
+  int          frames_held;
+  logic        frame_ready_q;
+  always @(posedge clk) frame_ready_q <= frame_ready;
   longint      previous_start;
   longint      frame_start [MAX_FRAMES];
   int          loaded_frames;
@@ -566,6 +569,7 @@ module rfix_fft_tb;
       windows_full    <= 0;
       windows_empty   <= 0;
       windows_late    <= 0;
+      frames_held     <= 0;
       loaded_frames   <= 0;
       previous_start  <= -1;
       run_length      <= 0;
@@ -605,6 +609,9 @@ module rfix_fft_tb;
           end
         end else begin
           windows_empty <= windows_empty + 1;
+          if (frame_ready_q) begin
+            frames_held <= frames_held + 1;
+          end
         end
         if (previous_start >= 0 && cycle > previous_start + 32 && view[1].valid) begin
           windows_late <= windows_late + 1;
@@ -910,8 +917,8 @@ module rfix_fft_tb;
         fail($sformatf("frame %0d drained %0d bins", f, drained[f]));
       end
     end
-    if (windows_late == 0) begin
-      fail("no window was held back by the tile pairs");
+    if (frames_held == 0) begin
+      fail("no frame was held back by the tile pairs");
     end
     if (windows_empty == 0) begin
       fail("no window ran without a new frame");
@@ -924,6 +931,7 @@ module rfix_fft_tb;
     $display("FIGURE fft_windows_full %0d", windows_full);
     $display("FIGURE fft_windows_empty %0d", windows_empty);
     $display("FIGURE fft_windows_held %0d", windows_late);
+    $display("FIGURE fft_frames_held %0d", frames_held);
     $display("FIGURE fft_longest_issue_run %0d", longest_run);
     $display("FIGURE fft_tightest_issue_distance %0d", tightest_distance);
     $display("FIGURE fft_butterflies_checked %0d", butterflies_checked);
