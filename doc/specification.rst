@@ -355,7 +355,9 @@ bits 17:0 and the imaginary part in bits 35:18. The ports are listed below.
 A read address is loaded into the port's address register in the issue cycle
 and the datum is in the operand register at the end of that cycle, one cycle
 from address register to operand register. A read and a write of one entry in
-one cycle return the old datum. The schedule never writes one entry from two
+one cycle return the old datum. A write port's enable and address arrive one
+cycle ahead of its data and are decoded into registered per-entry selects, so
+the decode stays off the write path. The schedule never writes one entry from two
 ports in one cycle. Should it happen, W2 wins over W1, and W1 over W0. Each
 entry has its own clock gate, enabled when a write port addresses it.
 

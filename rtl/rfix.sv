@@ -90,22 +90,22 @@ module rfix #(
   logic        load_read;
   logic [3:0]  load_index;
   logic        load_bank;
-  logic        w2_enable;
-  logic [4:0]  w2_address;
+  logic        w2_early_enable;
+  logic [4:0]  w2_early_address;
   logic [35:0] w2_data;
 
   rfix_window u_window (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .load_read   (load_read),
-    .load_index  (load_index),
-    .load_bank   (load_bank),
-    .sample_read (sample_read),
-    .sample_data (sample_data),
-    .w2_enable   (w2_enable),
-    .w2_address  (w2_address),
-    .w2_data     (w2_data)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .load_read        (load_read),
+    .load_index       (load_index),
+    .load_bank        (load_bank),
+    .sample_read      (sample_read),
+    .sample_data      (sample_data),
+    .w2_early_enable  (w2_early_enable),
+    .w2_early_address (w2_early_address),
+    .w2_data          (w2_data)
   );
 
   // ----------------------------------------------------------------------------
@@ -123,11 +123,11 @@ module rfix #(
   logic [2:0]  butterfly_twiddle;
   logic [4:0]  butterfly_address0;
   logic [4:0]  butterfly_address1;
-  logic        write0_enable;
-  logic [4:0]  write0_address;
+  logic        write0_early_enable;
+  logic [4:0]  write0_early_address;
   logic [35:0] write0_data;
-  logic        write1_enable;
-  logic [4:0]  write1_address;
+  logic        write1_early_enable;
+  logic [4:0]  write1_early_address;
   logic [35:0] write1_data;
   logic        bin_valid;
   logic [3:0]  bin_index;
@@ -155,41 +155,41 @@ module rfix #(
   );
 
   rfix_regfile u_regfile (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .read0_address  (read0_address),
-    .read1_address  (read1_address),
-    .read2_address  (read2_address),
-    .read0_data     (read0_data),
-    .read1_data     (read1_data),
-    .read2_data     (read2_data),
-    .write0_enable  (write0_enable),
-    .write0_address (write0_address),
-    .write0_data    (write0_data),
-    .write1_enable  (write1_enable),
-    .write1_address (write1_address),
-    .write1_data    (write1_data),
-    .write2_enable  (w2_enable),
-    .write2_address (w2_address),
-    .write2_data    (w2_data)
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
+    .read0_address        (read0_address),
+    .read1_address        (read1_address),
+    .read2_address        (read2_address),
+    .read0_data           (read0_data),
+    .read1_data           (read1_data),
+    .read2_data           (read2_data),
+    .write0_early_enable  (write0_early_enable),
+    .write0_early_address (write0_early_address),
+    .write0_data          (write0_data),
+    .write1_early_enable  (write1_early_enable),
+    .write1_early_address (write1_early_address),
+    .write1_data          (write1_data),
+    .write2_early_enable  (w2_early_enable),
+    .write2_early_address (w2_early_address),
+    .write2_data          (w2_data)
   );
 
   rfix_butterfly u_butterfly (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .issue_valid    (butterfly_valid),
-    .issue_twiddle  (butterfly_twiddle),
-    .issue_address0 (butterfly_address0),
-    .issue_address1 (butterfly_address1),
-    .operand_a      (read0_data),
-    .operand_b      (read1_data),
-    .write0_enable  (write0_enable),
-    .write0_address (write0_address),
-    .write0_data    (write0_data),
-    .write1_enable  (write1_enable),
-    .write1_address (write1_address),
-    .write1_data    (write1_data)
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .issue_valid          (butterfly_valid),
+    .issue_twiddle        (butterfly_twiddle),
+    .issue_address0       (butterfly_address0),
+    .issue_address1       (butterfly_address1),
+    .operand_a            (read0_data),
+    .operand_b            (read1_data),
+    .write0_early_enable  (write0_early_enable),
+    .write0_early_address (write0_early_address),
+    .write0_data          (write0_data),
+    .write1_early_enable  (write1_early_enable),
+    .write1_early_address (write1_early_address),
+    .write1_data          (write1_data)
   );
 
   // ----------------------------------------------------------------------------

@@ -14,20 +14,21 @@ module rfix_butterfly (
   input  logic [35:0] operand_a,
   input  logic [35:0] operand_b,
 
-  output logic        write0_enable,
-  output logic [4:0]  write0_address,
+  output logic        write0_early_enable,
+  output logic [4:0]  write0_early_address,
   output logic [35:0] write0_data,
-  output logic        write1_enable,
-  output logic [4:0]  write1_address,
+  output logic        write1_early_enable,
+  output logic [4:0]  write1_early_address,
   output logic [35:0] write1_data
 );
 
   // Sums are kept modulo 2^33, which holds every bit of a rounded result
-  localparam int WIDTH         = 33;
-  localparam int DIGITS        = 8;
-  localparam int ROWS          = 2 * DIGITS + 2;
-  localparam int LEVELS        = 6;
-  localparam int RESULT_STAGES = 4;
+  localparam int WIDTH          = 33;
+  localparam int DIGITS         = 8;
+  localparam int ROWS           = 2 * DIGITS + 2;
+  localparam int LEVELS         = 6;
+  localparam int RESULT_STAGES  = 4;
+  localparam int ADDRESS_STAGES = RESULT_STAGES - 1;
 
   // Twiddle W16^k as {rhe(2^14 cos), rhe(2^14 sin)}, whose imaginary part
   // is the negated sine
@@ -258,21 +259,23 @@ module rfix_butterfly (
   // ----------------------------------------------------------------------------
 
   // The write-back slot is fixed by the schedule, so finished results wait
-  // here until the sixth cycle after the read
-  logic        result_valid_q    [RESULT_STAGES];
-  logic [4:0]  result_address0_q [RESULT_STAGES];
-  logic [4:0]  result_address1_q [RESULT_STAGES];
+  // here until the sixth cycle after the read. The valid and the addresses
+  // leave one stage earlier, since the register file decodes them a cycle
+  // ahead of the data.
+  logic        result_valid_q    [ADDRESS_STAGES];
+  logic [4:0]  result_address0_q [ADDRESS_STAGES];
+  logic [4:0]  result_address1_q [ADDRESS_STAGES];
   logic [35:0] result_top_q      [RESULT_STAGES];
   logic [35:0] result_bottom_q   [RESULT_STAGES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < RESULT_STAGES; s++) begin
+      for (int s = 0; s < ADDRESS_STAGES; s++) begin
         result_valid_q[s] <= 1'b0;
       end
     end else begin
       result_valid_q[0] <= product_valid_q;
-      for (int s = 1; s < RESULT_STAGES; s++) begin
+      for (int s = 1; s < ADDRESS_STAGES; s++) begin
         result_valid_q[s] <= result_valid_q[s-1];
       end
     end
@@ -281,13 +284,18 @@ module rfix_butterfly (
   always_ff @(posedge clk) begin
     result_address0_q[0] <= product_address0_q;
     result_address1_q[0] <= product_address1_q;
-    result_top_q[0]      <= top;
-    result_bottom_q[0]   <= bottom;
-    for (int s = 1; s < RESULT_STAGES; s++) begin
+    for (int s = 1; s < ADDRESS_STAGES; s++) begin
       result_address0_q[s] <= result_address0_q[s-1];
       result_address1_q[s] <= result_address1_q[s-1];
-      result_top_q[s]      <= result_top_q[s-1];
-      result_bottom_q[s]   <= result_bottom_q[s-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_top_q[0]    <= top;
+    result_bottom_q[0] <= bottom;
+    for (int s = 1; s < RESULT_STAGES; s++) begin
+      result_top_q[s]    <= result_top_q[s-1];
+      result_bottom_q[s] <= result_bottom_q[s-1];
     end
   end
 
@@ -295,11 +303,11 @@ module rfix_butterfly (
   // Write ports
   // ----------------------------------------------------------------------------
 
-  assign write0_enable  = result_valid_q[RESULT_STAGES-1];
-  assign write0_address = result_address0_q[RESULT_STAGES-1];
-  assign write0_data    = result_top_q[RESULT_STAGES-1];
-  assign write1_enable  = result_valid_q[RESULT_STAGES-1];
-  assign write1_address = result_address1_q[RESULT_STAGES-1];
-  assign write1_data    = result_bottom_q[RESULT_STAGES-1];
+  assign write0_early_enable  = result_valid_q[ADDRESS_STAGES-1];
+  assign write0_early_address = result_address0_q[ADDRESS_STAGES-1];
+  assign write0_data          = result_top_q[RESULT_STAGES-1];
+  assign write1_early_enable  = result_valid_q[ADDRESS_STAGES-1];
+  assign write1_early_address = result_address1_q[ADDRESS_STAGES-1];
+  assign write1_data          = result_bottom_q[RESULT_STAGES-1];
 
 endmodule

@@ -15,14 +15,15 @@ module rfix_regfile (
   output logic [35:0] read1_data,
   output logic [35:0] read2_data,
 
-  input  logic        write0_enable,
-  input  logic [4:0]  write0_address,
+  // Write enables and addresses lead their data by one cycle
+  input  logic        write0_early_enable,
+  input  logic [4:0]  write0_early_address,
   input  logic [35:0] write0_data,
-  input  logic        write1_enable,
-  input  logic [4:0]  write1_address,
+  input  logic        write1_early_enable,
+  input  logic [4:0]  write1_early_address,
   input  logic [35:0] write1_data,
-  input  logic        write2_enable,
-  input  logic [4:0]  write2_address,
+  input  logic        write2_early_enable,
+  input  logic [4:0]  write2_early_address,
   input  logic [35:0] write2_data
 );
 
@@ -41,26 +42,44 @@ module rfix_regfile (
     logic        hit0;
     logic        hit1;
     logic        hit2;
+    logic        write_q;
+    logic        select1_q;
+    logic        select2_q;
     logic        entry_clk;
     logic [35:0] next_value;
     logic [35:0] value;
 
-    assign hit0 = write0_enable && (write0_address == 5'(i));
-    assign hit1 = write1_enable && (write1_address == 5'(i));
-    assign hit2 = write2_enable && (write2_address == 5'(i));
+    assign hit0 = write0_early_enable && (write0_early_address == 5'(i));
+    assign hit1 = write1_early_enable && (write1_early_address == 5'(i));
+    assign hit2 = write2_early_enable && (write2_early_address == 5'(i));
+
+    // The write selects are decoded a cycle ahead of the data, so that the
+    // clock gate and the 36 data muxes of an entry start from registers
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_q <= 1'b0;
+      end else begin
+        write_q <= hit0 | hit1 | hit2;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      select1_q <= hit1;
+      select2_q <= hit2;
+    end
 
     rfix_clock_gate u_gate (
       .clk         (clk),
-      .enable      (hit0 | hit1 | hit2),
+      .enable      (write_q),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     // Write priority
     always_comb begin
-      if (hit2) begin
+      if (select2_q) begin
         next_value = write2_data;
-      end else if (hit1) begin
+      end else if (select1_q) begin
         next_value = write1_data;
       end else begin
         next_value = write0_data;

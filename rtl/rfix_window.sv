@@ -15,8 +15,8 @@ module rfix_window (
   output logic        sample_read,
   input  logic [31:0] sample_data,
 
-  output logic        w2_enable,
-  output logic [4:0]  w2_address,
+  output logic        w2_early_enable,
+  output logic [4:0]  w2_early_address,
   output logic [35:0] w2_data
 );
 
@@ -101,7 +101,7 @@ module rfix_window (
 
   rfix_clock_gate u_gate (
     .clk         (clk),
-    .enable      (load_read | read_valid_q | coefficient_valid_q | w2_enable),
+    .enable      (load_read | read_valid_q | coefficient_valid_q),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
@@ -114,11 +114,9 @@ module rfix_window (
     if (!rst_n) begin
       read_valid_q        <= 1'b0;
       coefficient_valid_q <= 1'b0;
-      w2_enable           <= 1'b0;
     end else begin
       read_valid_q        <= load_read;
       coefficient_valid_q <= read_valid_q;
-      w2_enable           <= coefficient_valid_q;
     end
   end
 
@@ -222,8 +220,9 @@ module rfix_window (
   // Load port
   // ----------------------------------------------------------------------------
 
-  always_ff @(posedge window_clk) begin
-    w2_address <= coefficient_address_q;
-  end
+  // The register file decodes the load address a cycle ahead of the data,
+  // so the enable and the address leave from the coefficient stage
+  assign w2_early_enable  = coefficient_valid_q;
+  assign w2_early_address = coefficient_address_q;
 
 endmodule

@@ -13,6 +13,8 @@ module rfix_regfile_tb;
   logic        scan_en = 1'b0;
   logic [4:0]  read_address [3];
   logic [35:0] read_data    [3];
+  logic        early_enable  [3];
+  logic [4:0]  early_address [3];
   logic        write_enable  [3];
   logic [4:0]  write_address [3];
   logic [35:0] write_data    [3];
@@ -29,15 +31,15 @@ module rfix_regfile_tb;
     .read0_data     (read_data[0]),
     .read1_data     (read_data[1]),
     .read2_data     (read_data[2]),
-    .write0_enable  (write_enable[0]),
-    .write0_address (write_address[0]),
-    .write0_data    (write_data[0]),
-    .write1_enable  (write_enable[1]),
-    .write1_address (write_address[1]),
-    .write1_data    (write_data[1]),
-    .write2_enable  (write_enable[2]),
-    .write2_address (write_address[2]),
-    .write2_data    (write_data[2])
+    .write0_early_enable  (early_enable[0]),
+    .write0_early_address (early_address[0]),
+    .write0_data          (write_data[0]),
+    .write1_early_enable  (early_enable[1]),
+    .write1_early_address (early_address[1]),
+    .write1_data          (write_data[1]),
+    .write2_early_enable  (early_enable[2]),
+    .write2_early_address (early_address[2]),
+    .write2_data          (write_data[2])
   );
 
   // ----------------------------------------------------------------------------
@@ -73,6 +75,8 @@ module rfix_regfile_tb;
     end
     for (int p = 0; p < 3; p++) begin
       read_address[p]   = '0;
+      early_enable[p]   = 1'b0;
+      early_address[p]  = '0;
       write_enable[p]   = 1'b0;
       write_address[p]  = '0;
       write_data[p]     = '0;
@@ -103,11 +107,14 @@ module rfix_regfile_tb;
         expected_known[p] = known[address_q[p]];
       end
 
-      // Few addresses in one burst, so that ports meet often
+      // Few addresses in one burst, so that ports meet often. The enable
+      // and address of a write go to the ports one cycle ahead of its data.
       for (int p = 0; p < 3; p++) begin
         read_address[p]  = 5'(((cycle / 64) % 2 == 0) ? $urandom_range(3) : $urandom);
-        write_enable[p]  = 1'($urandom_range(2) != 0);
-        write_address[p] = 5'(((cycle / 64) % 2 == 0) ? $urandom_range(3) : $urandom);
+        write_enable[p]  = early_enable[p];
+        write_address[p] = early_address[p];
+        early_enable[p]  = 1'($urandom_range(2) != 0);
+        early_address[p] = 5'((((cycle + 1) / 64) % 2 == 0) ? $urandom_range(3) : $urandom);
         write_data[p]    = {$urandom, 4'($urandom)};
       end
 
@@ -147,26 +154,32 @@ module rfix_regfile_tb;
         old_value = {$urandom, 4'($urandom)};
         new_value = ~old_value;
 
+        // Enable and address ahead of the old datum
+        @(posedge clk);
+        #1;
+        for (int p = 0; p < 3; p++) begin
+          early_enable[p]  = 1'b0;
+          early_address[p] = 5'(e);
+        end
+        early_enable[w] = 1'b1;
+
         // Old datum written
         @(posedge clk);
         #1;
         for (int p = 0; p < 3; p++) begin
-          read_address[p]  = 5'(e);
-          write_enable[p]  = 1'b0;
-          write_address[p] = 5'(e);
-          write_data[p]    = old_value;
+          read_address[p] = 5'(e);
+          write_data[p]   = old_value;
         end
-        write_enable[w] = 1'b1;
 
         // New datum written while every port reads the entry
         @(posedge clk);
         #1;
-        write_data[w] = new_value;
+        early_enable[w] = 1'b0;
+        write_data[w]   = new_value;
 
         // Reads in the cycle of the write
         @(posedge clk);
         #1;
-        write_enable[w] = 1'b0;
         for (int p = 0; p < 3; p++) begin
           edge_checks++;
           if (read_data[p] !== old_value) begin
