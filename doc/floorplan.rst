@@ -1,0 +1,260 @@
+..
+   ----------------------------------------------------------------------------
+   floorplan.rst
+   Floorplan and clocking of rfix
+   ----------------------------------------------------------------------------
+
+9 Floorplan and clocking
+========================
+
+The block is placed flat in a 3:2 outline at 53% utilization. Five SRAMs
+sit flush with the core edges with their pins toward the logic, the
+north-east corner is kept free for a neighbouring process monitor, and every
+interface has its own edge. The floorplan is generated from the synthesized
+netlist by the floorplan generator of the flow, which finds the macros, the
+units and the output registers by query and writes the outline, the
+macro and pin placement, the keep-out and the placement region.
+
+9.1 Outline
+-----------
+
+The trial outline is sized from the first synthesis. Every flop is counted
+as its mux-D scan twin, and 3,000 cells of the average synthesized size are
+added for the clock tree and timing repair. The buffers that synthesis
+inserts are left out, because the floorplan step removes them. Utilization
+counts standard cells (fill and decap aside) and macros over the core area
+less the part of the keep-out that lies in the core. The figures of the
+trial are listed below.
+
+.. table:: Trial outline
+
+   ====================================================  ===============
+   Quantity                                              Value
+   ====================================================  ===============
+   Synthesized cells, buffers aside                      48,536
+   Their area                                            595,475 um2
+   Flops                                                 4,378
+   Scan growth (``sdfrbpq_1`` over ``dfrbpq_1``)         63,548 um2
+   Clock tree and repair, 3,000 cells of 12.27 um2       36,806 um2
+   SRAMs                                                 277,674 um2
+   Planned area                                          973,503 um2
+   Free core area                                        1,845,263 um2
+   Planned utilization                                   52.8%
+   Die                                                   1712.16 x 1141.56 um
+   Core margin, x and y                                  10.08 um, 11.34 um
+   Core                                                  1692.00 x 1118.88 um
+   Keep-out side, a fifth of the die height              228.31 um
+   ====================================================  ===============
+
+The height follows from the free core area, since the width is 1.5 times the
+height and the keep-out side a fifth of it. The height is then rounded up to
+whole rows of 3.78 um and the width to whole sites of 0.48 um. The margins
+are whole sites and rows, so the core corners fall on the placement grid,
+and they leave room for pins to reach the logic past macros that are flush
+with the core edge. The placed trial reached 54.6% before the
+clock tree, 1.8 points over the plan, so placement repair alone used the
+allowance. The outline is frozen at RTL freeze from the routed design, and
+the generator then takes the frozen die size instead of deriving it.
+
+9.2 Macros
+----------
+
+The macros follow the data flow from west to east. Each keeps R0 or MX, so
+its pins lie on a horizontal edge facing the logic, and each is flush with
+the core edge. Channels between macros, and between pair A and the keep-out,
+are 40.32 um, the smallest whole number of sites above 40 um. The
+placements of the trial are listed below.
+
+.. table:: SRAM placement
+
+   ====================================  ===========  =======  ====================  ====================================
+   Instance                              Edge         Orient   Lower left (um)       Reason
+   ====================================  ===========  =======  ====================  ====================================
+   ``u_input_buffer.u_input_sram``       west         MX       10.08, 173.88         input buffer above, south strip below
+   ``u_tile_buffer.u_tile_sram_a0``      north        R0       569.76, 1011.44       pair A, pins south
+   ``u_tile_buffer.u_tile_sram_a1``      north        R0       1026.72, 1011.44      ends 40.32 um west of the keep-out
+   ``u_tile_buffer.u_tile_sram_b0``      south        MX       828.48, 11.34         pair B, pins north
+   ``u_tile_buffer.u_tile_sram_b1``      south        MX       1285.44, 11.34        ends at the south-east corner
+   ====================================  ===========  =======  ====================  ====================================
+
+The input SRAM stands on a south strip as tall as pair B and its channel, so
+that pair B alone takes the south edge and the rest of that edge is free for
+the ring, scan, clock and reset pins. The strip holds the configuration ring.
+The three channels beside pair A and pair B carry wires only. Each is a hard
+placement blockage without rows, since cells there would sit far from their
+logic on rails that reach the grid only at the channel ends.
+The SRAMs block Metal1 to Metal4 over their area, so north-south wires pass
+only through the channels and over the macros on Metal5.
+
+Each SRAM's 32 read data registers, and the cells that feed them, are moved
+after global placement into the first two rows outside the macro's pin edge,
+each at the column of its ``A_DOUT`` pin. Detailed placement legalizes them
+there.
+
+9.3 Keep-out
+------------
+
+The keep-out is a square at the north-east corner of the die. Its west and
+south edges are rounded outward to the site and row grid, so it measures
+228.48 x 230.58 um, at least a fifth of the die height on each side. It
+holds a hard placement blockage, routing obstructions on every metal layer
+from Metal1 to TopMetal2, no rows and no pins. The power grid stops at its
+edges.
+
+9.4 Placement region
+--------------------
+
+The register file, butterfly, sequencer and window share one placement
+region west of the die centre, above the input SRAM's pins and their
+channel. Its area is the units' cell area with scan growth at a density of
+0.50, which leaves room for the placer's pin-density allowance and for
+repair buffers. The region fills the west edge up to the north core edge
+beside pair A, and runs east below pair A's channel for the rest of its
+area, to x = 1122.24 um in the trial. Other cells may also be placed inside
+it. The region shapes global placement and is removed before legalization,
+because repair and clock tree buffers join no group and the detailed placer
+keeps every other cell out of a group's region. In the trial the register
+file is placed in the middle of the region, with most of its cells between
+x = 268 and 1068 um and y = 463 and 830 um, the butterfly to its north-west,
+the window to its south-west and the sequencer to its south.
+
+The power stage lies east of the region, the detector and accumulator in
+the band between the tile pairs, the cluster logic south of them beside
+pair B, and the record output at the east edge below the keep-out. They follow their connections to the pins
+and macros and need no region of their own.
+
+9.5 Pins
+--------
+
+Each interface lies on one edge, in the range listed below. Pins on the
+west and east edges are on Metal3 and pins on the south edge on Metal2. The
+pin placer orders them within their range by the placed logic.
+
+.. table:: Pin ranges
+
+   ==================================================  ======  =========================================
+   Pins                                                Edge    Range
+   ==================================================  ======  =========================================
+   ``s_axis_*``                                        west    260 um from the input SRAM's top edge up
+   ``m_axis_*``                                        east    from 40 um above pair B to 40 um below the keep-out
+   ``scan_*``                                          south   west part of the gap west of pair B
+   ``ring_*``                                          south   middle of the gap
+   ``clk``, ``rst_n``                                  south   east end of the gap, nearest the die centre
+   ==================================================  ======  =========================================
+
+9.6 Power grid
+--------------
+
+The grid uses the layers listed below. Its TopMetal1 stripes are the block's
+supply pins. TopMetal2 is left to the top level and is not drawn.
+
+.. table:: Power grid
+
+   ==========  ==========  ==========  ========  ==========================================
+   Layer       Direction   Width       Pitch     Connects
+   ==========  ==========  ==========  ========  ==========================================
+   Metal1      horizontal  0.44 um     row       cell rails, up to TopMetal1
+   Metal5      horizontal  2.0 um      37.8 um   SRAM Metal4 pins below, TopMetal1 above
+   TopMetal1   vertical    2.2 um      30.24 um  block pins
+   ==========  ==========  ==========  ========  ==========================================
+
+The Metal1 rails run parallel to the Metal5 stripes, so they reach the grid
+only through the TopMetal1 stripes, which are therefore set close. Each tile
+SRAM is crossed by three stripes of each supply on Metal5, and the input SRAM
+by five. The static IR drop limit is 3% of the supply on each rail. A
+vectorless estimate on the placed trial, at the typical corner with the
+TopMetal1 stripes as sources, gave 1.45% on VDD and 1.48% on VSS at 236 mW.
+Sign-off measures the drop with the workload's activity.
+
+9.7 Clocks and constraints
+--------------------------
+
+The clocks of each mode are listed below. Sign-off reads one constraint file
+for each mode, and both read the budgets, derates and crossings that the
+modes share.
+
+.. table:: Clocks by mode
+
+   =======  ===================  ===================  =================================
+   Mode     ``clk``              ``ring_clk``         Case analysis
+   =======  ===================  ===================  =================================
+   func     8.333 ns             50 ns                ``scan_mode`` 0, ``scan_en`` 0
+   shift    50 ns                50 ns                ``scan_mode`` 1, ``scan_en`` 1
+   =======  ===================  ===================  =================================
+
+Setup uncertainty is 0.25 ns on ``clk`` and 1.5 ns on ``ring_clk``, hold
+uncertainty 0.05 ns on both, and cell and net delays are derated by 5%
+early and late. Every input is driven by ``sg13g2_buf_4``, every output
+sees 10 fF and the record outputs 20 fF. Port delays count from the mean
+clock arrival at the registers, as measured once the tree is built.
+
+.. table:: Port budgets
+
+   ==================================================  ===========  =========  ======
+   Ports                                               Clock        Budget     Modes
+   ==================================================  ===========  =========  ======
+   ``s_axis_*``                                        ``clk``      3.3 ns     both
+   ``m_axis_*``                                        ``clk``      4.6 ns     both
+   ``ring_din``, ``ring_shift``, ``ring_update``       ``ring_clk`` 22 ns      both
+   ``ring_dout``                                       ``ring_clk`` 22 ns      both
+   ``scan_in[6:0]``, ``scan_out[6:0]``                 ``clk``      22 ns      shift
+   ``scan_in[7]``, ``scan_out[7]``                     ``ring_clk`` 22 ns      shift
+   ==================================================  ===========  =========  ======
+
+The minimum delay of every budget is 0. The exceptions are listed below, and
+each has its reason beside it in the constraint files. No path is cut
+entirely.
+
+.. table:: Timing exceptions
+
+   ===============================================  ====================================  ======
+   Paths                                            Bound                                 Modes
+   ===============================================  ====================================  ======
+   ``rst_n`` to its reset synchronizer              one ``clk`` period, no hold check     both
+   ``ring_rst_n`` to its reset synchronizer         one ``ring_clk`` period, no hold      both
+   ``ring_clk`` to ``clk`` (request, shadow)        one ``clk`` period, no hold check     both
+   ``clk`` to ``ring_clk`` (acknowledge, status)    one ``clk`` period, no hold check     both
+   ``scan_in`` to the chain heads                   one ``clk`` period, no hold check     func
+   ===============================================  ====================================  ======
+
+The crossing bounds ignore clock latency. One ``clk`` period keeps the
+shadow and status words settled well before the two-flop synchronizer
+passes the request or acknowledge that qualifies them.
+
+The implementation flow reads its own constraint file, which is the
+functional mode with ``scan_en`` left free. Shift paths and the enable tree
+then get hold repair at the functional period, and ``scan_en`` has six
+functional periods for setup, about one shift cycle. After the clock tree is
+built the flow reads its constraints again, so that port delays count from
+the tree's mean arrival.
+
+9.8 Clock tree
+--------------
+
+The tree is built for the Liberty fanout limit of 8, which binds clock nets
+too. Sinks are clustered by eight at most within 60 um, with buffers every
+100 um on the trunk. Timing is repaired after the tree against the
+constraints read again, with setup and hold at the slow and fast corners
+together.
+
+9.9 Scan
+--------
+
+Every flop is replaced by its mux-D scan twin after the floorplan is made
+and before the power grid is built. After global placement the chains are
+stitched by location: the flops of each clock domain are ordered in
+serpentine bands of eight rows from south to north, and the ``clk`` domain
+is cut into seven chains of equal length. Chain 7 holds the ``ring_clk``
+domain. A synchronizer's first stage is always followed by its own second
+stage, so it feeds no other flop and never ends a chain. Each chain's tail
+takes the place of ``scan_in`` at the input of the gate that drives
+``scan_out``, so ``scan_out`` stays low while ``scan_mode`` is 0.
+
+.. table:: Scan chains of the trial
+
+   =======  ============  =======
+   Chain    Domain        Flops
+   =======  ============  =======
+   0 to 6   ``clk``       615 or 616
+   7        ``ring_clk``  68
+   =======  ============  =======

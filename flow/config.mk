@@ -1,0 +1,107 @@
+# ----------------------------------------------------------------------------
+# config.mk
+# ORFS settings of the rfix block
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = rfix
+export DESIGN_NICKNAME = rfix
+export PLATFORM        = ihp-sg13g2
+
+export RFIX_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export RFIX_FLOW_DIR  = $(RFIX_ROOT)/flow
+export RFIX_BUILD    ?= $(RFIX_ROOT)/build/flow
+
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS  = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+# The file list of design.json, else every file in rtl/
+RFIX_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(RFIX_ROOT)/design.json'))['files']))" 2>/dev/null)
+ifeq ($(strip $(RFIX_FILES)),)
+  RFIX_FILES = $(patsubst $(RFIX_ROOT)/%,%,$(sort $(wildcard $(RFIX_ROOT)/rtl/*.sv)))
+endif
+export VERILOG_FILES ?= $(addprefix $(RFIX_ROOT)/,$(RFIX_FILES))
+
+export SDC_FILE               = $(RFIX_FLOW_DIR)/rfix_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# ----------------------------------------------------------------------------
+# Libraries and macros
+# ----------------------------------------------------------------------------
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# Synthesis maps against the slow corner, which sets the clock
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 1
+
+export SYNTH_CANONICALIZE_TCL = $(RFIX_FLOW_DIR)/synth_keep.tcl
+export POST_SYNTH_TCL         = $(RFIX_FLOW_DIR)/synth_names.tcl
+
+# The reciprocal table is a 6,400-bit constant array that maps to logic
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline and margin written by floorplan.py from the synthesized netlist
+-include $(RFIX_BUILD)/floorplan/outline.mk
+
+export REMOVE_ABC_BUFFERS  = 1
+export MAKE_TRACKS         = $(RFIX_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL       = $(RFIX_FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL  = $(RFIX_FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(RFIX_BUILD)/floorplan/rfix_floorplan.tcl
+export TAPCELL_TCL         = $(RFIX_FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(RFIX_FLOW_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         ?= 0.62
+export IO_CONSTRAINTS         = $(RFIX_BUILD)/floorplan/rfix_pins.tcl
+export POST_GLOBAL_PLACE_TCL  = $(RFIX_FLOW_DIR)/global_place_post.tcl
+export PRE_DETAIL_PLACE_TCL   = $(RFIX_FLOW_DIR)/detail_place_pre.tcl
+export POST_DETAIL_PLACE_TCL  = $(RFIX_FLOW_DIR)/detail_place_post.tcl
+export SETUP_SLACK_MARGIN     = 0.0
+export HOLD_SLACK_MARGIN      = 0.02
+export TNS_END_PERCENT        = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 60
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(RFIX_FLOW_DIR)/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

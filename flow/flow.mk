@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------------
+# flow.mk
+# Implementation flow targets of rfix
+# ----------------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+SIGNOFF      ?= signoff
+OPENROAD     ?= openroad
+FLOW_CORES   ?= 8
+FLOW_BUILD   := build/flow
+FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/rfix/base
+FLOW_LOGS    := $(FLOW_BUILD)/logs/ihp-sg13g2/rfix/base
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+       NUM_CORES=$(FLOW_CORES)
+
+.PHONY: synth floorplan place cts route final ci-flow floorplan-check floorplan-check-damaged early flow-clean
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# ORFS copies only the top constraint file, so a change to any of them
+# starts again from synthesis
+synth:
+	@if [ -n "$$(find flow -name '*.sdc' -newer $(FLOW_RESULTS)/1_2_yosys.sdc 2>/dev/null)" ]; then \
+	  rm -f $(FLOW_RESULTS)/clock_period.txt; \
+	fi
+	$(ORFS) synth
+
+floorplan: synth
+	$(OPENROAD) -python -exit flow/floorplan.py $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/floorplan
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Through global placement, with the scan chains stitched
+ci-flow: floorplan
+	$(ORFS) 3_3_place_gp
+	for mode in func shift; do \
+	  CI_MODE=$$mode $(OPENROAD) -exit -no_init -threads 1 flow/ci_checks.tcl 2>&1 | tee $(FLOW_LOGS)/ci_$$mode.log; \
+	  grep -q "^CI CHECKS PASS" $(FLOW_LOGS)/ci_$$mode.log || exit 1; \
+	done
+
+floorplan-check:
+	$(OPENROAD) -python -exit flow/check_floorplan.py $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# The same check must reject a damaged copy of the placed design
+floorplan-check-damaged:
+	$(OPENROAD) -exit -no_init tests/cases/floorplan/damage.tcl
+	! $(OPENROAD) -python -exit flow/check_floorplan.py $(FLOW_BUILD)/cases/damaged.odb
+
+early:
+	$(SIGNOFF) run signoff/rfix.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_BUILD)/floorplan
