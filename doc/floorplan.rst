@@ -31,13 +31,13 @@ trial are listed below.
    ====================================================  ===============
    Quantity                                              Value
    ====================================================  ===============
-   Synthesized cells, buffers aside                      48,536
-   Their area                                            595,475 um2
-   Flops                                                 4,378
-   Scan growth (``sdfrbpq_1`` over ``dfrbpq_1``)         63,548 um2
-   Clock tree and repair, 3,000 cells of 12.27 um2       36,806 um2
+   Synthesized cells, buffers aside                      46,147
+   Their area                                            592,944 um2
+   Flops                                                 4,457
+   Scan growth (``sdfrbpq_1`` over ``dfrbpq_1``)         64,694 um2
+   Clock tree and repair, 3,000 cells of 12.85 um2       38,547 um2
    SRAMs                                                 277,674 um2
-   Planned area                                          973,503 um2
+   Planned area                                          973,859 um2
    Free core area                                        1,845,263 um2
    Planned utilization                                   52.8%
    Die                                                   1712.16 x 1141.56 um
@@ -51,10 +51,11 @@ height and the keep-out side a fifth of it. The height is then rounded up to
 whole rows of 3.78 um and the width to whole sites of 0.48 um. The margins
 are whole sites and rows, so the core corners fall on the placement grid,
 and they leave room for pins to reach the logic past macros that are flush
-with the core edge. The placed trial reached 54.6% before the
-clock tree, 1.8 points over the plan, so placement repair alone used the
-allowance. The outline is frozen at RTL freeze from the routed design, and
-the generator then takes the frozen die size instead of deriving it.
+with the core edge. The placed trial reached 54.6% before the clock tree,
+1.8 points over the plan, so placement repair alone used the allowance, and
+58.3% after the tree and its hold repair. The outline is frozen at RTL
+freeze from the routed design, and the generator then takes the frozen die
+size instead of deriving it.
 
 9.2 Macros
 ----------
@@ -110,12 +111,12 @@ channel. Its area is the units' cell area with scan growth at a density of
 0.50, which leaves room for the placer's pin-density allowance and for
 repair buffers. The region fills the west edge up to the north core edge
 beside pair A, and runs east below pair A's channel for the rest of its
-area, to x = 1122.24 um in the trial. Other cells may also be placed inside
+area, to x = 1117.92 um in the trial. Other cells may also be placed inside
 it. The region shapes global placement and is removed before legalization,
 because repair and clock tree buffers join no group and the detailed placer
 keeps every other cell out of a group's region. In the trial the register
 file is placed in the middle of the region, with most of its cells between
-x = 268 and 1068 um and y = 463 and 830 um, the butterfly to its north-west,
+x = 314 and 1069 um and y = 452 and 811 um, the butterfly to its north-west,
 the window to its south-west and the sequencer to its south.
 
 The power stage lies east of the region, the detector and accumulator in
@@ -163,7 +164,7 @@ only through the TopMetal1 stripes, which are therefore set close. Each tile
 SRAM is crossed by three stripes of each supply on Metal5, and the input SRAM
 by five. The static IR drop limit is 3% of the supply on each rail. A
 vectorless estimate on the placed trial, at the typical corner with the
-TopMetal1 stripes as sources, gave 1.45% on VDD and 1.48% on VSS at 236 mW.
+TopMetal1 stripes as sources, gave 2.39% on VDD and 0.90% on VSS at 267 mW.
 Sign-off measures the drop with the workload's activity.
 
 9.7 Clocks and constraints
@@ -190,16 +191,16 @@ clock arrival at the registers, as measured once the tree is built.
 
 .. table:: Port budgets
 
-   ==================================================  ===========  =========  ======
-   Ports                                               Clock        Budget     Modes
-   ==================================================  ===========  =========  ======
-   ``s_axis_*``                                        ``clk``      3.3 ns     both
-   ``m_axis_*``                                        ``clk``      4.6 ns     both
-   ``ring_din``, ``ring_shift``, ``ring_update``       ``ring_clk`` 22 ns      both
-   ``ring_dout``                                       ``ring_clk`` 22 ns      both
-   ``scan_in[6:0]``, ``scan_out[6:0]``                 ``clk``      22 ns      shift
-   ``scan_in[7]``, ``scan_out[7]``                     ``ring_clk`` 22 ns      shift
-   ==================================================  ===========  =========  ======
+   ===============================================  ============  ======  ======
+   Ports                                            Clock         Budget  Modes
+   ===============================================  ============  ======  ======
+   ``s_axis_*``                                     ``clk``       3.3 ns  both
+   ``m_axis_*``                                     ``clk``       4.6 ns  both
+   ``ring_din``, ``ring_shift``, ``ring_update``    ``ring_clk``  22 ns   both
+   ``ring_dout``                                    ``ring_clk``  22 ns   both
+   ``scan_in[6:0]``, ``scan_out[6:0]``              ``clk``       22 ns   shift
+   ``scan_in[7]``, ``scan_out[7]``                  ``ring_clk``  22 ns   shift
+   ===============================================  ============  ======  ======
 
 The minimum delay of every budget is 0. The exceptions are listed below, and
 each has its reason beside it in the constraint files. No path is cut
@@ -255,6 +256,6 @@ takes the place of ``scan_in`` at the input of the gate that drives
    =======  ============  =======
    Chain    Domain        Flops
    =======  ============  =======
-   0 to 6   ``clk``       615 or 616
+   0 to 6   ``clk``       626 or 627
    7        ``ring_clk``  68
    =======  ============  =======

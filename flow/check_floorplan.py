@@ -185,8 +185,10 @@ check(routing <= obstructed, f"keep-out closed to routing on {', '.join(sorted(r
 rows_inside = [row.getName() for row in block.getRows() if overlaps(row.getBBox(), keepout)]
 check(not rows_inside, f"no rows in the keep-out ({len(rows_inside)} found)")
 
-# A globally placed cell may overhang the edge until legalization, so cells
-# are held by their centres and macros by their outlines
+# A globally placed cell may lie up to a row past the edge until
+# legalization, which has no rows inside to put it on. Cells are held by
+# their centres with that allowance, and macros by their outlines.
+allowance = 3780
 cells_inside = []
 for inst in block.getInsts():
     box = inst.getBBox()
@@ -195,7 +197,7 @@ for inst in block.getInsts():
     else:
         x = (box.xMin() + box.xMax()) // 2
         y = (box.yMin() + box.yMax()) // 2
-        inside = keepout[0] <= x < keepout[2] and keepout[1] <= y < keepout[3]
+        inside = x >= keepout[0] + allowance and y >= keepout[1] + allowance
     if inst.isPlaced() and inside:
         cells_inside.append(inst.getName())
 check(not cells_inside, f"no cell centres or macros in the keep-out ({len(cells_inside)} found)")
