@@ -59,3 +59,15 @@ include flow/flow.mk
 # ------------------------------------------------------------------------------
 
 test: model-check schedule-check vectors-check fft-bench unit-benches reset-x mutants ci-flow early floorplan-check
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+.PHONY: regfile-report layout-picture
+
+regfile-report:
+	openroad -exit -no_init flow/regfile_report.tcl
+
+layout-picture:
+	$${PYTHON_EXE:-python3} flow/layout_picture.py build/flow/results/ihp-sg13g2/rfix/base/3_place.odb runs/placed_trial.png

@@ -502,8 +502,4 @@ synchronizer. ``scan_mode`` bypasses both reset synchronizers, and
 ``scan_out`` is held low unless ``scan_mode`` is high, so it is constant in
 the functional mode.
 
-9 Floorplan and clocking
-========================
-
-The floorplan, its sizes and margins, the pin sides and the clock structure
-are derived in the floorplan specification.
+.. include:: floorplan.rst
