@@ -58,7 +58,7 @@ include flow/flow.mk
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: model-check schedule-check vectors-check fft-bench unit-benches reset-x mutants ci-flow early floorplan-check
+test: model-check schedule-check vectors-check fft-bench unit-benches reset-x mutants ci-flow early floorplan-check floorplan-check-damaged
 
 # ------------------------------------------------------------------------------
 # Reports

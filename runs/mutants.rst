@@ -166,3 +166,30 @@ counted as survivors. Mutant 12 of the default draw is caught only by the
 register file testbench, which the sign-off check does not run. The
 top-level testbench was not changed, since none of the six survivors has an
 input sequence that shows it there.
+
+4 Draw at one lane
+==================
+
+After ``LANES`` was set to 1 and the register file's write selects were
+registered, the default draw was run again by the CI command (``make
+mutants``, fourteen threads). It caught 26 of 30 over all modules and 19 of 20
+in control logic (2 more proved equivalent), so both bars still pass. Its
+survivors are listed below with their verdicts, which were reached by
+reading the RTL and were not run as separate tests.
+
+.. table:: Survivors of the draw at one lane
+
+   ===  ===================================================  =====================================================
+   No.  Mutant                                               Verdict
+   ===  ===================================================  =====================================================
+   3    accumulator ``term_valid`` loses its reset           as Section 2.1
+   12   register file entry 7 on the inverted ``clk``        as Section 2.2, caught by the register file testbench
+   17   ``scan_out`` placeholder bit stuck at 0              as Section 2.3
+   21   tile SRAM A also read while pair B is in use         as Section 2.4
+   104  the idle window counter starts at slot 16, not 0     not visible: an idle sequencer then runs empty half
+                                                             windows and checks its start every 16 cycles, which
+                                                             delays a window by up to 16 cycles and changes no
+                                                             record; the specification gives no latency to test
+   109  register file ``write_q`` of entry 25 loses its      not visible: the select is rewritten at the first
+        reset                                                edge after reset, before any read of the entry
+   ===  ===================================================  =====================================================
