@@ -238,6 +238,20 @@ too. Sinks are clustered by eight at most within 60 um, with buffers every
 constraints read again, with setup and hold at the slow and fast corners
 together.
 
+The SRAM clock pins are kept out of the tree while it is built, because the
+tree builder would balance them with the registers. Each SRAM is then given
+its own clock buffer beside its clock pin, fed from the ungated ``clk`` tree
+net within 300 um whose arrival comes nearest to the mean arrival at the
+registers within 300 um of the pin, less the planned lead of 0.5 ns and an
+allowance of 0.15 ns for the new buffer. Only nets with fewer than eight
+loads are taken, so the fanout limit holds. The lead pays for the hold
+that the SRAM address and data inputs need (0.85 to 0.89 ns at the slow
+corner, 0.34 ns at the fast one, by the kit's Liberty) and lengthens the read
+path's window, while the SRAM inputs' setup has several nanoseconds to
+spare. The lead that each
+SRAM reaches is listed in the run records, since the tree's levels are
+about 0.1 ns apart.
+
 9.9 Scan
 --------
 

@@ -7,16 +7,17 @@ FLOW_HOME    ?= /opt/orfs/flow
 SIGNOFF      ?= signoff
 OPENROAD     ?= openroad
 FLOW_CORES   ?= 8
-FLOW_BUILD   := build/flow
+FLOW_BUILD   ?= build/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/rfix/base
 FLOW_LOGS    := $(FLOW_BUILD)/logs/ihp-sg13g2/rfix/base
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+       RFIX_BUILD=$(CURDIR)/$(FLOW_BUILD) \
        NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place cts route final ci-flow floorplan-check floorplan-check-damaged early flow-clean
+.PHONY: synth floorplan place cts groute route final ci-flow floorplan-check floorplan-check-damaged early flow-clean
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -39,6 +40,9 @@ place: floorplan
 
 cts: place
 	$(ORFS) cts
+
+groute: cts
+	$(ORFS) grt
 
 route: cts
 	$(ORFS) route
