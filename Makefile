@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/rfix.toml
 JOBS    ?= 8
 
-.PHONY: all test model-check schedule-check vectors-check fft-bench unit-benches reset-x bench mutants \
+.PHONY: all test model-check schedule-check vectors-check fft-bench unit-benches reset-x bench mutants coverage function \
         early floorplan-check signoff help
 
 all: test
@@ -48,6 +48,13 @@ bench:
 mutants:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
 
+coverage:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage --out build/signoff/coverage
+
+# Bench, mutants and coverage in one run, as CI takes them
+function:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function
+
 # ------------------------------------------------------------------------------
 # Flow
 # ------------------------------------------------------------------------------
@@ -58,7 +65,75 @@ include flow/flow.mk
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: model-check schedule-check vectors-check fft-bench unit-benches reset-x mutants ci-flow early floorplan-check floorplan-check-damaged
+test: model-check schedule-check vectors-check fft-bench unit-benches reset-x function ci-flow early floorplan-check floorplan-check-damaged
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+.PHONY: scan-sim scan-sim-damaged
+
+NETLIST ?= $(FLOW_RESULTS)/6_final.v
+
+scan-sim:
+	bash tb/scan/run.sh $(NETLIST)
+
+# The same simulation must reject a damaged copy of the netlist
+scan-sim-damaged:
+	mkdir -p build/scan_sim
+	$(PYTHON) tests/cases/scan/damage.py $(NETLIST) build/scan_sim/damaged.v
+	bash tb/scan/run.sh build/scan_sim/damaged.v | tee build/scan_sim/damaged.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q '^chain 5 .* FAIL$$' build/scan_sim/damaged.log
+	grep -q ' is in no chain$$' build/scan_sim/damaged.log
+	grep -qx 'SCAN SHIFT FAIL' build/scan_sim/damaged.log
+
+# ------------------------------------------------------------------------------
+# Clock and layout checks
+# ------------------------------------------------------------------------------
+
+.PHONY: clock-report clock-report-damaged layout-check layout-check-damaged
+
+CHECK_BUILD := build/own_checks
+
+clock-report:
+	openroad -exit -no_init flow/clock_report.tcl
+
+# The damaged copy has no matching SPEF, so it is timed on estimates
+clock-report-damaged:
+	openroad -exit -no_init tests/cases/clock/damage.tcl
+	! CLOCK_ODB=$(CHECK_BUILD)/cases/clock_damaged.odb CLOCK_ESTIMATE=1 CLOCK_OUTPUT=$(CHECK_BUILD)/cases/clock \
+	  openroad -exit -no_init flow/clock_report.tcl > $(CHECK_BUILD)/clock_damaged.log 2>&1
+	grep -q "^FAIL  slow func: .*/A_CLK slew .* over the Liberty limit" $(CHECK_BUILD)/clock_damaged.log
+
+layout-check:
+	openroad -python -exit flow/check_floorplan.py $(FLOW_RESULTS)/6_final.odb --final --gds $(FLOW_RESULTS)/6_final.gds
+
+layout-check-damaged:
+	openroad -exit -no_init tests/cases/floorplan/damage_final.tcl
+	$${PYTHON_EXE:-python3} tests/cases/floorplan/damage_gds.py $(FLOW_RESULTS)/6_final.gds $(CHECK_BUILD)/cases/damaged.gds
+	! openroad -python -exit flow/check_floorplan.py $(CHECK_BUILD)/cases/damaged_final.odb --final \
+	  --gds $(CHECK_BUILD)/cases/damaged.gds > $(CHECK_BUILD)/layout_damaged.log 2>&1
+	grep -q "^FAIL  no wires in the keep-out" $(CHECK_BUILD)/layout_damaged.log
+	grep -q "^FAIL  no cells or macros in the keep-out" $(CHECK_BUILD)/layout_damaged.log
+	grep -q "^FAIL  signal wires on Metal1 to Metal5 only" $(CHECK_BUILD)/layout_damaged.log
+	grep -q "^FAIL  no TopMetal2 or TopVia2 shapes in the GDS" $(CHECK_BUILD)/layout_damaged.log
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Every stage to GDS, then the whole sign-off and the project's own checks.
+# Each runs even when an earlier one fails, and the target fails at the end.
+OWN_CHECKS := reset-x scan-sim scan-sim-damaged clock-report clock-report-damaged \
+              layout-check layout-check-damaged regfile-report
+
+signoff: final
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/rfix || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -67,7 +142,7 @@ test: model-check schedule-check vectors-check fft-bench unit-benches reset-x mu
 .PHONY: regfile-report layout-picture
 
 regfile-report:
-	openroad -exit -no_init flow/regfile_report.tcl
+	REGFILE_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init flow/regfile_report.tcl
 
 layout-picture:
 	$${PYTHON_EXE:-python3} flow/layout_picture.py build/flow/results/ihp-sg13g2/rfix/base/3_place.odb runs/placed_trial.png
