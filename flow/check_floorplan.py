@@ -4,10 +4,16 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import os
 import re
+import subprocess
 import sys
+import xml.etree.ElementTree
 
-import odb
+try:
+    import odb
+except ImportError:
+    odb = None
 
 UTILIZATION = 53.0
 TOLERANCE   = 3.0
@@ -15,6 +21,9 @@ CHANNEL     = 40.0
 CLK_CHAINS  = 7
 
 SOUTH_PORTS = re.compile(r"^(clk|rst_n|ring_.*|scan_.*)$")
+
+# Hold repair puts delay cells into the chains beside the buffers
+REPEATERS = ("sg13g2_buf_", "sg13g2_dlygate")
 
 failures = []
 passes = []
@@ -30,6 +39,14 @@ def um(value):
 
 def overlaps(box, area):
     return box.xMax() > area[0] and box.xMin() < area[2] and box.yMax() > area[1] and box.yMin() < area[3]
+
+
+def level(shape):
+    """Routing level of a wire, or of a via's top layer."""
+    if shape.isVia():
+        via = shape.getTechVia() or (shape.getBlockVia() if isinstance(shape, odb.dbSBox) else shape.getVia())
+        return via.getTopLayer().getRoutingLevel()
+    return shape.getTechLayer().getRoutingLevel()
 
 
 # ----------------------------------------------------------------------------
@@ -63,7 +80,7 @@ def past_buffers(net):
     while True:
         following = None
         for iterm in net.getITerms():
-            if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith("sg13g2_buf_"):
+            if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith(REPEATERS):
                 following = iterm.getInst().getFirstOutput().getNet()
         if following is None:
             return net
@@ -100,7 +117,7 @@ def scan_loads(net):
                 continue
             if iterm.getMTerm().getName() == "SCD":
                 loads.append(iterm.getInst())
-            elif iterm.getInst().getMaster().getName().startswith("sg13g2_buf_"):
+            elif iterm.getInst().getMaster().getName().startswith(REPEATERS):
                 nets.append(iterm.getInst().getFirstOutput().getNet())
     return loads
 
@@ -139,17 +156,59 @@ def trace_chains(block):
 
 
 # ----------------------------------------------------------------------------
+# GDS layers
+# ----------------------------------------------------------------------------
+
+def kit_layers(path, names):
+    """GDS layer numbers of the kit's layer names, from its layer properties."""
+    numbers = set()
+    for entry in xml.etree.ElementTree.parse(path).getroot().iter("properties"):
+        name = entry.findtext("name") or ""
+        found = re.match(r"^(\d+)/\d+", entry.findtext("source") or "")
+        if found and name.split(".")[0] in names:
+            numbers.add(int(found.group(1)))
+    return numbers
+
+
+def count_shapes(path, numbers):
+    """Print the shapes on the given layer numbers of a GDS, through the hierarchy."""
+    import klayout.db
+    layout = klayout.db.Layout()
+    layout.read(path)
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer in numbers:
+            count = 0
+            for top in layout.top_cells():
+                shapes = top.begin_shapes_rec(index)
+                while not shapes.at_end():
+                    count += 1
+                    shapes.next()
+            print(f"{info.layer}/{info.datatype} {count}")
+    print("end")
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 parser = argparse.ArgumentParser()
-parser.add_argument("odb")
+parser.add_argument("layout", help="database, or a GDS with --count-layers")
 parser.add_argument("--config", default="flow/config.mk")
 parser.add_argument("--pdn", default="flow/pdn.tcl")
+parser.add_argument("--final", action="store_true", help="hold the routed layout too")
+parser.add_argument("--gds", help="GDS of the final layout")
+parser.add_argument("--count-layers", help=argparse.SUPPRESS)
 args = parser.parse_args()
 
+if args.count_layers:
+    count_shapes(args.layout, {int(number) for number in args.count_layers.split(",")})
+    sys.exit(0)
+if args.final and not args.gds:
+    parser.error("--final needs --gds")
+
 database = odb.dbDatabase.create()
-odb.read_db(database, args.odb)
+odb.read_db(database, args.layout)
 block = database.getChip().getBlock()
 
 die = block.getDieArea()
@@ -187,12 +246,13 @@ check(not rows_inside, f"no rows in the keep-out ({len(rows_inside)} found)")
 
 # A globally placed cell may lie up to a row past the edge until
 # legalization, which has no rows inside to put it on. Cells are held by
-# their centres with that allowance, and macros by their outlines.
+# their centres with that allowance, and macros by their outlines. The
+# final layout holds every cell by its outline.
 allowance = 3780
 cells_inside = []
 for inst in block.getInsts():
     box = inst.getBBox()
-    if inst.getMaster().isBlock():
+    if inst.getMaster().isBlock() or args.final:
         inside = overlaps(box, keepout)
     else:
         x = (box.xMin() + box.xMax()) // 2
@@ -200,19 +260,40 @@ for inst in block.getInsts():
         inside = x >= keepout[0] + allowance and y >= keepout[1] + allowance
     if inst.isPlaced() and inside:
         cells_inside.append(inst.getName())
-check(not cells_inside, f"no cell centres or macros in the keep-out ({len(cells_inside)} found)")
+if args.final:
+    named = ": " + " ".join(cells_inside[:3]) if cells_inside else ""
+    check(not cells_inside, f"no cells or macros in the keep-out ({len(cells_inside)} found{named})")
+else:
+    check(not cells_inside, f"no cell centres or macros in the keep-out ({len(cells_inside)} found)")
 
+# Signal shapes above Metal5 are counted in the same pass. A path shape is
+# read before the next one is fetched, because its proxy does not keep the
+# path alive.
+top_signal_level = database.getTech().findLayer("Metal5").getRoutingLevel()
 wires_inside = 0
+high_signals = {}
+
+
+def tally(net, shape):
+    global wires_inside
+    wires_inside += overlaps(shape, keepout)
+    if args.final and net.getSigType() not in ("POWER", "GROUND") and level(shape) > top_signal_level:
+        high_signals[net.getName()] = high_signals.get(net.getName(), 0) + 1
+
+
 for net in block.getNets():
     for swire in net.getSWires():
-        wires_inside += sum(1 for box in swire.getWires() if overlaps(box, keepout))
+        for box in swire.getWires():
+            tally(net, box)
     wire = net.getWire()
     if wire is not None:
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(wire)
-        shape = odb.dbShape()
-        while shapes.next(shape):
-            wires_inside += overlaps(shape.getBox(), keepout)
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        while paths.getNextPath(path):
+            segment = odb.dbWirePathShape()
+            while paths.getNextShape(segment):
+                tally(net, segment.shape)
 check(wires_inside == 0, f"no wires in the keep-out ({wires_inside} found)")
 
 pins_inside = [bterm.getName() for bterm in block.getBTerms() for bpin in bterm.getBPins()
@@ -227,7 +308,7 @@ cell_area = 0
 macro_area = 0
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.isFiller() or master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
+    if master.isFiller() or master.getType() == "CORE_WELLTAP" or master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
         continue
     area = master.getWidth() * master.getHeight()
     if master.isBlock():
@@ -281,6 +362,11 @@ if sorted(macros) == ["a0", "a1", "b0", "b1", "input"]:
             check(max(gap_x, gap_y) >= CHANNEL * 1000 - 1,
                   f"SRAMs {first} and {second} {um(max(gap_x, gap_y)):.2f} um apart")
 
+if args.final:
+    for name, box in sorted(boxes.items()):
+        gap = max(keepout[0] - box.xMax(), keepout[1] - box.yMax())
+        check(gap >= CHANNEL * 1000 - 1, f"SRAM {name} {um(gap):.2f} um from the keep-out")
+
 # ----------------------------------------------------------------------------
 # Pin sides
 # ----------------------------------------------------------------------------
@@ -321,6 +407,34 @@ for net in block.getNets():
             if not box.isVia() and box.getTechLayer().getName() == "TopMetal2":
                 top_metal2 += 1
 check(top_metal2 == 0, f"no TopMetal2 shapes in the grid ({top_metal2} found)")
+
+if args.final:
+    named = ": " + " ".join(sorted(high_signals)[:3]) if high_signals else ""
+    check(not high_signals, f"signal wires on Metal1 to Metal5 only ({sum(high_signals.values())} shapes above{named})")
+    high_pins = {bterm.getName() for bterm in block.getBTerms() for bpin in bterm.getBPins()
+                 for box in bpin.getBoxes()
+                 if bterm.getSigType() not in ("POWER", "GROUND") and level(box) > top_signal_level}
+    check(not high_pins, f"signal pins on Metal1 to Metal5 only ({len(high_pins)} above)")
+
+# ----------------------------------------------------------------------------
+# Final GDS
+# ----------------------------------------------------------------------------
+
+# klayout is read by the kit's Python, so the shapes are counted in a
+# process of its own
+if args.final:
+    layer_file = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp")
+    numbers = kit_layers(layer_file, {"TopMetal2", "TopVia2"})
+    check(len(numbers) == 2, f"TopMetal2 and TopVia2 found in {layer_file} as layers {sorted(numbers)}")
+    command = [os.environ.get("PYTHON_EXE", "python3"), os.path.abspath(__file__), args.gds,
+               "--count-layers", ",".join(str(number) for number in sorted(numbers))]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=1800)
+    counted = dict(re.findall(r"^(\d+/\d+) (\d+)$", result.stdout, re.M))
+    complete = result.returncode == 0 and result.stdout.rstrip().endswith("end")
+    check(complete, f"GDS {args.gds} read{'' if complete else ': ' + (result.stderr.strip().splitlines() or [''])[-1]}")
+    shapes = sum(int(count) for count in counted.values())
+    named = " on " + " ".join(sorted(layer for layer, count in counted.items() if int(count))) if shapes else ""
+    check(complete and shapes == 0, f"no TopMetal2 or TopVia2 shapes in the GDS ({shapes} found{named})")
 
 # ----------------------------------------------------------------------------
 # Scan chains
