@@ -27,7 +27,9 @@ module rfix_butterfly (
   localparam int DIGITS         = 8;
   localparam int ROWS           = 2 * DIGITS + 2;
   localparam int LEVELS         = 6;
-  localparam int RESULT_STAGES  = 4;
+  localparam int SPLIT_LEVEL    = 3;
+  localparam int SPLIT_ROWS     = 6;
+  localparam int RESULT_STAGES  = 3;
   localparam int ADDRESS_STAGES = RESULT_STAGES - 1;
 
   // Twiddle W16^k as {rhe(2^14 cos), rhe(2^14 sin)}, whose imaginary part
@@ -122,8 +124,11 @@ module rfix_butterfly (
   // ----------------------------------------------------------------------------
 
   // Component 0 is t.re = b.re * cos + b.im * sin and component 1 is
-  // t.im = b.im * cos - b.re * sin
+  // t.im = b.im * cos - b.re * sin. The tree is registered after its third
+  // level, because the routed product stage missed the period by 2.15 ns
+  // in one cycle. The write-back slot stays six cycles after the read.
   logic [WIDTH-1:0] product_row     [2][ROWS];
+  logic [WIDTH-1:0] split_q         [2][SPLIT_ROWS];
   logic [WIDTH-1:0] product_sum_q   [2];
   logic [WIDTH-1:0] product_carry_q [2];
 
@@ -183,26 +188,42 @@ module rfix_butterfly (
         localparam int COUNT  = row_count(l - 1);
         localparam int GROUPS = COUNT / 3;
 
+        logic [WIDTH-1:0] source [ROWS];
+
+        for (genvar r = 0; r < ROWS; r++) begin : g_source
+          if (l - 1 == SPLIT_LEVEL && r < SPLIT_ROWS) begin : g_split
+            assign source[r] = split_q[c][r];
+          end else begin : g_direct
+            assign source[r] = g_level[l-1].rows[r];
+          end
+        end
+
         for (genvar g = 0; g < GROUPS; g++) begin : g_adder
           logic [WIDTH-1:0] x;
           logic [WIDTH-1:0] y;
           logic [WIDTH-1:0] z;
 
-          assign x = g_level[l-1].rows[3*g];
-          assign y = g_level[l-1].rows[3*g+1];
-          assign z = g_level[l-1].rows[3*g+2];
+          assign x = source[3*g];
+          assign y = source[3*g+1];
+          assign z = source[3*g+2];
 
           assign rows[2*g]   = x ^ y ^ z;
           assign rows[2*g+1] = ((x & y) | (x & z) | (y & z)) << 1;
         end
 
         for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
-          assign rows[r-GROUPS] = g_level[l-1].rows[r];
+          assign rows[r-GROUPS] = source[r];
         end
 
         for (genvar r = row_count(l); r < ROWS; r++) begin : g_unused
           assign rows[r] = '0;
         end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int r = 0; r < SPLIT_ROWS; r++) begin
+        split_q[c][r] <= g_level[SPLIT_LEVEL].rows[r];
       end
     end
 
@@ -213,6 +234,10 @@ module rfix_butterfly (
   end
 
   // Operand a and the addresses
+  logic        split_valid_q;
+  logic [35:0] split_a_q;
+  logic [4:0]  split_address0_q;
+  logic [4:0]  split_address1_q;
   logic        product_valid_q;
   logic [35:0] product_a_q;
   logic [4:0]  product_address0_q;
@@ -220,16 +245,21 @@ module rfix_butterfly (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      split_valid_q   <= 1'b0;
       product_valid_q <= 1'b0;
     end else begin
-      product_valid_q <= issue_valid_q;
+      split_valid_q   <= issue_valid_q;
+      product_valid_q <= split_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    product_a_q        <= operand_a;
-    product_address0_q <= issue_address0_q;
-    product_address1_q <= issue_address1_q;
+    split_a_q          <= operand_a;
+    split_address0_q   <= issue_address0_q;
+    split_address1_q   <= issue_address1_q;
+    product_a_q        <= split_a_q;
+    product_address0_q <= split_address0_q;
+    product_address1_q <= split_address1_q;
   end
 
   // ----------------------------------------------------------------------------
