@@ -53,9 +53,34 @@ are whole sites and rows, so the core corners fall on the placement grid,
 and they leave room for pins to reach the logic past macros that are flush
 with the core edge. The placed trial reached 54.6% before the clock tree,
 1.8 points over the plan, so placement repair alone used the allowance, and
-58.3% after the tree and its hold repair. The outline is frozen at RTL
-freeze from the routed design, and the generator then takes the frozen die
-size instead of deriving it.
+58.3% after the tree and its hold repair.
+
+The outline is frozen at RTL freeze from the routed design of run route-4,
+which holds the frozen RTL at the trial outline. Its cells, fill aside, and
+its macros are taken as the area to place, and the height is found as for
+the trial. The generator takes the frozen die size from then on, and sizes
+from the synthesized netlist only when asked to.
+
+.. table:: Frozen outline
+
+   ====================================================  ===============
+   Quantity                                              Value
+   ====================================================  ===============
+   Routed cells and macros, fill aside (route-4)         1,086,029 um2
+   Free core area needed at 53%                          2,049,111 um2
+   Die                                                   1802.88 x 1202.04 um
+   Aspect ratio                                          1.4999
+   Core margin, x and y                                  10.08 um, 11.34 um
+   Core                                                  1782.72 x 1179.36 um
+   Keep-out side, a fifth of the die height              240.41 um
+   Free core area at the rounded outline                 2,049,708 um2
+   Utilization of route-4's cells at the frozen outline  52.98%
+   ====================================================  ===============
+
+The height is rounded up to whole rows, so the figure falls just below 53%.
+A design placed at the frozen outline reaches about a tenth less before the
+tree and its repairs (47.5% at global placement in run route-2, scaled to
+this outline), and the floorplan check allows for that on a placed database.
 
 9.2 Macros
 ----------
@@ -241,7 +266,7 @@ together.
 The SRAM clock pins are kept out of the tree while it is built, because the
 tree builder would balance them with the registers. Each SRAM is then given
 its own clock buffer beside its clock pin, fed from the ungated ``clk`` tree
-net within 300 um whose arrival comes nearest to the mean arrival at the
+net within 600 um whose arrival comes nearest to the mean arrival at the
 registers within 300 um of the pin, less the planned lead of 0.5 ns and an
 allowance of 0.15 ns for the new buffer. Only nets with fewer than eight
 loads are taken, so the fanout limit holds. The lead pays for the hold

@@ -15,10 +15,11 @@ try:
 except ImportError:
     odb = None
 
-UTILIZATION = 53.0
-TOLERANCE   = 3.0
-CHANNEL     = 40.0
-CLK_CHAINS  = 7
+UTILIZATION      = 53.0
+TOLERANCE        = 3.0
+PLACED_ALLOWANCE = 8.0
+CHANNEL          = 40.0
+CLK_CHAINS       = 7
 
 SOUTH_PORTS = re.compile(r"^(clk|rst_n|ring_.*|scan_.*)$")
 
@@ -318,8 +319,16 @@ for inst in block.getInsts():
 inside_core = (max(0, core.xMax() - keepout[0]) * max(0, core.yMax() - keepout[1]))
 free = core.dx() * core.dy() - inside_core
 utilization = 100.0 * (cell_area + macro_area) / free
-check(abs(utilization - UTILIZATION) <= TOLERANCE,
-      f"utilization {utilization:.1f}% within {UTILIZATION:.0f} +- {TOLERANCE:.0f}%")
+# The outline is sized for 53% of the routed design. Before the tree and
+# the last repairs a placed design holds about a tenth less (47.5% of the
+# frozen outline in run route-2 at global placement), so it may lie up to
+# PLACED_ALLOWANCE below the target.
+if args.final:
+    low, high = UTILIZATION - TOLERANCE, UTILIZATION + TOLERANCE
+else:
+    low, high = UTILIZATION - PLACED_ALLOWANCE, UTILIZATION + TOLERANCE
+check(low <= utilization <= high,
+      f"utilization {utilization:.1f}% within {low:.0f} to {high:.0f}%")
 
 # ----------------------------------------------------------------------------
 # Macros

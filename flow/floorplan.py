@@ -15,9 +15,15 @@ import odb
 # ----------------------------------------------------------------------------
 
 UTILIZATION      = 0.53
+
+# Outline frozen at RTL freeze, sized from the routed design
+FROZEN_DIE       = (1802.88, 1202.04)
 ASPECT           = 1.5
 KEEPOUT_FRACTION = 0.2
 CHANNEL          = 40.0
+HALO             = 4.0
+PIN_BAND         = 30.0
+PIN_BAND_DENSITY = 50
 MARGIN_X         = 10.08
 MARGIN_Y         = 11.34
 TREE_CELLS       = 3000
@@ -287,11 +293,34 @@ def plan(block, width, height, unit_area):
         "clock": ("bottom", core[0] + 0.85 * south_length, south_end - 10.0),
     }
 
+    # Cells that abut an SRAM on a side without pins break the kit's Metal1
+    # and well spacing to the macro's own shapes (M1.b, M1.e, NBL.c, NBL.d
+    # and NW.b1 in run route-2), so those sides get a halo. The pin edge
+    # keeps its output registers in the first row.
+    halos = []
+    for inst, x, y, orient in macros.values():
+        x1 = x + inst.getMaster().getWidth() / 1000
+        y1 = y + inst.getMaster().getHeight() / 1000
+        halos.append((max(core[0], x - HALO), y, x, y1))
+        halos.append((x1, y, min(core[2], x1 + HALO), y1))
+        if orient == "MX":
+            halos.append((x, max(core[1], y - HALO), x1, y))
+        else:
+            halos.append((x, y1, x1, min(core[3], y1 + HALO)))
+    halos = [box for box in halos if box[2] - box[0] > 0.01 and box[3] - box[1] > 0.01]
+
+    # Global routing overflowed along the pin edge of pair A, where the
+    # SRAM pins meet the logic that the placer packs below them, so the band
+    # below that edge takes cells at half density
+    pin_bands = [(a0_x, a_y - PIN_BAND, a1_x + tile_width, a_y)]
+
     return {
         "die": (0.0, 0.0, width, height),
         "core": core,
         "keepout": keepout,
         "keepout_side": keepout_side,
+        "halos": halos,
+        "pin_bands": pin_bands,
         "macros": {name: (inst.getName(), inst.getMaster().getName(), x, y, orient)
                    for name, (inst, x, y, orient) in macros.items()},
         "channels": channels,
@@ -370,6 +399,13 @@ def write_floorplan(path, layout):
     ]
     lines += [f"odb::dbBlockage_create $block {{*}}[to_dbu {{{' '.join(fmt(v) for v in box)}}}]"
               for box in layout["channels"]]
+    lines += ["", "# SRAM halos on the sides without pins, closed to cells"]
+    lines += [f"odb::dbBlockage_create $block {{*}}[to_dbu {{{' '.join(fmt(v) for v in box)}}}]"
+              for box in layout["halos"]]
+    lines += ["", "# Band below the pin edge of pair A, at reduced density"]
+    for box in layout["pin_bands"]:
+        lines.append(f"set band [odb::dbBlockage_create $block {{*}}[to_dbu {{{' '.join(fmt(v) for v in box)}}}]]")
+        lines.append(f"$band setMaxDensity {PIN_BAND_DENSITY}")
     lines += [
         "",
         "# Register file region",
@@ -426,21 +462,37 @@ def write_pins(path, layout, groups):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("odb")
-parser.add_argument("out")
-parser.add_argument("--die", nargs=2, type=float, help="frozen outline in um")
+parser.add_argument("out", nargs="?")
+parser.add_argument("--die", nargs=2, type=float, help="outline in um in place of the frozen one")
+parser.add_argument("--trial", action="store_true", help="size the outline from the synthesized netlist")
+parser.add_argument("--routed", action="store_true", help="print the outline that the routed database gives")
 args = parser.parse_args()
 
 database = odb.dbDatabase.create()
 odb.read_db(database, args.odb)
 block = database.getChip().getBlock()
 
+# Outline at 53% of a routed design, counting its cells and macros as placed
+if args.routed:
+    routed = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
+            routed += area_of(master)
+    width, height = size_outline(routed)
+    print(f"routed area {routed:.0f} um2, die {width:.2f} x {height:.2f} um, "
+          f"utilization {100 * routed / free_core_area(height):.2f}%")
+    raise SystemExit(0)
+
 figures = measure(database, block)
 total = figures["cell_area_um2"] + figures["scan_growth_um2"] + figures["tree_area_um2"] + figures["macro_area_um2"]
 
 if args.die:
     width, height = args.die
-else:
+elif args.trial or FROZEN_DIE is None:
     width, height = size_outline(total)
+else:
+    width, height = FROZEN_DIE
 
 layout = plan(block, width, height, figures["unit_area_um2"])
 
