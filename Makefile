@@ -96,11 +96,12 @@ scan-sim-damaged:
 CHECK_BUILD := build/own_checks
 
 clock-report:
-	openroad -exit -no_init flow/clock_report.tcl
+	CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  openroad -exit -no_init flow/clock_report.tcl
 
 # The damaged copy has no matching SPEF, so it is timed on estimates
 clock-report-damaged:
-	openroad -exit -no_init tests/cases/clock/damage.tcl
+	CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init tests/cases/clock/damage.tcl
 	! CLOCK_ODB=$(CHECK_BUILD)/cases/clock_damaged.odb CLOCK_ESTIMATE=1 CLOCK_OUTPUT=$(CHECK_BUILD)/cases/clock \
 	  openroad -exit -no_init flow/clock_report.tcl > $(CHECK_BUILD)/clock_damaged.log 2>&1
 	grep -q "^FAIL  slow func: .*/A_CLK slew .* over the Liberty limit" $(CHECK_BUILD)/clock_damaged.log
@@ -109,7 +110,7 @@ layout-check:
 	openroad -python -exit flow/check_floorplan.py $(FLOW_RESULTS)/6_final.odb --final --gds $(FLOW_RESULTS)/6_final.gds
 
 layout-check-damaged:
-	openroad -exit -no_init tests/cases/floorplan/damage_final.tcl
+	LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init tests/cases/floorplan/damage_final.tcl
 	$${PYTHON_EXE:-python3} tests/cases/floorplan/damage_gds.py $(FLOW_RESULTS)/6_final.gds $(CHECK_BUILD)/cases/damaged.gds
 	! openroad -python -exit flow/check_floorplan.py $(CHECK_BUILD)/cases/damaged_final.odb --final \
 	  --gds $(CHECK_BUILD)/cases/damaged.gds > $(CHECK_BUILD)/layout_damaged.log 2>&1
@@ -125,11 +126,11 @@ layout-check-damaged:
 # Every stage to GDS, then the whole sign-off and the project's own checks.
 # Each runs even when an earlier one fails, and the target fails at the end.
 OWN_CHECKS := reset-x scan-sim scan-sim-damaged clock-report clock-report-damaged \
-              layout-check layout-check-damaged regfile-report
+              layout-check layout-check-damaged regfile-report regfile-report-damaged
 
 signoff: final
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/rfix || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/rfix -D build=$(FLOW_BUILD) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
@@ -139,10 +140,18 @@ signoff: final
 # Reports
 # ------------------------------------------------------------------------------
 
-.PHONY: regfile-report layout-picture
+.PHONY: regfile-report regfile-report-damaged layout-picture
 
 regfile-report:
-	REGFILE_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init flow/regfile_report.tcl
+	REGFILE_ODB=$(FLOW_RESULTS)/6_final.odb REGFILE_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  openroad -exit -no_init flow/regfile_report.tcl
+
+# The same report must reject a register file whose operand registers are gone
+regfile-report-damaged:
+	REGFILE_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init tests/cases/regfile/damage.tcl
+	! REGFILE_ODB=$(CHECK_BUILD)/cases/regfile_damaged.odb openroad -exit -no_init flow/regfile_report.tcl \
+	  > $(CHECK_BUILD)/regfile_damaged.log 2>&1
+	grep -q "^REGFILE FAIL: entry or operand registers not found" $(CHECK_BUILD)/regfile_damaged.log
 
 layout-picture:
-	$${PYTHON_EXE:-python3} flow/layout_picture.py build/flow/results/ihp-sg13g2/rfix/base/3_place.odb runs/placed_trial.png
+	$${PYTHON_EXE:-python3} flow/layout_picture.py $(FLOW_RESULTS)/6_final.odb build/own_checks/routed.png

@@ -80,12 +80,20 @@ export PDN_TCL             = $(RFIX_FLOW_DIR)/pdn.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY         ?= 0.62
+
+# Routed nets carried up to 30% more capacitance than placement and global
+# routing estimated (run route-1), so repair leaves that much room
+export CAP_MARGIN            = 20
+export SLEW_MARGIN           = 20
 export IO_CONSTRAINTS         = $(RFIX_BUILD)/floorplan/rfix_pins.tcl
 export POST_GLOBAL_PLACE_TCL  = $(RFIX_FLOW_DIR)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL   = $(RFIX_FLOW_DIR)/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL  = $(RFIX_FLOW_DIR)/detail_place_post.tcl
-export SETUP_SLACK_MARGIN     = 0.0
-export HOLD_SLACK_MARGIN      = 0.02
+# Setup is repaired 0.5 ns beyond the period, because placement and global
+# routing estimates read 0.4 to 0.75 ns better than sign-off on the routed
+# layout (runs route-4 and route-5)
+export SETUP_SLACK_MARGIN     = 0.5
+export HOLD_SLACK_MARGIN      = 0.04
 export TNS_END_PERCENT        = 100
 
 # ----------------------------------------------------------------------------
@@ -96,11 +104,14 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(RFIX_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(RFIX_FLOW_DIR)/post_cts.tcl
 
 # ----------------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(RFIX_FLOW_DIR)/global_route_pre.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -13,8 +13,17 @@ read_liberty $srams/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $srams/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_db $database
 source $platform/setRC.tcl
+
+# The routed database is timed on its extracted parasitics, a placed one on
+# estimates
+set ::clock_tree_built [expr {[info exists ::env(REGFILE_SPEF)]}]
 read_sdc flow/rfix_func.sdc
-estimate_parasitics -placement
+if {[info exists ::env(REGFILE_SPEF)]} {
+  read_spef $::env(REGFILE_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Bounding box and endpoints
@@ -66,5 +75,12 @@ proc worst_slack_of {pins} {
   set path [find_timing_paths -to $pins -path_delay max]
   return [get_property $path slack]
 }
-puts [format "REGFILE write slack %.3f ns" [worst_slack_of $entries]]
-puts [format "REGFILE read slack %.3f ns" [worst_slack_of $operands]]
+set write_slack [worst_slack_of $entries]
+set read_slack  [worst_slack_of $operands]
+puts [format "REGFILE write slack %.3f ns" $write_slack]
+puts [format "REGFILE read slack %.3f ns" $read_slack]
+if {$write_slack < 0 || $read_slack < 0} {
+  puts "REGFILE FAIL: negative read or write slack"
+  exit 1
+}
+puts "REGFILE PASS"

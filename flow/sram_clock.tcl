@@ -5,12 +5,15 @@
 
 # Each SRAM gets its own buffer beside its clock pin, fed from the ungated
 # clk tree net whose arrival comes nearest to the mean arrival at the
-# registers around the SRAM less the planned lead. The lead pays for the
+# registers around the SRAM less the planned lead. Taps are sought twice as
+# far as the registers, because near the keep-out the only tree nets within
+# 300 um were leaf-level ones (a1 arrived 0.05 ns late in run route-4). The lead pays for the
 # SRAMs' input hold and gives the read path its time, and the inputs' setup
 # has several nanoseconds to spare.
 set sram_lead    0.5
 set buffer_delay 0.15
 set search       300.0
+set tap_search   600.0
 set max_fanout   8
 set block        [ord::get_db_block]
 set units        [$block getDbUnitsPerMicron]
@@ -103,7 +106,7 @@ foreach entry $::sram_clock_pins {
   set best_error 1e9
   foreach tap $taps {
     lassign $tap net driver arrival
-    if {$arrival eq "" || [distance_um $driver $pin_x $pin_y] > $search} {
+    if {$arrival eq "" || [distance_um $driver $pin_x $pin_y] > $tap_search} {
       continue
     }
     set error [expr {abs($arrival - $target)}]
@@ -113,7 +116,7 @@ foreach entry $::sram_clock_pins {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 923 "No ungated clk tree net within $search um of $sram_name"
+    utl::error FLW 923 "No ungated clk tree net within $tap_search um of $sram_name"
   }
   lassign $best tap_net tap_driver tap_arrival
 

@@ -6,10 +6,14 @@
 include = "signoff/rfix.limits.toml"
 design  = "design.json"
 
+# The flow's build folder, which -D build=... moves
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/rfix/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/rfix/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/rfix/base/6_final.gds"
+synth = "$build/results/ihp-sg13g2/rfix/base/1_2_yosys.v"
+odb   = "$build/results/ihp-sg13g2/rfix/base/6_final.odb"
+gds   = "$build/results/ihp-sg13g2/rfix/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
