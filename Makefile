@@ -125,12 +125,14 @@ layout-check-damaged:
 
 # Every stage to GDS, then the whole sign-off and the project's own checks.
 # Each runs even when an earlier one fails, and the target fails at the end.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := reset-x scan-sim scan-sim-damaged clock-report clock-report-damaged \
               layout-check layout-check-damaged regfile-report regfile-report-damaged
 
 signoff: final
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/rfix -D build=$(FLOW_BUILD) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/rfix -D build=$(FLOW_BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \

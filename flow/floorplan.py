@@ -301,8 +301,12 @@ def plan(block, width, height, unit_area):
     for inst, x, y, orient in macros.values():
         x1 = x + inst.getMaster().getWidth() / 1000
         y1 = y + inst.getMaster().getHeight() / 1000
-        halos.append((max(core[0], x - HALO), y, x, y1))
-        halos.append((x1, y, min(core[2], x1 + HALO), y1))
+        # The side halos reach past the corners, where a cell touching only
+        # the corner broke M1.b and NW.a in run route-5
+        bottom = max(core[1], y - HALO)
+        top = min(core[3], y1 + HALO)
+        halos.append((max(core[0], x - HALO), bottom, x, top))
+        halos.append((x1, bottom, min(core[2], x1 + HALO), top))
         if orient == "MX":
             halos.append((x, max(core[1], y - HALO), x1, y))
         else:
