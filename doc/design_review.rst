@@ -38,7 +38,7 @@ The table gives each finding of the first review.
                                                                         south edge.                                         check
    R7   serious   An outline sized from synthesis ends near 60%         Size with scan flops and 3,000 tree and repair      CI utilization check; frozen outline from route-4
                   utilization.                                          cells; freeze from the routed design.               (Section 9.1 of the specification)
-   R8   serious   SRAM input hold binds at the slow corner.             Hold repaired at both corners; SRAM clocks early.   sign-off slack at both corners (route-2: hold met at
+   R8   serious   SRAM input hold binds at the slow corner.             Hold repaired at both corners; SRAM clocks early.   sign-off slack at both corners (route-7: hold met at
                                                                                                                             every corner); clock report of the SRAM leads
    M1   minor     ``rst_n`` can change a record inside the consumer's   ``m_axis_tdata`` has no reset; delivery of that     bench run reset_core
                   setup window.                                         record is stated as either.

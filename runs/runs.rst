@@ -23,9 +23,23 @@ Liberty models carry the kit's characterization, which is not silicon data.
    trial-2     synthesis             not timed    not timed    not timed      none      none   658,704 um2 cells at LANES = 1     trial_synthesis
    trial-3     detailed placement    -1.96        -213.6       -0.37          none      none   not recorded                       trial_placement
    trial-4     detailed placement    -0.04        -0.11        -0.34          none      none   die 1712.16 x 1141.56 um, 54.6%    trial_placement
+   route-1     global routing        -0.09        -0.19        +0.04          32        none   1712.16 x 1141.56 um, 57% (flow)   first_pass
+   route-2     GDS, sign-off         -2.88        -107.3       +0.0014        0         486    1712.16 x 1141.56 um, 56.8%        first_pass
+   route-3     global routing        not timed    not timed    not timed      1,075     none   1723.68 x 1149.12 um               first_pass
+   route-4     GDS, sign-off         -0.376       -12.48       +0.0023        0         4      1723.68 x 1149.12 um, 56.6%        first_pass, frozen_pass
+   route-5     GDS, make signoff     -0.722       -93.81       +0.025         0         4      1802.88 x 1202.04 um, 51.6%        frozen_pass
+   route-6     GDS, timing only      -0.686       -45.82       -0.027         0         not    1802.88 x 1202.04 um               frozen_pass
+                                                                                        run
+   route-7     GDS, make signoff     -0.604       -5.06        +0.027         0         0      1802.88 x 1202.04 um, 51.6%        frozen_pass
    ==========  ====================  ===========  ===========  =============  ========  =====  =================================  ========================
 
 Overflow and DRC count belong to global and detailed routing, which the trial
 did not reach. Hold before the clock tree is the input SRAM's data hold,
 which the plan closes with an early SRAM clock and hold repair after the
-tree.
+tree. Route-1 and route-3 stopped at global routing and give the flow's
+figures after the tree. From route-2 on, slack, hold, DRC and utilization
+are sign-off's (extracted parasitics with 1.12 times the capacitance at the
+slow corner, 5% derates, every corner), and hold is the worst over the
+corners. Utilization is sign-off's figure, cells and macros over the whole
+core, which the plan's count (core less the keep-out) exceeds by about a
+point.
