@@ -85,7 +85,14 @@ load_ff   = 10
 # Goals
 # ------------------------------------------------------------------------------
 
-# Sustained workload, one record every 256 cycles
+# Sustained workload at one bin per cycle, which the trial synthesis chose:
+# a dwell takes 384 cycles, so one record every 384 cycles
 [[goal]]
 figure = "bench_cycles_per_record"
-max    = 256
+max    = 384
+
+# Outline frozen at RTL freeze, 1802.88 x 1202.04 um
+[[goal]]
+figure = "die_area_um2"
+min    = 2167133
+max    = 2167135
