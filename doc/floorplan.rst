@@ -205,7 +205,7 @@ modes share.
    Mode     ``clk``              ``ring_clk``         Case analysis
    =======  ===================  ===================  =================================
    func     8.333 ns             50 ns                ``scan_mode`` 0, ``scan_en`` 0
-   shift    50 ns                50 ns                ``scan_mode`` 1, ``scan_en`` 1
+   shift    50 ns                50 ns                ``scan_mode`` 1               
    =======  ===================  ===================  =================================
 
 Setup uncertainty is 0.25 ns on ``clk`` and 1.5 ns on ``ring_clk``, hold
@@ -225,6 +225,7 @@ clock arrival at the registers, as measured once the tree is built.
    ``ring_dout``                                    ``ring_clk``  22 ns   both
    ``scan_in[6:0]``, ``scan_out[6:0]``              ``clk``       22 ns   shift
    ``scan_in[7]``, ``scan_out[7]``                  ``ring_clk``  22 ns   shift
+   ``scan_en``                                      both          22 ns   shift
    ===============================================  ============  ======  ======
 
 The minimum delay of every budget is 0. The exceptions are listed below, and
@@ -247,10 +248,15 @@ The crossing bounds ignore clock latency. One ``clk`` period keeps the
 shadow and status words settled well before the two-flop synchronizer
 passes the request or acknowledge that qualifies them.
 
+In the shift mode ``scan_en`` is timed against both clocks, since it reaches
+the chains of both domains. Its paths into the other domain's registers fall
+under the crossing bounds.
+
 The implementation flow reads its own constraint file, which is the
 functional mode with ``scan_en`` left free. Shift paths and the enable tree
-then get hold repair at the functional period, and ``scan_en`` has six
-functional periods for setup, about one shift cycle. After the clock tree is
+then get hold repair at the functional period. ``scan_en`` is timed against
+both clocks with no outside delay, which leaves its tree one ``clk`` period,
+less than its shift budget, so it needs no exception. After the clock tree is
 built the flow reads its constraints again, so that port delays count from
 the tree's mean arrival.
 

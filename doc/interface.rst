@@ -47,7 +47,8 @@ Every input is driven by a ``sg13g2_buf_4`` and every output sees 10 fF,
 except the record outputs, which see 20 fF. The ring ports are timed against
 ``ring_clk``. In the shift mode the scan ports of chains 0 to 6 are timed
 against the 50 ns shift clock on ``clk`` and those of chain 7
-(``scan_in[7]``, ``scan_out[7]``) against ``ring_clk``.
+(``scan_in[7]``, ``scan_out[7]``) against ``ring_clk``. ``scan_en`` reaches every
+chain and is timed against both clocks.
 
 2 Sample stream
 ===============

@@ -460,7 +460,7 @@ There are two clock domains, which are asynchronous to each other.
    Mode     ``clk``                             ``ring_clk``                        Case analysis
    =======  ==================================  ==================================  ===========================
    func     8.333 ns, 0.25 ns setup, 0.05 hold  50 ns, 1.5 ns setup, 0.05 ns hold   ``scan_mode`` 0, ``scan_en`` 0
-   shift    50 ns, 0.25 ns setup, 0.05 hold     50 ns, 1.5 ns setup, 0.05 ns hold   ``scan_mode`` 1, ``scan_en`` 1
+   shift    50 ns, 0.25 ns setup, 0.05 hold     50 ns, 1.5 ns setup, 0.05 ns hold   ``scan_mode`` 1               
    =======  ==================================  ==================================  ===========================
 
 8.2 Resets

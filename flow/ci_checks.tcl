@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------------
 
 set mode     $::env(CI_MODE)
-set results  build/flow/results/ihp-sg13g2/rfix/base
+set build    [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set results  $build/results/ihp-sg13g2/rfix/base
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set failures {}
@@ -19,7 +20,11 @@ source $platform/setRC.tcl
 # Constraints
 # ----------------------------------------------------------------------------
 
-# Every name in the mode's constraints must match an object
+# Every name in the mode's constraints must match an object. The flow's own
+# constraints find their common part through RFIX_FLOW_DIR.
+if {![info exists ::env(RFIX_FLOW_DIR)]} {
+  set ::env(RFIX_FLOW_DIR) [file normalize flow]
+}
 utl::teeStringBegin
 read_sdc [expr {[info exists ::env(CI_SDC)] ? $::env(CI_SDC) : "flow/rfix_$mode.sdc"}]
 set messages [utl::teeStringEnd]

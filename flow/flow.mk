@@ -69,8 +69,8 @@ eco: final
 # Through global placement, with the scan chains stitched
 ci-flow: floorplan
 	$(ORFS) 3_3_place_gp
-	for mode in func shift; do \
-	  CI_MODE=$$mode $(OPENROAD) -exit -no_init -threads 1 flow/ci_checks.tcl 2>&1 | tee $(FLOW_LOGS)/ci_$$mode.log; \
+	for mode in func shift flow views; do \
+	  FLOW_BUILD=$(FLOW_BUILD) CI_MODE=$$mode $(OPENROAD) -exit -no_init -threads 1 flow/ci_checks.tcl 2>&1 | tee $(FLOW_LOGS)/ci_$$mode.log; \
 	  grep -q "^CI CHECKS PASS" $(FLOW_LOGS)/ci_$$mode.log || exit 1; \
 	done
 

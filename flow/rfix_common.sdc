@@ -25,7 +25,11 @@ set_timing_derate -late  -net_delay  1.05
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The Liberty views leave the inputs undriven, because write_timing_model
+# would count the driver into every arc and the chip adds its own
+if {![info exists undriven_inputs]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {m_axis_tdata* m_axis_tvalid}]
 
@@ -91,6 +95,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # ----------------------------------------------------------------------------
 # Configuration ring crossings
 # ----------------------------------------------------------------------------
+
+# Where scan_en is timed against both clocks, its copy from the other domain's
+# clock falls under these bounds too
 
 # The request synchronizer and the shadow register that it qualifies cross
 # from ring_clk into clk. One clk period bounds both, so the shadow settles

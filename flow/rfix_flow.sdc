@@ -15,8 +15,7 @@ create_clock -name ring_clk -period 50.0  [get_ports ring_clk]
 # ----------------------------------------------------------------------------
 
 # Scan is off in the functional mode. The flow leaves scan_en free, so that
-# the shift paths and the enable tree get hold repair, while sign-off's
-# modes hold it by case analysis.
+# the shift paths and the enable tree get hold repair.
 set_case_analysis 0 [get_ports scan_mode]
 
 # ORFS reads a copy of this file from its results folder
@@ -26,9 +25,9 @@ source [file join $::env(RFIX_FLOW_DIR) rfix_common.sdc]
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# Timed with no outside delay, so that the chain heads and the enable tree
-# keep their hold checks at the functional period
-set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+# Timed with no outside delay at the functional period, so that the chain
+# heads keep their hold checks
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set ring_scan_input  [get_ports {scan_in[7]}]
 
 set_input_delay {*}$core_outside -max 0.0 $core_scan_inputs
@@ -36,8 +35,13 @@ set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
 set_input_delay {*}$ring_outside -max 0.0 $ring_scan_input
 set_input_delay {*}$ring_outside -min 0.0 $ring_scan_input
 
-# scan_en changes only between shift and capture on the 50 ns test clock, so
-# its tree has six functional periods to settle and keeps the hold check of
-# the launching edge
-set_multicycle_path 6 -setup -from [get_ports scan_en]
-set_multicycle_path 5 -hold  -from [get_ports scan_en]
+# scan_en is timed against both clocks as in the shift mode, but with no
+# outside delay and at the functional period. That is tighter than its shift
+# budget, so an enable tree that meets it needs no exception and meets the
+# shift mode too.
+set scan_enable [get_ports scan_en]
+
+set_input_delay {*}$core_outside -max 0.0            $scan_enable
+set_input_delay {*}$core_outside -min 0.0            $scan_enable
+set_input_delay {*}$ring_outside -max 0.0 -add_delay $scan_enable
+set_input_delay {*}$ring_outside -min 0.0 -add_delay $scan_enable

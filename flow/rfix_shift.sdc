@@ -14,11 +14,9 @@ create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan mode bypasses the reset synchronizers
+# Scan mode bypasses the reset synchronizers. scan_en is left free and
+# timed below, so shift, capture and the enable tree are all checked.
 set_case_analysis 1 [get_ports scan_mode]
-
-# Shift enable on, so every flop takes its scan data and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] rfix_common.sdc]
 
@@ -42,3 +40,12 @@ set_input_delay  {*}$ring_outside -max $scan_budget $ring_scan_input
 set_input_delay  {*}$ring_outside -min 0.0          $ring_scan_input
 set_output_delay {*}$ring_outside -max $scan_budget $ring_scan_output
 set_output_delay {*}$ring_outside -min 0.0          $ring_scan_output
+
+# The enable reaches the chains of both domains, so it is timed against both
+# shift clocks
+set scan_enable [get_ports scan_en]
+
+set_input_delay  {*}$core_outside -max $scan_budget            $scan_enable
+set_input_delay  {*}$core_outside -min 0.0                     $scan_enable
+set_input_delay  {*}$ring_outside -max $scan_budget -add_delay $scan_enable
+set_input_delay  {*}$ring_outside -min 0.0          -add_delay $scan_enable

@@ -42,6 +42,12 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # ------------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses both reset synchronizers, so in test the resets come straight from the pins and are held while the clocks run"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
