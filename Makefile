@@ -65,7 +65,7 @@ include flow/flow.mk
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: model-check schedule-check vectors-check fft-bench unit-benches reset-x function ci-flow early floorplan-check floorplan-check-damaged
+test: model-check schedule-check vectors-check fft-bench unit-benches reset-x function ci-flow ci-flow-damaged early floorplan-check floorplan-check-damaged
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        RFIX_BUILD=$(CURDIR)/$(FLOW_BUILD) \
        NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place cts groute route final eco ci-flow floorplan-check floorplan-check-damaged early flow-clean
+.PHONY: synth floorplan place cts groute route final eco ci-flow ci-flow-damaged floorplan-check floorplan-check-damaged early flow-clean
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -73,6 +73,16 @@ ci-flow: floorplan
 	  FLOW_BUILD=$(FLOW_BUILD) CI_MODE=$$mode $(OPENROAD) -exit -no_init -threads 1 flow/ci_checks.tcl 2>&1 | tee $(FLOW_LOGS)/ci_$$mode.log; \
 	  grep -q "^CI CHECKS PASS" $(FLOW_LOGS)/ci_$$mode.log || exit 1; \
 	done
+
+# The same constraint checks must reject a damaged copy of the flow's SDC
+ci-flow-damaged:
+	mkdir -p $(FLOW_BUILD)/cases
+	bash tests/cases/constraints/damage.sh flow/rfix_flow.sdc $(FLOW_BUILD)/cases/damaged_flow.sdc
+	FLOW_BUILD=$(FLOW_BUILD) CI_MODE=flow CI_SDC=$(FLOW_BUILD)/cases/damaged_flow.sdc \
+	  $(OPENROAD) -exit -no_init -threads 1 flow/ci_checks.tcl > $(FLOW_BUILD)/cases/ci_damaged.log 2>&1 || true
+	grep -q "^FAIL  flow constraints: .*port 'scan_enable' not found" $(FLOW_BUILD)/cases/ci_damaged.log
+	grep -q "^FAIL  flow constraints: [0-9]* unconstrained endpoints" $(FLOW_BUILD)/cases/ci_damaged.log
+	grep -qx "CI CHECKS FAIL (flow)" $(FLOW_BUILD)/cases/ci_damaged.log
 
 floorplan-check:
 	$(OPENROAD) -python -exit flow/check_floorplan.py $(FLOW_RESULTS)/3_3_place_gp.odb
