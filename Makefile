@@ -71,7 +71,19 @@ test: model-check schedule-check vectors-check fft-bench unit-benches reset-x fu
 # Scan
 # ------------------------------------------------------------------------------
 
-.PHONY: scan-sim scan-sim-damaged
+.PHONY: scan-sim scan-sim-damaged nostall nostall-damaged
+
+# FFT stages never wait: on the RTL and on both netlists of the flow
+nostall:
+	bash tb/nostall/run.sh rtl
+	bash tb/nostall/run.sh $(FLOW_RESULTS)/1_2_yosys.v
+	bash tb/nostall/run.sh $(FLOW_RESULTS)/6_final.v
+
+# The same simulation must reject a sequencer that waits between windows
+nostall-damaged:
+	! bash tb/nostall/run.sh damaged
+
+
 
 NETLIST ?= $(FLOW_RESULTS)/6_final.v
 
@@ -127,7 +139,7 @@ layout-check-damaged:
 # Each runs even when an earlier one fails, and the target fails at the end.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := reset-x scan-sim scan-sim-damaged clock-report clock-report-damaged \
+OWN_CHECKS := reset-x scan-sim scan-sim-damaged nostall nostall-damaged clock-report clock-report-damaged \
               layout-check layout-check-damaged regfile-report regfile-report-damaged
 
 signoff: final

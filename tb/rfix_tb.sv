@@ -1128,7 +1128,57 @@ module rfix_tb;
       wait_cycles(100 + test_below(400));
     end
     drain_traffic();
+    reset_in_passes();
     check_status();
+  endtask
+
+  // Send the next whole dwell and wait until its last beat is taken
+  task automatic send_dwell(output longint sent);
+    longint stop;
+    @(negedge clk);
+    stop         = next_dwell_start(source_position + 1);
+    source_limit = stop;
+    while (source_position < stop) @(posedge clk);
+    sent = cycle;
+  endtask
+
+  // rst_n timed back from the record of a lone dwell, so that it lands in
+  // the scaling and in the accumulation and flag passes, where the lag terms
+  // are added. A second dwell, offered while the reset is still synchronised,
+  // must then give its record.
+  task automatic reset_in_passes();
+    longint sent;
+    longint latency;
+    longint dwell;
+    int     offset;
+    int     saved_source;
+    int     saved_sink;
+    saved_source = source_mode;
+    saved_sink   = sink_mode;
+    source_mode  = GAPS_NONE;
+    sink_mode    = READY_ALWAYS;
+    wait_cycles(2);
+
+    dwell = record_next;
+    send_dwell(sent);
+    wait_record(dwell);
+    latency = cycle - sent;
+    $display("lone dwell: record %0d cycles after its last sample", latency);
+
+    for (int round = 0; round < 16; round++) begin
+      send_dwell(sent);
+      offset = 8 + 25 * round;
+      if (latency > offset) wait_cycles(int'(latency) - offset);
+      #(test_fraction() * period_ns);
+      core_reset_assert();
+      core_reset_release(4.0);
+      dwell = record_next;
+      send_dwell(sent);
+      wait_record(dwell);
+    end
+
+    source_mode = saved_source;
+    sink_mode   = saved_sink;
   endtask
 
   // ring_rst_n alone: records go on untouched and the ring restarts clean.
