@@ -60,6 +60,7 @@ function:
 # ------------------------------------------------------------------------------
 
 include flow/flow.mk
+include flow/views.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -140,7 +141,8 @@ layout-check-damaged:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := reset-x scan-sim scan-sim-damaged nostall nostall-damaged clock-report clock-report-damaged \
-              layout-check layout-check-damaged regfile-report regfile-report-damaged
+              layout-check layout-check-damaged regfile-report regfile-report-damaged \
+              views-check views-check-damaged
 
 signoff: final
 	status=0; \

@@ -1,0 +1,684 @@
+..
+   ----------------------------------------------------------------------------
+   integration.rst
+   Integration notes of rfix for the chip
+   ----------------------------------------------------------------------------
+
+=======================
+rfix integration notes
+=======================
+
+1 Design
+========
+
+``rfix`` is the RFI excision and moment engine of the radar receiver, hardened
+flat on IHP SG13G2 as one hard block. It takes samples on an AXI4-Stream slave
+at its west edge and sends one 128-bit record per dwell on an AXI4-Stream
+master at its east edge. The core clock ``clk`` runs at 120 MHz, and the
+configuration ring has its own asynchronous 20 MHz clock ``ring_clk``. The
+block contains five SRAMs and one supply pair (``VDD``, ``VSS``), and it uses
+no layer above TopMetal1.
+
+The figures below come from run route-7 unless another run is named. The block
+is not signed off. In route-7, sign-off found setup slack of -0.604 ns on 19
+internal endpoints at the slow corner in the functional mode, and 16 slew and
+7 capacitance misses on internal pins. The port budgets are met. The Liberty
+views model the ports only, so these internal misses do not show in them.
+
+1.1 Views
+---------
+
+``make views`` writes the hand-off views of a finished flow build into its
+``views`` folder, and ``make views-check`` reads them back against the RTL
+ports. The views are listed below.
+
+.. table:: Hand-off views
+
+   ===============================  ===========================================================
+   File                             Content
+   ===============================  ===========================================================
+   ``rfix.gds``                     final layout with filler cells, SRAM and cell layouts merged
+   ``rfix.lef``                     abstract with pins, obstructions and supply straps
+   ``rfix_slow_1p08V_125C.lib``     timing model at 1.08 V and 125 C
+   ``rfix_fast_1p32V_m40C.lib``     timing model at 1.32 V and -40 C
+   ``rfix.v``                       netlist with supplies, filler cells and antenna diodes
+   ``rfix_logic.v``                 netlist without physical cells, for simulation and timing
+   ``rfix_slow_1p08V_125C.spef``    parasitics, maximum capacitance (1.12 of nominal)
+   ``rfix_fast_1p32V_m40C.spef``    parasitics, minimum capacitance (0.88 of nominal)
+   ``sdc/rfix_func.sdc``            functional mode constraints as sign-off reads them
+   ``sdc/rfix_shift.sdc``           scan shift mode constraints as sign-off reads them
+   ``sdc/rfix_common.sdc``          budgets, derates and crossings that both modes source
+   ``sdc/rfix_*_resolved.sdc``      each mode as OpenSTA read it on the final layout
+   ===============================  ===========================================================
+
+The mode constraints source the sign-off command's procedures for port
+budgets, which place each port delay against the register nearest the mean
+clock arrival. The resolved files hold the same constraints with every name
+and reference pin written out, and need nothing else.
+
+Each Liberty model is written in a session of its own with only that corner's
+libraries loaded, from the functional constraints without port drivers, since
+a driver would be counted into every arc and the chip adds its own. Clocks are
+propagated and the source latency is zero. The kit has no SRAM view at -40 C,
+so the fast model uses the SRAMs' -55 C view. The parasitics are one OpenRCX
+extraction with the kit's rules and the technology LEF's cut resistances,
+scaled to each corner's capacitance as sign-off scales it.
+
+2 Outline and layers
+====================
+
+The outline is a rectangle of 1802.88 x 1202.04 um with its origin at the
+lower left corner. It was frozen at RTL freeze from the routed area of run
+route-4, at 53% utilization of the core less the keep-out (specification,
+Section 9.1). The core lies 10.08 um inside the west and east edges and
+11.34 um inside the south and north edges. The sides named in this document
+hold for the R0 orientation, which the top must use, because the interfaces
+are placed by side.
+
+The layers are used as listed below.
+
+.. table:: Layers
+
+   ==============  ==========================================  ===========================================
+   Layer           Block                                       Abstract
+   ==============  ==========================================  ===========================================
+   Metal1          cell rails, signals                         obstructed over the outline
+   Metal2          signals, south pins                         obstructed over the outline
+   Metal3          signals, west and east pins                 obstructed over the outline
+   Metal4          signals, SRAM supply pins                   obstructed over the outline
+   Metal5          signals, horizontal supply stripes          obstructed over the outline
+   TopMetal1       vertical supply straps                      supply pins, obstructed over the outline
+   TopMetal2       not used                                    obstructed in the keep-out only
+   ==============  ==========================================  ===========================================
+
+The abstract also obstructs every cut layer in the keep-out. The top reaches
+each signal pin from outside the outline, since nothing can be routed over
+the block below TopMetal2.
+
+3 Pins
+======
+
+The block has 207 signal pins. The sample stream lies on the west edge, the
+record stream on the east edge below the keep-out, and the clocks, resets,
+ring and scan ports on the south edge. Pins on the west and east edges are on
+Metal3 and those on the south edge on Metal2. Each pin is a 0.20 um wide shape
+reaching 0.72 um into the outline.
+
+The clock column gives the clock that times the port in the functional mode,
+or in the shift mode where the port is timed only there. An asynchronous pin
+is bounded by a maximum delay and has no hold check, and a static pin is held
+by case analysis in both modes.
+
+.. begin of the generated pin table
+
+The tables below are generated from the abstract and the resolved
+constraints by ``make views-pins``, which rewrites them. Positions are
+the centres of the pin shapes in micrometres from the lower left corner
+of the outline.
+
+.. table:: Signal pins
+
+   =================  =====  ======  =======  ======  =========  =====================
+   Pin                Side   Layer   x (um)   y (um)  Direction  Clock
+   =================  =====  ======  =======  ======  =========  =====================
+   s_axis_tuser[0]    west   Metal3  0.36     365.82  input      clk
+   s_axis_tuser[10]   west   Metal3  0.36     366.66  input      clk
+   s_axis_tuser[15]   west   Metal3  0.36     367.50  input      clk
+   s_axis_tuser[11]   west   Metal3  0.36     368.34  input      clk
+   s_axis_tuser[12]   west   Metal3  0.36     369.18  input      clk
+   s_axis_tuser[13]   west   Metal3  0.36     370.02  input      clk
+   s_axis_tuser[14]   west   Metal3  0.36     370.86  input      clk
+   s_axis_tuser[1]    west   Metal3  0.36     371.70  input      clk
+   s_axis_tlast       west   Metal3  0.36     372.54  input      clk
+   s_axis_tdata[28]   west   Metal3  0.36     373.38  input      clk
+   s_axis_tdata[21]   west   Metal3  0.36     374.22  input      clk
+   s_axis_tdata[7]    west   Metal3  0.36     375.06  input      clk
+   s_axis_tdata[16]   west   Metal3  0.36     375.90  input      clk
+   s_axis_tdata[30]   west   Metal3  0.36     376.74  input      clk
+   s_axis_tvalid      west   Metal3  0.36     377.58  input      clk
+   s_axis_tdata[25]   west   Metal3  0.36     378.42  input      clk
+   s_axis_tdata[17]   west   Metal3  0.36     379.26  input      clk
+   s_axis_tdata[29]   west   Metal3  0.36     380.10  input      clk
+   s_axis_tdata[6]    west   Metal3  0.36     380.94  input      clk
+   s_axis_tdata[1]    west   Metal3  0.36     381.78  input      clk
+   s_axis_tdata[20]   west   Metal3  0.36     382.62  input      clk
+   s_axis_tdata[8]    west   Metal3  0.36     383.46  input      clk
+   s_axis_tdata[2]    west   Metal3  0.36     384.30  input      clk
+   s_axis_tdata[18]   west   Metal3  0.36     385.14  input      clk
+   s_axis_tdata[14]   west   Metal3  0.36     385.98  input      clk
+   s_axis_tdata[27]   west   Metal3  0.36     386.82  input      clk
+   s_axis_tdata[4]    west   Metal3  0.36     387.66  input      clk
+   s_axis_tdata[22]   west   Metal3  0.36     388.50  input      clk
+   s_axis_tdata[24]   west   Metal3  0.36     389.34  input      clk
+   s_axis_tready      west   Metal3  0.36     390.18  output     clk
+   s_axis_tdata[12]   west   Metal3  0.36     391.02  input      clk
+   s_axis_tdata[13]   west   Metal3  0.36     391.86  input      clk
+   s_axis_tdata[19]   west   Metal3  0.36     392.70  input      clk
+   s_axis_tdata[9]    west   Metal3  0.36     393.54  input      clk
+   s_axis_tdata[11]   west   Metal3  0.36     394.38  input      clk
+   s_axis_tdata[3]    west   Metal3  0.36     395.22  input      clk
+   s_axis_tdata[10]   west   Metal3  0.36     396.06  input      clk
+   s_axis_tdata[5]    west   Metal3  0.36     396.90  input      clk
+   s_axis_tdata[15]   west   Metal3  0.36     397.74  input      clk
+   s_axis_tdata[26]   west   Metal3  0.36     398.58  input      clk
+   s_axis_tdata[23]   west   Metal3  0.36     399.42  input      clk
+   s_axis_tdata[31]   west   Metal3  0.36     400.26  input      clk
+   s_axis_tuser[2]    west   Metal3  0.36     401.10  input      clk
+   s_axis_tuser[3]    west   Metal3  0.36     401.94  input      clk
+   s_axis_tuser[4]    west   Metal3  0.36     402.78  input      clk
+   s_axis_tuser[5]    west   Metal3  0.36     403.62  input      clk
+   s_axis_tuser[6]    west   Metal3  0.36     404.46  input      clk
+   s_axis_tuser[7]    west   Metal3  0.36     405.30  input      clk
+   s_axis_tuser[8]    west   Metal3  0.36     406.14  input      clk
+   s_axis_tuser[9]    west   Metal3  0.36     406.98  input      clk
+   s_axis_tdata[0]    west   Metal3  0.36     407.82  input      clk
+   scan_en            south  Metal2  384.48   0.36    input      clk, ring_clk (shift)
+   scan_out[7]        south  Metal2  385.44   0.36    output     ring_clk (shift)
+   scan_out[6]        south  Metal2  386.40   0.36    output     clk (shift)
+   scan_out[5]        south  Metal2  387.36   0.36    output     clk (shift)
+   scan_out[4]        south  Metal2  388.32   0.36    output     clk (shift)
+   scan_out[3]        south  Metal2  389.28   0.36    output     clk (shift)
+   scan_out[2]        south  Metal2  390.24   0.36    output     clk (shift)
+   scan_out[1]        south  Metal2  391.20   0.36    output     clk (shift)
+   scan_out[0]        south  Metal2  392.16   0.36    output     clk (shift)
+   scan_mode          south  Metal2  393.12   0.36    input      static
+   scan_in[7]         south  Metal2  394.08   0.36    input      ring_clk (shift)
+   scan_in[6]         south  Metal2  395.04   0.36    input      clk (shift)
+   scan_in[5]         south  Metal2  396.00   0.36    input      clk (shift)
+   scan_in[4]         south  Metal2  396.96   0.36    input      clk (shift)
+   scan_in[3]         south  Metal2  397.92   0.36    input      clk (shift)
+   scan_in[2]         south  Metal2  398.88   0.36    input      clk (shift)
+   scan_in[1]         south  Metal2  399.84   0.36    input      clk (shift)
+   scan_in[0]         south  Metal2  400.80   0.36    input      clk (shift)
+   ring_clk           south  Metal2  700.32   0.36    input      clock
+   ring_update        south  Metal2  701.28   0.36    input      ring_clk
+   ring_shift         south  Metal2  702.24   0.36    input      ring_clk
+   ring_rst_n         south  Metal2  703.20   0.36    input      asynchronous
+   ring_dout          south  Metal2  704.16   0.36    output     ring_clk
+   ring_din           south  Metal2  705.12   0.36    input      ring_clk
+   clk                south  Metal2  749.28   0.36    input      clock
+   rst_n              south  Metal2  868.32   0.36    input      asynchronous
+   m_axis_tdata[52]   east   Metal3  1802.52  170.94  output     clk
+   m_axis_tdata[28]   east   Metal3  1802.52  171.78  output     clk
+   m_axis_tdata[6]    east   Metal3  1802.52  172.62  output     clk
+   m_axis_tdata[27]   east   Metal3  1802.52  173.46  output     clk
+   m_axis_tdata[31]   east   Metal3  1802.52  174.30  output     clk
+   m_axis_tdata[1]    east   Metal3  1802.52  175.14  output     clk
+   m_axis_tdata[37]   east   Metal3  1802.52  175.98  output     clk
+   m_axis_tdata[9]    east   Metal3  1802.52  176.82  output     clk
+   m_axis_tdata[24]   east   Metal3  1802.52  177.66  output     clk
+   m_axis_tdata[22]   east   Metal3  1802.52  178.50  output     clk
+   m_axis_tdata[50]   east   Metal3  1802.52  179.34  output     clk
+   m_axis_tdata[71]   east   Metal3  1802.52  180.18  output     clk
+   m_axis_tdata[83]   east   Metal3  1802.52  181.02  output     clk
+   m_axis_tdata[30]   east   Metal3  1802.52  181.86  output     clk
+   m_axis_tdata[112]  east   Metal3  1802.52  182.70  output     clk
+   m_axis_tdata[33]   east   Metal3  1802.52  183.54  output     clk
+   m_axis_tdata[35]   east   Metal3  1802.52  184.38  output     clk
+   m_axis_tdata[13]   east   Metal3  1802.52  185.22  output     clk
+   m_axis_tdata[5]    east   Metal3  1802.52  186.06  output     clk
+   m_axis_tdata[74]   east   Metal3  1802.52  186.90  output     clk
+   m_axis_tdata[117]  east   Metal3  1802.52  187.74  output     clk
+   m_axis_tdata[51]   east   Metal3  1802.52  188.58  output     clk
+   m_axis_tdata[113]  east   Metal3  1802.52  189.42  output     clk
+   m_axis_tdata[66]   east   Metal3  1802.52  190.26  output     clk
+   m_axis_tdata[39]   east   Metal3  1802.52  191.10  output     clk
+   m_axis_tdata[86]   east   Metal3  1802.52  191.94  output     clk
+   m_axis_tdata[19]   east   Metal3  1802.52  192.78  output     clk
+   m_axis_tdata[23]   east   Metal3  1802.52  193.62  output     clk
+   m_axis_tdata[70]   east   Metal3  1802.52  194.46  output     clk
+   m_axis_tdata[77]   east   Metal3  1802.52  195.30  output     clk
+   m_axis_tdata[72]   east   Metal3  1802.52  196.14  output     clk
+   m_axis_tdata[21]   east   Metal3  1802.52  196.98  output     clk
+   m_axis_tdata[67]   east   Metal3  1802.52  197.82  output     clk
+   m_axis_tdata[84]   east   Metal3  1802.52  198.66  output     clk
+   m_axis_tdata[40]   east   Metal3  1802.52  199.50  output     clk
+   m_axis_tdata[10]   east   Metal3  1802.52  200.34  output     clk
+   m_axis_tdata[43]   east   Metal3  1802.52  201.18  output     clk
+   m_axis_tdata[12]   east   Metal3  1802.52  202.02  output     clk
+   m_axis_tdata[4]    east   Metal3  1802.52  202.86  output     clk
+   m_axis_tdata[18]   east   Metal3  1802.52  203.70  output     clk
+   m_axis_tdata[82]   east   Metal3  1802.52  204.54  output     clk
+   m_axis_tdata[25]   east   Metal3  1802.52  205.38  output     clk
+   m_axis_tdata[29]   east   Metal3  1802.52  206.22  output     clk
+   m_axis_tdata[65]   east   Metal3  1802.52  207.06  output     clk
+   m_axis_tdata[3]    east   Metal3  1802.52  207.90  output     clk
+   m_axis_tdata[34]   east   Metal3  1802.52  208.74  output     clk
+   m_axis_tdata[14]   east   Metal3  1802.52  209.58  output     clk
+   m_axis_tdata[42]   east   Metal3  1802.52  210.42  output     clk
+   m_axis_tdata[49]   east   Metal3  1802.52  211.26  output     clk
+   m_axis_tdata[54]   east   Metal3  1802.52  212.10  output     clk
+   m_axis_tdata[69]   east   Metal3  1802.52  212.94  output     clk
+   m_axis_tdata[79]   east   Metal3  1802.52  213.78  output     clk
+   m_axis_tdata[26]   east   Metal3  1802.52  214.62  output     clk
+   m_axis_tdata[7]    east   Metal3  1802.52  215.46  output     clk
+   m_axis_tdata[8]    east   Metal3  1802.52  216.30  output     clk
+   m_axis_tdata[63]   east   Metal3  1802.52  217.14  output     clk
+   m_axis_tdata[119]  east   Metal3  1802.52  217.98  output     clk
+   m_axis_tdata[17]   east   Metal3  1802.52  218.82  output     clk
+   m_axis_tdata[16]   east   Metal3  1802.52  219.66  output     clk
+   m_axis_tdata[32]   east   Metal3  1802.52  220.50  output     clk
+   m_axis_tdata[45]   east   Metal3  1802.52  221.34  output     clk
+   m_axis_tdata[75]   east   Metal3  1802.52  222.18  output     clk
+   m_axis_tdata[11]   east   Metal3  1802.52  223.02  output     clk
+   m_axis_tdata[20]   east   Metal3  1802.52  223.86  output     clk
+   m_axis_tdata[2]    east   Metal3  1802.52  224.70  output     clk
+   m_axis_tdata[15]   east   Metal3  1802.52  225.54  output     clk
+   m_axis_tdata[38]   east   Metal3  1802.52  226.38  output     clk
+   m_axis_tdata[0]    east   Metal3  1802.52  227.22  output     clk
+   m_axis_tdata[121]  east   Metal3  1802.52  228.90  output     clk
+   m_axis_tdata[41]   east   Metal3  1802.52  230.58  output     clk
+   m_axis_tdata[95]   east   Metal3  1802.52  231.42  output     clk
+   m_axis_tdata[47]   east   Metal3  1802.52  233.10  output     clk
+   m_axis_tdata[81]   east   Metal3  1802.52  240.66  output     clk
+   m_axis_tdata[46]   east   Metal3  1802.52  241.50  output     clk
+   m_axis_tdata[118]  east   Metal3  1802.52  246.54  output     clk
+   m_axis_tdata[64]   east   Metal3  1802.52  249.06  output     clk
+   m_axis_tdata[73]   east   Metal3  1802.52  258.30  output     clk
+   m_axis_tdata[122]  east   Metal3  1802.52  259.14  output     clk
+   m_axis_tdata[68]   east   Metal3  1802.52  259.98  output     clk
+   m_axis_tdata[36]   east   Metal3  1802.52  264.18  output     clk
+   m_axis_tdata[115]  east   Metal3  1802.52  265.86  output     clk
+   m_axis_tdata[78]   east   Metal3  1802.52  272.58  output     clk
+   m_axis_tdata[44]   east   Metal3  1802.52  273.42  output     clk
+   m_axis_tdata[114]  east   Metal3  1802.52  280.98  output     clk
+   m_axis_tdata[62]   east   Metal3  1802.52  281.82  output     clk
+   m_axis_tdata[80]   east   Metal3  1802.52  286.02  output     clk
+   m_axis_tdata[91]   east   Metal3  1802.52  292.74  output     clk
+   m_axis_tdata[48]   east   Metal3  1802.52  293.58  output     clk
+   m_axis_tdata[125]  east   Metal3  1802.52  298.62  output     clk
+   m_axis_tdata[59]   east   Metal3  1802.52  303.66  output     clk
+   m_axis_tdata[56]   east   Metal3  1802.52  306.18  output     clk
+   m_axis_tdata[94]   east   Metal3  1802.52  309.54  output     clk
+   m_axis_tdata[89]   east   Metal3  1802.52  310.38  output     clk
+   m_axis_tdata[76]   east   Metal3  1802.52  312.06  output     clk
+   m_axis_tdata[116]  east   Metal3  1802.52  313.74  output     clk
+   m_axis_tdata[53]   east   Metal3  1802.52  319.62  output     clk
+   m_axis_tdata[120]  east   Metal3  1802.52  324.66  output     clk
+   m_axis_tdata[61]   east   Metal3  1802.52  333.06  output     clk
+   m_axis_tdata[126]  east   Metal3  1802.52  336.42  output     clk
+   m_axis_tdata[55]   east   Metal3  1802.52  339.78  output     clk
+   m_axis_tdata[57]   east   Metal3  1802.52  340.62  output     clk
+   m_axis_tdata[103]  east   Metal3  1802.52  341.46  output     clk
+   m_axis_tdata[87]   east   Metal3  1802.52  342.30  output     clk
+   m_axis_tdata[58]   east   Metal3  1802.52  343.98  output     clk
+   m_axis_tdata[90]   east   Metal3  1802.52  344.82  output     clk
+   m_axis_tdata[88]   east   Metal3  1802.52  349.86  output     clk
+   m_axis_tdata[60]   east   Metal3  1802.52  350.70  output     clk
+   m_axis_tdata[85]   east   Metal3  1802.52  353.22  output     clk
+   m_axis_tdata[93]   east   Metal3  1802.52  358.26  output     clk
+   m_axis_tdata[92]   east   Metal3  1802.52  368.34  output     clk
+   m_axis_tdata[106]  east   Metal3  1802.52  369.18  output     clk
+   m_axis_tdata[100]  east   Metal3  1802.52  375.90  output     clk
+   m_axis_tdata[124]  east   Metal3  1802.52  377.58  output     clk
+   m_axis_tdata[127]  east   Metal3  1802.52  381.78  output     clk
+   m_axis_tdata[99]   east   Metal3  1802.52  391.02  output     clk
+   m_axis_tdata[101]  east   Metal3  1802.52  394.38  output     clk
+   m_axis_tdata[107]  east   Metal3  1802.52  396.06  output     clk
+   m_axis_tdata[123]  east   Metal3  1802.52  400.26  output     clk
+   m_axis_tdata[98]   east   Metal3  1802.52  402.78  output     clk
+   m_axis_tdata[102]  east   Metal3  1802.52  403.62  output     clk
+   m_axis_tdata[108]  east   Metal3  1802.52  404.46  output     clk
+   m_axis_tdata[97]   east   Metal3  1802.52  405.30  output     clk
+   m_axis_tvalid      east   Metal3  1802.52  412.86  output     clk
+   m_axis_tdata[105]  east   Metal3  1802.52  416.22  output     clk
+   m_axis_tready      east   Metal3  1802.52  417.06  input      clk
+   m_axis_tdata[96]   east   Metal3  1802.52  422.10  output     clk
+   m_axis_tdata[111]  east   Metal3  1802.52  430.50  output     clk
+   m_axis_tdata[104]  east   Metal3  1802.52  432.18  output     clk
+   m_axis_tdata[109]  east   Metal3  1802.52  442.26  output     clk
+   m_axis_tdata[110]  east   Metal3  1802.52  449.82  output     clk
+   =================  =====  ======  =======  ======  =========  =====================
+
+The supply straps run from the south edge to the north edge, except
+those that end below the keep-out.
+
+.. table:: Supply straps
+
+   ===  =========  ======  ==========  ==========  ================  ==============  ==============
+   Net  Layer      Straps  Width (um)  Pitch (um)  x range (um)      Below keep-out  Their top (um)
+   ===  =========  ======  ==========  ==========  ================  ==============  ==============
+   VDD  TopMetal1  59      2.20        30.24       31.66 to 1787.78  8               958.48
+   VSS  TopMetal1  59      2.20        30.24       16.54 to 1772.66  8               958.48
+   ===  =========  ======  ==========  ==========  ================  ==============  ==============
+
+.. end of the generated pin table
+
+4 Clocks
+========
+
+Both clocks come from the top, and the block has no clock generator or
+divider. The clocks of each mode are listed below.
+
+.. table:: Clocks
+
+   ============  =========  =========  ======================  ====================
+   Clock         func       shift      Uncertainty setup/hold  Source
+   ============  =========  =========  ======================  ====================
+   ``clk``       8.333 ns   50 ns      0.25 ns / 0.05 ns       top, sample clock
+   ``ring_clk``  50 ns      50 ns      1.5 ns / 0.05 ns        top, ring host
+   ============  =========  =========  ======================  ====================
+
+``ring_clk`` is asynchronous to ``clk``, and the top needs no phase or
+frequency relation between them. The configuration crosses by a four-phase
+request and acknowledge, each through a two-flop synchronizer, and the words
+that they qualify are held while they cross (specification, Section 4.1).
+The block's constraints bound each crossing to one ``clk`` period without
+clock latency and without a hold check. The views carry no arc from one clock
+to the other.
+
+The clock insertion delays of the views are listed below for a rising edge,
+from the clock pin to the earliest and the latest clock pin inside, with the
+5% early and late derates of the constraints.
+
+.. table:: Clock insertion delay in the views (route-7)
+
+   ============  ===================  ===================
+   Clock         slow_1p08V_125C      fast_1p32V_m40C
+   ============  ===================  ===================
+   ``clk``       1.18 to 1.82 ns      0.55 to 0.82 ns
+   ``ring_clk``  0.54 to 0.56 ns      0.25 to 0.26 ns
+   ============  ===================  ===================
+
+The port budgets count from the mean clock arrival at the block's registers,
+so the top's tree must allow for this latency at the registers that talk to
+the block. Section 8 gives the hold that it sets at the inputs.
+
+5 Resets
+========
+
+Each reset is active low, asserts asynchronously and releases through a
+two-flop reset synchronizer in its own domain. The minimum lengths cover the
+synchronizers of both handshakes. The resets are listed below.
+
+.. table:: Resets
+
+   ================  =================  ===========================================================
+   Reset             Minimum length     Effect of this reset alone
+   ================  =================  ===========================================================
+   ``rst_n``         4 ``clk`` cycles   clears the ``clk`` domain and restores the default
+                                        configuration, ``s_axis_tready`` and ``m_axis_tvalid``
+                                        low, a ring request still pending at release is captured
+   ``ring_rst_n``    4 ``ring_clk``     clears the ring register and its request, ``ring_dout``
+                     cycles             low, shift and update ignored, never causes a capture
+   ================  =================  ===========================================================
+
+After ``rst_n`` rises, the internal reset releases at the second rising
+``clk`` edge and ``s_axis_tready`` can rise at the third. After ``ring_rst_n``
+rises, the ring ignores ``ring_shift`` and ``ring_update`` at the first two
+rising ``ring_clk`` edges and accepts them from the third. A record on
+``m_axis_tdata`` when ``rst_n`` falls may or may not have been taken, since
+``m_axis_tdata`` has no reset. The records of dwells inside the block are lost.
+A ring reset alone leaves the configuration in use, and a core reset alone
+leaves the ring register as it is.
+
+6 Configuration ring
+====================
+
+The ring is a 32-bit shift register on ``ring_clk``. Bits 15:0 hold the
+configuration and bits 31:16 the status, whose bit map is given in the
+specification, Section 4. A host writes a configuration as follows.
+
+1. Shift 32 bits in with ``ring_shift`` high, bit 0 first.
+2. Pulse ``ring_update`` for one ``ring_clk`` cycle with ``ring_shift`` low.
+3. Shift 32 bits out, reading bit 31 (``busy``) as the 32nd bit.
+4. If ``busy`` is set, repeat from step 1.
+
+``busy`` is set when the update found the previous transfer into ``clk``
+still in progress. Such an update is refused as a whole, so the shadow and
+the configuration in use stay as they were. The other status bits loaded at
+an update hold the snapshot of the previous completed transfer, so they lag
+by one update. A captured configuration takes effect at the next tile, so
+every record is computed with one configuration, and the first record with a
+new one has its ``new_config`` flag set. ``ring_update`` together with
+``ring_shift`` is a shift only.
+
+7 Port budgets and loads
+========================
+
+Every budget is the delay outside the block, counted from the mean clock
+arrival at the block's registers, and applies to both directions of a
+handshake. Every input was closed with a ``sg13g2_buf_4`` driver, every
+output with 10 fF and the record outputs with 20 fF. The minimum delay of
+every budget is 0. The budgets are listed below.
+
+.. table:: Port budgets
+
+   =====================================================  ============  ======  =====  =====
+   Ports                                                  Clock         Budget  Load   Modes
+   =====================================================  ============  ======  =====  =====
+   ``s_axis_tdata``, ``_tuser``, ``_tlast``, ``_tvalid``  ``clk``       3.3 ns  input  both
+   ``s_axis_tready``                                      ``clk``       3.3 ns  10 fF  both
+   ``m_axis_tdata``, ``m_axis_tvalid``                    ``clk``       4.6 ns  20 fF  both
+   ``m_axis_tready``                                      ``clk``       4.6 ns  input  both
+   ``ring_din``, ``ring_shift``, ``ring_update``          ``ring_clk``  22 ns   input  both
+   ``ring_dout``                                          ``ring_clk``  22 ns   10 fF  both
+   ``scan_en``                                            both clocks   22 ns   input  shift
+   ``scan_in[6:0]``                                       ``clk``       22 ns   input  shift
+   ``scan_out[6:0]``                                      ``clk``       22 ns   10 fF  shift
+   ``scan_in[7]``                                         ``ring_clk``  22 ns   input  shift
+   ``scan_out[7]``                                        ``ring_clk``  22 ns   10 fF  shift
+   ``scan_mode``                                          static        none    input  both
+   =====================================================  ============  ======  =====  =====
+
+``m_axis_tready`` drives the load enable of the output register through a
+buffer tree, so it is not registered at the port. The other stream outputs
+come straight from registers.
+
+8 Port timing in the views
+==========================
+
+The worst arcs of each interface in the Liberty views are listed below,
+against a rising edge at the block's clock pin. Setup and hold are the
+largest constraint over the pins, and clock to output is the range over the
+pins and both data edges at the load of Section 7.
+
+.. table:: Port arcs of the views (route-7)
+
+   ======================================  ================  ================  ================
+   Ports                                   Arc               slow_1p08V_125C   fast_1p32V_m40C
+   ======================================  ================  ================  ================
+   ``s_axis_*`` inputs                     setup             1.53 ns           0.36 ns
+   ``s_axis_*`` inputs                     hold              1.23 ns           0.58 ns
+   ``s_axis_tready``                       clock to output   2.87 to 2.97 ns   1.20 to 1.24 ns
+   ``m_axis_tready``                       setup             0.42 ns           0.08 ns
+   ``m_axis_tready``                       hold              1.18 ns           0.56 ns
+   ``m_axis_tdata``, ``m_axis_tvalid``     clock to output   2.28 to 3.02 ns   1.02 to 1.26 ns
+   ``ring_din``, ``_shift``, ``_update``   setup             2.59 ns           0.91 ns
+   ``ring_din``, ``_shift``, ``_update``   hold              -0.25 ns          -0.04 ns
+   ``ring_dout``                           clock to output   1.23 to 1.26 ns   0.52 to 0.53 ns
+   ======================================  ================  ================  ================
+
+The input hold figures are close to the insertion delay of ``clk``, because
+the port registers sit at the edges. A top register that feeds these inputs
+meets hold only where its clock arrival, clock to output and wire delay add up
+to more than the hold figure, counted from the edge at the block's clock pin.
+
+9 Keep-out
+==========
+
+The keep-out is the north-east corner of the outline, from x = 1562.40 um
+and y = 960.12 um to the corner, 240.48 x 241.92 um. It is at least a fifth of
+the outline height on each side, rounded outward to the site and row grid. It
+serves the adjacent process monitor. The block holds no rows, cells, macros,
+pins or wires there on any layer, and its supply straps end 1.64 um below it.
+
+The abstract obstructs the keep-out on every metal and cut layer, TopMetal2
+included, so the top's placer and router keep its cells, macros and wires
+out of it as the requirements demand. The top's TopMetal2 straps must pass
+around it.
+
+10 Supply connection
+====================
+
+The block has one supply pair. ``VDD`` feeds the cells and both the
+periphery and the array of every SRAM, and ``VSS`` is the common ground.
+The supply pins are the vertical TopMetal1 straps of the block's grid, which
+the abstract lists as pins of ``VDD`` (use power) and ``VSS`` (use ground).
+They alternate, 15.12 um apart, and their figures are given in the supply
+strap table of Section 3.
+
+TopMetal2 is left to the top. The top joins the straps from horizontal
+TopMetal2 straps with a TopVia2 array at every crossing, and it must feed
+every strap, since the block's drop figure (Section 11) assumes that. A
+TopVia2 cut is 0.9 um with 0.5 um of TopMetal1 enclosure (kit rules TV2.a
+and TV2.c), so a 2.2 um strap takes one cut across. In OpenROAD, a macro grid
+on the block's instance that only connects TopMetal1 to TopMetal2 serves.
+This has not been tried with this block.
+
+The kit's rule TM2.bR (kit DRC deck, section 5.25, a recommended rule)
+requires 5.0 um between TopMetal2 lines where at least one of them is wider
+than 5.0 um and they run side by side for more than 50.0 um. Otherwise the
+minimum space is 2.0 um (TM2.b). The requirements hold the top's power straps
+and rings to TM2.bR, and the top must measure it on its own layout, because
+the block has no TopMetal2 to check.
+
+11 IR drop and power
+====================
+
+The static IR drop limit is 3% of the supply on each rail, shared by the block
+and the top, since their drops add. The block's own drop is listed below. It
+was computed by sign-off from the workload's power at the typical corner
+(1.20 V) with every TopMetal1 pin shape held at the ideal supply, so it
+leaves out the drop along the straps that the top's feed causes.
+
+.. table:: Static IR drop of the block (route-7)
+
+   ======  ===========  ======================
+   Rail    Drop         Worst instance
+   ======  ===========  ======================
+   VDD     0.053%       0.638 mV
+   VSS     0.056%       0.669 mV
+   ======  ===========  ======================
+
+The top therefore has 2.94% of the supply on each rail for its own grid,
+bumps or pads and the block's straps.
+
+The power on the workload (the sustained run of the top-level testbench, in
+the functional mode) is listed below. Only the typical corner (1.20 V, 25 C)
+was measured. The slow and fast corners and the shift mode have not been
+measured.
+
+.. table:: Power on the workload, typical corner, func (route-7)
+
+   ==============================  ==========
+   Part                            Power
+   ==============================  ==========
+   Internal                        39.05 mW
+   Switching                       16.15 mW
+   Leakage                         0.012 mW
+   Total                           55.21 mW
+   ==============================  ==========
+
+12 Density fill
+===============
+
+The layout contains filler cells in every free site of the rows, which the
+flow places after detailed routing, and no decap cells. The flow adds no
+metal or active fill. The kit's density deck, run on the route-7 layout alone,
+reports the densities below against the kit's global minimum.
+
+.. table:: Global density of the block without fill (route-7)
+
+   ==========  =========  =========
+   Layer       Density    Minimum
+   ==========  =========  =========
+   Activ       32.7%      35%
+   Metal1      25.0%      35%
+   Metal2      12.1%      35%
+   Metal3      17.0%      35%
+   Metal4      11.9%      35%
+   Metal5      17.2%      35%
+   TopMetal1   14.0%      25%
+   TopMetal2   0%         25%
+   ==========  =========  =========
+
+The local windows of 800 um on Metal1 to Metal5 also fall below their 25%
+minimum. Metal and active fill is therefore needed, and it is left to the
+chip. The kit's filler script fills the area inside the seal ring, so it runs
+on the chip's layout, and it leaves out shapes on the kit's no-fill layers,
+which can keep the keep-out free if the process monitor needs that.
+
+13 Scan
+=======
+
+The block has full scan with mux-D flops in eight chains, inserted by the
+flow. The chains are listed below.
+
+.. table:: Scan chains (route-7)
+
+   =======  ============  ============  ============================
+   Chain    Shift clock   Flops         Ports
+   =======  ============  ============  ============================
+   0 to 6   ``clk``       667 or 668    ``scan_in[n]``, ``scan_out[n]``
+   7        ``ring_clk``  68            ``scan_in[7]``, ``scan_out[7]``
+   =======  ============  ============  ============================
+
+``scan_mode`` is held high for the whole test. It bypasses both reset
+synchronizers, so ``rst_n`` and ``ring_rst_n`` then reach the flops directly
+and must be held high while shifting. ``scan_en`` high shifts every chain at
+each rising edge of its clock, and ``scan_en`` low captures. Both shift
+clocks have a period of 50 ns and may run together, and a full load takes 668
+cycles. ``scan_en`` also opens every clock gate. ``scan_out`` is low while
+``scan_mode`` is low, so it is constant in operation, and ``scan_mode`` must
+be tied low or driven low by the chip's test controller in normal use.
+
+The shift simulation of route-7's netlist passed through every chain. The
+chain order is held only in the netlist, no scan definition file is written,
+and no test patterns have been generated.
+
+14 SRAMs
+========
+
+The five SRAMs are the kit's ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (input
+buffer) and ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (four tile SRAMs). Their test
+and delay inputs are tied inside the block as listed below, so the chip has
+no access to the SRAMs' BIST port.
+
+.. table:: Tied SRAM inputs
+
+   ==============================================  ========  ===============================
+   Pins                                            Tied to   Reason
+   ==============================================  ========  ===============================
+   ``A_BIST_EN``, ``A_BIST_CLK``                   0         BIST port idle
+   ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``  0         BIST port idle
+   ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``  0         BIST port idle
+   ``A_BM``                                        all ones  full bit mask on every write
+   ``A_DLY``                                       1         as the kit's datasheet requires
+   ==============================================  ========  ===============================
+
+15 Throughput
+=============
+
+The block is built with ``LANES = 1``, so the detector and accumulator take
+one bin per cycle and their three passes over a tile take 384 cycles. The
+workload run of the top-level testbench measured 392 cycles per record on
+route-7's RTL, eight cycles more than the 384 held as the goal. At 120 MHz
+and 128 samples per dwell that carries about 39 MS/s, so 13 of the 16
+channels (3 MS/s each) fit.
+
+With ``LANES = 2`` the passes take 192 cycles, and the workload run measured
+256 cycles per record, so all 16 channels fit. The two-lane RTL synthesized
+to 708,684 um2 of cells without SRAMs, against 658,704 um2 at one lane (trial
+synthesis). It was never placed or routed. Added to route-4's routed area,
+the 49,980 um2 more give 55.4% at the frozen outline before the scan growth
+and repair of the added logic, above the 53% target. A two-lane build
+therefore needs the outline reopened, a full flow run and sign-off. Its ports,
+pins and views keep the same form.
+
+16 What was checked
+===================
+
+``make views-check`` passed on route-7's views. It reads every view back and
+compares it with the RTL ports: each pin in the abstract on its side and
+layer, every port in both Liberty models with setup, hold or clock-to-output
+arcs against its clock wherever the functional constraints time it, both
+netlists, every net of the netlist in both SPEF files with their capacitance
+scales, and every port label in the GDS. ``make views-check-damaged`` shows
+that the check fails on a pin moved to the wrong side, a missing setup arc and
+a missing SPEF net.
+
+The views have not been read by a chip-level flow, so the abstract's pin
+access, the TopMetal2 connection and the models' agreement with flat timing
+of the chip are not yet checked. Power at the slow and fast corners and in the
+shift mode has not been measured.
