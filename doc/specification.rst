@@ -70,7 +70,7 @@ record every 256 cycles.
 The top parameter ``LANES`` sets the bins per cycle of the detector and
 accumulator. At 2 the three passes over a tile take 192 cycles and a record
 leaves every 256 cycles. At 1 the passes take 384 cycles, a record leaves
-every 392 cycles and only 13 of the 16 channels fit. The default is 1, chosen
+every 384 cycles and only 13 of the 16 channels fit. The default is 1, chosen
 at the trial synthesis because the block synthesized far above its planned
 size (the run record of the trial synthesis gives the counts).
 
@@ -425,8 +425,10 @@ stage writes each drained bin there. A pair is free, filling, full or in use
 by the detector. The sequencer takes a free pair for the first bin of a
 dwell's frame 0, and the pair becomes full after the last bin of frame 7.
 
-The detector starts a full pair when it is idle and the accumulator has no
-record waiting. It first loads the pending configuration (Section 4.2). Lane
+The detector starts a full pair when it is idle, or in the cycle after the
+last read of its current tile when the other pair is already full, provided
+the accumulator has no record waiting. It loads the pending configuration
+(Section 4.2) in the sixth cycle of the first pass. Lane
 ``l`` of ``LANES`` reads the bins with ``k mod LANES = l``, one SRAM word per
 cycle, in three passes:
 

@@ -215,6 +215,7 @@ module rfix #(
   );
 
   logic        detect_full;
+  logic        next_pair_full;
   logic        detect_start;
   logic        detect_release;
   logic [1:0]  tile_read;
@@ -233,6 +234,7 @@ module rfix #(
     .power_frame    (power_frame),
     .next_pair_free (next_pair_free),
     .detect_full    (detect_full),
+    .next_pair_full (next_pair_full),
     .detect_start   (detect_start),
     .detect_release (detect_release),
     .tile_read      (tile_read),
@@ -281,6 +283,7 @@ module rfix #(
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .detect_full       (detect_full),
+    .next_pair_full    (next_pair_full),
     .detect_start      (detect_start),
     .detect_release    (detect_release),
     .tile_read         (tile_read),

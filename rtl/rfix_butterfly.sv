@@ -127,10 +127,13 @@ module rfix_butterfly (
   // t.im = b.im * cos - b.re * sin. The tree is registered after its third
   // level, because the routed product stage missed the period by 2.15 ns
   // in one cycle. The write-back slot stays six cycles after the read.
-  logic [WIDTH-1:0] product_row     [2][ROWS];
-  logic [WIDTH-1:0] split_q         [2][SPLIT_ROWS];
-  logic [WIDTH-1:0] product_sum_q   [2];
-  logic [WIDTH-1:0] product_carry_q [2];
+
+  // Registers are packed arrays, so that every reader of the RTL gives
+  // their bits the same names and indices as the synthesized netlist
+  logic [WIDTH-1:0]                      product_row [2][ROWS];
+  logic [1:0][SPLIT_ROWS-1:0][WIDTH-1:0] split_q;
+  logic [1:0][WIDTH-1:0]                 product_sum_q;
+  logic [1:0][WIDTH-1:0]                 product_carry_q;
 
   for (genvar c = 0; c < 2; c++) begin : g_component
     logic [DIGITS-1:0] negative [2];
@@ -292,11 +295,11 @@ module rfix_butterfly (
   // here until the sixth cycle after the read. The valid and the addresses
   // leave one stage earlier, since the register file decodes them a cycle
   // ahead of the data.
-  logic        result_valid_q    [ADDRESS_STAGES];
-  logic [4:0]  result_address0_q [ADDRESS_STAGES];
-  logic [4:0]  result_address1_q [ADDRESS_STAGES];
-  logic [35:0] result_top_q      [RESULT_STAGES];
-  logic [35:0] result_bottom_q   [RESULT_STAGES];
+  logic [ADDRESS_STAGES-1:0]      result_valid_q;
+  logic [ADDRESS_STAGES-1:0][4:0] result_address0_q;
+  logic [ADDRESS_STAGES-1:0][4:0] result_address1_q;
+  logic [RESULT_STAGES-1:0][35:0] result_top_q;
+  logic [RESULT_STAGES-1:0][35:0] result_bottom_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -12,6 +12,7 @@ module rfix_detector #(
 
   // Tile buffer
   input  logic             detect_full,
+  input  logic             next_pair_full,
   output logic             detect_start,
   output logic             detect_release,
   output logic [1:0]       tile_read,
@@ -60,8 +61,7 @@ module rfix_detector #(
     SCAN,
     SETTLE,
     SUM,
-    DRAIN,
-    RELEASE
+    DRAIN
   } state_t;
 
   typedef struct packed {
@@ -76,6 +76,9 @@ module rfix_detector #(
   state_t      state;
   logic [7:0]  count;
   logic        go;
+  logic        sum_end;
+  logic        chain;
+  logic        chain_start;
   logic        busy;
   logic        gated_clk;
 
@@ -125,6 +128,11 @@ module rfix_detector #(
   // Tile sequence
   // --------------------------------------------------------------------------
 
+  // The next tile's scan follows the last read of the current one without a
+  // gap when the other pair is already full
+  assign sum_end = (state == SUM) && (count == 8'(SUM_CYCLES - 1));
+  assign chain   = sum_end && next_pair_full && !record_valid;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -141,28 +149,37 @@ module rfix_detector #(
           state <= SCAN;
           count <= '0;
         end
+        // Every flag that a kept cell depends on is written at least three
+        // cycles before the cell is selected, so the sum pass follows the
+        // scan at once and waits only for the previous record to be scaled
         SCAN: begin
           if (count == 8'(SCAN_CYCLES - 1)) begin
-            state <= SETTLE;
+            if (accumulate_ready) begin
+              state <= SUM;
+            end else begin
+              state <= SETTLE;
+            end
             count <= '0;
           end
         end
-        // Last flags through the cluster logic, previous record scaled
         SETTLE: begin
-          if (count != 8'd0 && accumulate_ready) begin
+          if (accumulate_ready) begin
             state <= SUM;
             count <= '0;
           end
         end
         SUM: begin
-          if (count == 8'(SUM_CYCLES - 1)) begin
+          if (chain) begin
+            state <= SCAN;
+            count <= '0;
+          end else if (sum_end) begin
             state <= DRAIN;
             count <= '0;
           end
         end
         DRAIN: begin
           if (count == 8'd2) begin
-            state <= RELEASE;
+            state <= IDLE;
           end
         end
         default: begin
@@ -172,21 +189,27 @@ module rfix_detector #(
     end
   end
 
-  // The pair is released once its last word has reached the accumulator,
-  // so that a refill from the next cycle on cannot reach the read data
+  // The release goes with the last read, so the tile buffer switches pairs
+  // between the last read of one tile and the first read of the next. The
+  // start of a chained tile follows one cycle later, once the tile buffer
+  // points at the new pair.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       detect_start   <= 1'b0;
       detect_release <= 1'b0;
+      chain_start    <= 1'b0;
+      config_load    <= 1'b0;
     end else begin
-      detect_start   <= go;
-      detect_release <= (state == DRAIN) && (count == 8'd2);
+      chain_start    <= chain;
+      detect_start   <= go || chain_start;
+      detect_release <= sum_end;
+      config_load    <= (state == SCAN) && (count == 8'd4);
     end
   end
 
-  assign config_load = detect_start;
-
-  // Configuration of this tile
+  // The configuration is taken in the sixth cycle of the scan. By then the
+  // previous tile's last cell and status have reached the accumulator, and
+  // the first threshold step of this tile is still six cycles away.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_k           <= '0;
@@ -194,7 +217,7 @@ module rfix_detector #(
       neighbour_enable <= 1'b0;
       frame_enable     <= 1'b0;
       tile_new_config  <= 1'b0;
-    end else if (state == START) begin
+    end else if (config_load) begin
       tile_k           <= config_k;
       tile_excise      <= config_excise;
       neighbour_enable <= config_neighbour;
@@ -247,13 +270,11 @@ module rfix_detector #(
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tile_read    <= '0;
-      tile_address <= '0;
-      tag1         <= '0;
-      tag2         <= '0;
-      tag3         <= '0;
+      tile_read <= '0;
+      tag1      <= '0;
+      tag2      <= '0;
+      tag3      <= '0;
     end else begin
-      tile_address <= {issue.frame, issue.bin[3:1]};
       if (!(issue.background || issue.flag || issue.sum)) begin
         tile_read <= 2'b00;
       end else if (LANES == 2) begin
@@ -268,6 +289,9 @@ module rfix_detector #(
       tag3 <= tag2;
     end
   end
+
+  // Read address from the first tag
+  assign tile_address = {tag1.frame, tag1.bin[3:1]};
 
   // --------------------------------------------------------------------------
   // Lane data

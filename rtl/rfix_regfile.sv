@@ -27,7 +27,9 @@ module rfix_regfile (
   input  logic [35:0] write2_data
 );
 
-  localparam int ENTRIES = 32;
+  localparam int ENTRIES    = 32;
+  localparam int GROUPS     = 4;
+  localparam int GROUP_BITS = 36 / GROUPS;
 
   logic [ENTRIES-1:0] read0_select_q;
   logic [ENTRIES-1:0] read1_select_q;
@@ -43,8 +45,6 @@ module rfix_regfile (
     logic        hit1;
     logic        hit2;
     logic        write_q;
-    logic        select1_q;
-    logic        select2_q;
     logic        entry_clk;
     logic [35:0] next_value;
     logic [35:0] value;
@@ -63,11 +63,6 @@ module rfix_regfile (
       end
     end
 
-    always_ff @(posedge clk) begin
-      select1_q <= hit1;
-      select2_q <= hit2;
-    end
-
     rfix_clock_gate u_gate (
       .clk         (clk),
       .enable      (write_q),
@@ -75,14 +70,27 @@ module rfix_regfile (
       .gated_clk   (entry_clk)
     );
 
-    // Write priority
-    always_comb begin
-      if (select2_q) begin
-        next_value = write2_data;
-      end else if (select1_q) begin
-        next_value = write1_data;
-      end else begin
-        next_value = write0_data;
+    // Each group of bits has its own copy of the selects, so that one copy
+    // drives nine data muxes instead of 36 across the entry's spread. The
+    // flow keeps the copies from being merged in synthesis.
+    for (genvar j = 0; j < GROUPS; j++) begin : g_group
+      logic select1_q;
+      logic select2_q;
+
+      always_ff @(posedge clk) begin
+        select1_q <= hit1;
+        select2_q <= hit2;
+      end
+
+      // Write priority
+      always_comb begin
+        if (select2_q) begin
+          next_value[GROUP_BITS*j +: GROUP_BITS] = write2_data[GROUP_BITS*j +: GROUP_BITS];
+        end else if (select1_q) begin
+          next_value[GROUP_BITS*j +: GROUP_BITS] = write1_data[GROUP_BITS*j +: GROUP_BITS];
+        end else begin
+          next_value[GROUP_BITS*j +: GROUP_BITS] = write0_data[GROUP_BITS*j +: GROUP_BITS];
+        end
       end
     end
 

@@ -18,6 +18,7 @@ module rfix_tile_buffer #(
 
   // Detector side
   output logic        detect_full,
+  output logic        next_pair_full,
   input  logic        detect_start,
   input  logic        detect_release,
   input  logic [1:0]  tile_read,
@@ -91,6 +92,7 @@ module rfix_tile_buffer #(
       detect_pair    <= PAIR_A;
       next_pair_free <= 1'b1;
       detect_full    <= 1'b0;
+      next_pair_full <= 1'b0;
     end else begin
       pair_state[0]  <= pair_state_next[0];
       pair_state[1]  <= pair_state_next[1];
@@ -98,6 +100,7 @@ module rfix_tile_buffer #(
       detect_pair    <= detect_pair_next;
       next_pair_free <= pair_state_next[!fill_pair_next] == PAIR_FREE;
       detect_full    <= pair_state_next[detect_pair_next] == PAIR_FULL;
+      next_pair_full <= pair_state_next[!detect_pair_next] == PAIR_FULL;
     end
   end
 

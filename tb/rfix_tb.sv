@@ -1095,10 +1095,10 @@ module rfix_tb;
     last       = records_total - 1;
     per_record = real'(record_cycle[last] - record_cycle[first]) / real'(last - first);
     $display("FIGURE cycles_per_record %0.2f", per_record);
-    // The specification's rate is 256 cycles at two lanes and 392 at one, and
+    // The specification's rate is 256 cycles at two lanes and 384 at one, and
     // the bench cannot see the lane count, so it holds the slower rate here and
-    // the sign-off goal holds the faster one
-    if (per_record > 392.0) fail($sformatf("%0.2f cycles per record, over the 392 of the specification at one lane", per_record));
+    // the sign-off goal holds the built one
+    if (per_record > 384.0) fail($sformatf("%0.2f cycles per record, over the 384 of the specification at one lane", per_record));
     check_status();
   endtask
 

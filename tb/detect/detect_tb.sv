@@ -23,6 +23,7 @@ module detect_tb;
   logic             scan_en;
 
   logic             detect_full;
+  logic             next_pair_full;
   logic             detect_start;
   logic             detect_release;
   logic [1:0]       tile_read;
@@ -71,6 +72,7 @@ module detect_tb;
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .detect_full       (detect_full),
+    .next_pair_full    (next_pair_full),
     .detect_start      (detect_start),
     .detect_release    (detect_release),
     .tile_read         (tile_read),
@@ -214,6 +216,7 @@ module detect_tb;
   logic [31:0] macro_out1;
   logic [1:0]  read_pending;
   int          tile_starts;
+  int          config_loads;
   int          last_start;
   int          start_interval;
 
@@ -228,9 +231,11 @@ module detect_tb;
     tiles_filled   = 0;
     read_pending   = '0;
     tile_starts    = 0;
+    config_loads   = 0;
     last_start     = 0;
     start_interval = 0;
     detect_full    = 1'b0;
+    next_pair_full = 1'b0;
     tile_data0     = '0;
     tile_data1     = '0;
   end
@@ -257,9 +262,13 @@ module detect_tb;
         last_start = cycle;
         tile_starts++;
       end
-      if (config_load != detect_start) begin
-        $display("ERROR cycle %0d: config_load differs from detect_start", cycle);
-        errors++;
+      // One configuration load in each started tile
+      if (config_load) begin
+        config_loads++;
+        if (config_loads != tile_starts || use_pair < 0) begin
+          $display("ERROR cycle %0d: configuration load %0d in tile %0d", cycle, config_loads, tile_starts);
+          errors++;
+        end
       end
 
       // Reads
@@ -309,7 +318,8 @@ module detect_tb;
         end
       end
 
-      detect_full <= #1 (pair_state[detect_pair] == FULL);
+      detect_full    <= #1 (pair_state[detect_pair] == FULL);
+      next_pair_full <= #1 (use_pair >= 0) && (pair_state[detect_pair] == FULL);
     end
   end
 

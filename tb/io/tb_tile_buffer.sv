@@ -19,6 +19,7 @@ module tb_tile_buffer;
   logic        detect_full;
   logic        detect_start;
   logic        detect_release;
+  logic        next_pair_full;
   logic [1:0]  tile_read;
   logic [5:0]  tile_address;
   logic [31:0] tile_data0;
@@ -57,6 +58,7 @@ module tb_tile_buffer;
     .detect_full    (detect_full),
     .detect_start   (detect_start),
     .detect_release (detect_release),
+    .next_pair_full (next_pair_full),
     .tile_read      (tile_read),
     .tile_address   (tile_address),
     .tile_data0     (tile_data0),
@@ -288,6 +290,7 @@ module tb_tile_buffer;
       end
       check("detect_full", 64'(detect_full), 64'(dut.pair_state[dut.detect_pair] == dut.PAIR_FULL));
       check("next_pair_free", 64'(next_pair_free), 64'(dut.pair_state[!dut.fill_pair] == dut.PAIR_FREE));
+      check("next_pair_full", 64'(next_pair_full), 64'(dut.pair_state[!dut.detect_pair] == dut.PAIR_FULL));
     end
   end
 
