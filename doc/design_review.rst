@@ -67,3 +67,27 @@ The table gives the cases of the second reading that held for the plan.
    C2   serious   A delayed window lets a load in flight overwrite a  Every address is drained by the end of the window   model schedule check with gaps of 0 to 40 cycles; FFT
                   bin that is not yet drained.                        that reads its next sample.                         bench with gaps
    ===  ========  ==================================================  ==================================================  =====================================================
+
+3 Findings of the first full pass
+=================================
+
+A reading of the records of route-7, the last run at the frozen outline
+before closure, gave three cases that change the plan. The table gives each
+with its fix and the run that covers it.
+
+.. table:: Findings of the first full pass
+
+   ===  ========  ==================================================  ==================================================  =====================================================
+   Id   Severity  Failing case                                        Fix                                                 Covered by
+   ===  ========  ==================================================  ==================================================  =====================================================
+   F1   serious   The register file's flops spread over a 1031 x 571  Four copies of each entry's write selects, one per  register file report at sign-off's slow corner
+                  um box, and one entry's write select reaches its    nine bits, and a placement plan that sets the       parasitics; worst setup path of the closure run
+                  36 data multiplexers through seven weak buffers     entries out as rows against the butterfly.
+                  (route-7, setup -0.604 ns).
+   F2   serious   Both sign-off modes hold ``scan_en`` by case        The shift mode times ``scan_en`` at its 22 ns       sign-off slack of the shift mode (route-7: 4777
+                  analysis, so the enable tree to every scan flop     budget against both clocks. The flow times it at    enable endpoints, setup +20.24 ns and hold +0.39 ns
+                  and clock gate has no setup or hold check.          the functional period, and its multicycle goes.     at the fast corner)
+   F3   minor     The detector fills a tile only after the previous   The detector starts the next full tile in the       workload run of the top-level testbench (384.00
+                  one drains, so a record takes 392 cycles, eight     cycle after its last read of the current one.       cycles per record on the RTL)
+                  more than the one-lane figure of 384.
+   ===  ========  ==================================================  ==================================================  =====================================================
