@@ -158,8 +158,11 @@ signoff: final
 
 .PHONY: regfile-report regfile-report-damaged layout-picture
 
+# Timed on sign-off's own extraction at the slow corner
+SIGNOFF_SPEF ?= build/signoff/rfix/parasitics/slow_1p08V_125C.spef
+
 regfile-report:
-	REGFILE_ODB=$(FLOW_RESULTS)/6_final.odb REGFILE_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	REGFILE_ODB=$(FLOW_RESULTS)/6_final.odb REGFILE_SPEF=$(SIGNOFF_SPEF) \
 	  openroad -exit -no_init flow/regfile_report.tcl
 
 # The same report must reject a register file whose operand registers are gone
@@ -168,6 +171,9 @@ regfile-report-damaged:
 	! REGFILE_ODB=$(CHECK_BUILD)/cases/regfile_damaged.odb openroad -exit -no_init flow/regfile_report.tcl \
 	  > $(CHECK_BUILD)/regfile_damaged.log 2>&1
 	grep -q "^REGFILE FAIL: entry or operand registers not found" $(CHECK_BUILD)/regfile_damaged.log
+	! REGFILE_ODB=$(CHECK_BUILD)/cases/regfile_latch.odb openroad -exit -no_init flow/regfile_report.tcl \
+	  > $(CHECK_BUILD)/regfile_latch.log 2>&1
+	grep -q "^REGFILE FAIL: .* neither standard-cell flops nor logic" $(CHECK_BUILD)/regfile_latch.log
 
 layout-picture:
 	$${PYTHON_EXE:-python3} flow/layout_picture.py $(FLOW_RESULTS)/6_final.odb build/own_checks/routed.png
