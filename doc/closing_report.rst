@@ -12,7 +12,7 @@ rfix closing report
 ================
 
 The block is hardened flat at the frozen outline of 1802.88 x 1202.04 um
-with ``LANES = 1``. The Multangular-RFIX statement of work (Known risks)
+with ``LANES = 1``. The Multangular-RFIX requirements (Known risks)
 names four risks: the register file against the butterfly, the fixed FFT
 latencies, the SRAMs and the keep-out, and the median networks. For each,
 the design against it, the figures of the run and what stays open are
