@@ -264,8 +264,10 @@ the tree's mean arrival.
 --------------
 
 The tree is built for the Liberty fanout limit of 8, which binds clock nets
-too. Sinks are clustered by eight at most within 60 um, with buffers every
-100 um on the trunk. Timing is repaired after the tree against the
+too. Sinks are clustered by eight at most within 100 um, with buffers every
+100 um on the trunk. The clock gates are clustered by two within 100 um,
+so that each pair gets its own delay buffers against the register tree.
+Timing is repaired after the tree against the
 constraints read again, with setup and hold at the slow and fast corners
 together.
 

@@ -90,10 +90,13 @@ export PRE_GLOBAL_PLACE_TCL   = $(RFIX_FLOW_DIR)/regfile_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(RFIX_FLOW_DIR)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL   = $(RFIX_FLOW_DIR)/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL  = $(RFIX_FLOW_DIR)/detail_place_post.tcl
-# Setup is repaired 0.5 ns beyond the period, because placement and global
-# routing estimates read 0.4 to 0.75 ns better than sign-off on the routed
-# layout (runs route-4 and route-5)
-export SETUP_SLACK_MARGIN     = 0.5
+# Estimates carry the routed extraction's layer values and sign-off's corner
+# scale of capacitance (run record of the correlation). Placement estimates
+# still read 0.31 ns better than sign-off on route-7, so setup is repaired
+# 0.3 ns beyond the period. Global routing reads worse than sign-off and
+# repairs without a margin (global_route_pre.tcl).
+export LAYER_PARASITICS_FILE  = $(RFIX_FLOW_DIR)/rc_corners.tcl
+export SETUP_SLACK_MARGIN     = 0.3
 export HOLD_SLACK_MARGIN      = 0.04
 export TNS_END_PERCENT        = 100
 
@@ -101,9 +104,14 @@ export TNS_END_PERCENT        = 100
 # Clock tree
 # ----------------------------------------------------------------------------
 
-export CTS_CLUSTER_SIZE       = 8
-export CTS_CLUSTER_DIAMETER   = 60
-export CTS_BUF_DISTANCE       = 100
+# CTS_ARGS replaces the separate settings, so the fanout limit of 8 is
+# repeated here. Clock gates are clustered by two, the smallest size the
+# tree builder accepts, so that each pair gets its own delay buffers against
+# the register tree (run record of the clock tree)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -distance_between_buffers 100 \
+  -macro_clustering_size 2 -macro_clustering_max_diameter 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(RFIX_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(RFIX_FLOW_DIR)/post_cts.tcl

@@ -3,6 +3,10 @@
 # Setup repair on the legal placement
 # ----------------------------------------------------------------------------
 
+# The stock detailed placement step sources the platform's setRC.tcl after
+# loading, which would undo the corner values of the estimates
+source $::env(LAYER_PARASITICS_FILE)
+
 # Hold waits for the clock tree, whose latencies it depends on
 estimate_parasitics -placement
 repair_timing_helper -setup

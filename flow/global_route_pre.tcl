@@ -12,3 +12,7 @@ set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
+
+# Global routing estimates read 0.24 ns worse than sign-off on route-7, where
+# placement estimates read 0.31 ns better, so its repair takes no setup margin
+set ::env(SETUP_SLACK_MARGIN) 0
