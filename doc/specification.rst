@@ -502,6 +502,9 @@ holds the ``ring_clk`` domain. No chain ends on the first stage of a
 synchronizer. ``scan_mode`` bypasses both reset synchronizers, and
 ``scan_en`` drives the test enable of every clock gate. In the RTL,
 ``scan_out`` is held low unless ``scan_mode`` is high, so it is constant in
-the functional mode.
+the functional mode. With ``scan_mode`` and ``scan_en`` high, each
+``scan_out[n]`` repeats ``scan_in[n]`` after as many shift cycles as chain
+``n`` has flops. The RTL has no chains, so there ``scan_out`` follows
+``scan_in`` directly.
 
 .. include:: floorplan.rst

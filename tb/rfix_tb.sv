@@ -25,6 +25,16 @@ module rfix_tb;
   localparam realtime     CAPTURE_NS     = 200.0;
   localparam realtime     NEVER          = 1.0e18;
 
+  // Scan flush bounds. The chain length follows the netlist (none in the
+  // RTL), so any length up to the bound is accepted.
+  localparam real         SHIFT_NS       = 50.0;
+  localparam int          CORE_CHAINS    = 7;
+  localparam int          CORE_CHAIN_MAX = 1024;
+  localparam int          RING_CHAIN_MAX = 128;
+  localparam int          FLUSH_BITS     = 64;
+  localparam int          CORE_FLUSH     = CORE_CHAIN_MAX + FLUSH_BITS;
+  localparam int          RING_FLUSH     = RING_CHAIN_MAX + FLUSH_BITS;
+
   // Source gap modes
   localparam int GAPS_NONE   = 0;
   localparam int GAPS_RANDOM = 1;
@@ -58,7 +68,7 @@ module rfix_tb;
   logic         ring_dout;
   logic         scan_mode     = 1'b0;
   logic         scan_en       = 1'b0;
-  logic [7:0]   scan_in       = '0;
+  logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
   rfix dut (
@@ -92,6 +102,7 @@ module rfix_tb;
   string       case_name   = "";
   string       case_dir    = "tests/cases";
   real         period_ns   = 8.333;
+  real         clk_ns      = 8.333;
   real         ring_ns     = 50.0;
   int unsigned seed        = 1;
   real         limit_us    = 4000.0;
@@ -152,6 +163,7 @@ module rfix_tb;
   longint      records_since_reset = 0;
   longint      records_total       = 0;
   longint      record_cycle [MAX_RECORDS];
+  realtime     last_record_time    = 0.0;
   realtime     dwell_first_time [DWELL_SLOTS];
   realtime     dwell_last_time [DWELL_SLOTS];
   bit          dwell_complete [DWELL_SLOTS];
@@ -364,7 +376,7 @@ module rfix_tb;
     fork
       begin
         #(clk_phase);
-        forever #(period_ns / 2.0) clk = ~clk;
+        forever #(clk_ns / 2.0) clk = ~clk;
       end
       begin
         #(ring_phase);
@@ -376,12 +388,44 @@ module rfix_tb;
   always @(posedge clk) cycle <= cycle + 1;
 
   // --------------------------------------------------------------------------
-  // Scan inputs held in the functional mode
+  // Scan inputs
   // --------------------------------------------------------------------------
 
+  logic [6:0]  scan_core_in      = '0;
+  logic        scan_ring_in      = 1'b0;
+  logic [31:0] scan_ring_random  = 32'h1;
+  bit          scan_flush        = 1'b0;
+  int          core_flush_steps  = 0;
+  int          ring_flush_steps  = 0;
+  logic [6:0]  core_flush_in     [CORE_FLUSH];
+  logic [6:0]  core_flush_out    [CORE_FLUSH];
+  logic        ring_flush_in     [RING_FLUSH];
+  logic        ring_flush_out    [RING_FLUSH];
+
+  assign scan_in = {scan_ring_in, scan_core_in};
+
+  // Each step samples scan_out before the new scan_in is driven, so a chain
+  // of L flops gives out[n] = in[n - L], and the RTL gives out[n] = in[n - 1].
   always @(negedge clk) begin
     scan_random = step_random(scan_random);
-    scan_in <= scan_random[7:0];
+    if (scan_flush && core_flush_steps < CORE_FLUSH) begin
+      core_flush_out[core_flush_steps] = scan_out[6:0];
+      core_flush_in[core_flush_steps]  = scan_random[6:0];
+      core_flush_steps++;
+    end
+    scan_core_in <= scan_random[6:0];
+    if (!scan_flush) scan_ring_in <= scan_random[7];
+  end
+
+  // Chain 7 shifts on ring_clk
+  always @(negedge ring_clk) begin
+    if (scan_flush && ring_flush_steps < RING_FLUSH) begin
+      scan_ring_random = step_random(scan_ring_random);
+      ring_flush_out[ring_flush_steps] = scan_out[7];
+      ring_flush_in[ring_flush_steps]  = scan_ring_random[0];
+      ring_flush_steps++;
+      scan_ring_in <= scan_ring_random[0];
+    end
   end
 
   always @(posedge clk) begin
@@ -614,6 +658,7 @@ module rfix_tb;
                      must_word));
 
     if (records_total < MAX_RECORDS) record_cycle[records_total] = cycle;
+    last_record_time = $realtime;
     records_total++;
     records_since_reset++;
     sticky_max |= sticky_of(data);
@@ -1129,6 +1174,7 @@ module rfix_tb;
     end
     drain_traffic();
     reset_in_passes();
+    idle_gaps();
     check_status();
   endtask
 
@@ -1181,6 +1227,47 @@ module rfix_tb;
     sink_mode   = saved_sink;
   endtask
 
+  // A window starts in the first read slot after its frame is held, and the
+  // detector, accumulator and output each start when their input is ready,
+  // so a lone dwell into an idle block gives its record at one distance
+  // after its last sample, whatever the idle time before it. The read-slot
+  // phase may add one cycle.
+  task automatic idle_gaps();
+    longint  sent;
+    longint  dwell;
+    int      slot;
+    int      distance;
+    int      shortest;
+    int      longest;
+    int      saved_source;
+    int      saved_sink;
+    saved_source = source_mode;
+    saved_sink   = sink_mode;
+    source_mode  = GAPS_NONE;
+    sink_mode    = READY_ALWAYS;
+    wait_cycles(2);
+
+    shortest = 1 << 30;
+    longest  = 0;
+    for (int gap = 0; gap < 40; gap++) begin
+      dwell = record_next;
+      wait_cycles(gap);
+      send_dwell(sent);
+      wait_record(dwell);
+      slot     = int'(dwell % DWELL_SLOTS);
+      distance = int'((last_record_time - dwell_last_time[slot]) / period_ns + 0.5);
+      if (distance < shortest) shortest = distance;
+      if (distance > longest) longest = distance;
+    end
+    $display("idle gaps of 0 to 39 cycles: record %0d to %0d cycles after the last sample", shortest, longest);
+    if (longest - shortest > 1)
+      fail($sformatf("a lone dwell's record came %0d to %0d cycles after its last sample, by the idle time before it",
+                     shortest, longest));
+
+    source_mode = saved_source;
+    sink_mode   = saved_sink;
+  endtask
+
   // ring_rst_n alone: records go on untouched and the ring restarts clean.
   task automatic run_reset_ring();
     logic [15:0] word;
@@ -1204,8 +1291,54 @@ module rfix_tb;
     check_status();
   endtask
 
+  // The shift mode from the random start. With scan_mode and scan_en high,
+  // every scan_out repeats its scan_in after the length of its chain, which
+  // is none in the RTL, where scan_in drives the scan_out gate directly.
+  // Both resets are held high while shifting, and are asserted before
+  // scan_mode falls.
+  task automatic scan_flush_phase();
+    int delay;
+    clk_ns     = SHIFT_NS;
+    scan_mode  = 1'b1;
+    scan_en    = 1'b1;
+    rst_n      = 1'b1;
+    ring_rst_n = 1'b1;
+    scan_flush = 1'b1;
+    wait (core_flush_steps == CORE_FLUSH && ring_flush_steps == RING_FLUSH);
+    @(negedge clk);
+    scan_flush = 1'b0;
+    scan_en    = 1'b0;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    #(SHIFT_NS / 4.0);
+    scan_mode  = 1'b0;
+    clk_ns     = period_ns;
+
+    for (int chain = 0; chain < CORE_CHAINS; chain++) begin
+      delay = -1;
+      for (int length = 1; length <= CORE_CHAIN_MAX && delay < 0; length++) begin
+        delay = length;
+        for (int step = CORE_CHAIN_MAX; step < CORE_FLUSH; step++)
+          if (core_flush_out[step][chain] !== core_flush_in[step - length][chain]) delay = -1;
+      end
+      if (delay < 0) fail($sformatf("scan_out[%0d] does not follow scan_in[%0d] within %0d shift cycles", chain,
+                                    chain, CORE_CHAIN_MAX));
+      else $display("scan chain %0d: scan_out follows scan_in with a %0d-cycle delay", chain, delay);
+    end
+
+    delay = -1;
+    for (int length = 1; length <= RING_CHAIN_MAX && delay < 0; length++) begin
+      delay = length;
+      for (int step = RING_CHAIN_MAX; step < RING_FLUSH; step++)
+        if (ring_flush_out[step] !== ring_flush_in[step - length]) delay = -1;
+    end
+    if (delay < 0) fail($sformatf("scan_out[7] does not follow scan_in[7] within %0d shift cycles", RING_CHAIN_MAX));
+    else $display("scan chain 7: scan_out follows scan_in with a %0d-cycle delay", delay);
+  endtask
+
   // Both resets together, each at its own minimum length, at every clk cycle
-  // of a transfer. A later update must then be captured whole.
+  // of a transfer, after the scan flush. A later update must then be
+  // captured whole.
   task automatic run_reset_both();
     logic [15:0] other;
     other = non_default_config();
@@ -1355,6 +1488,7 @@ module rfix_tb;
   // --------------------------------------------------------------------------
 
   initial begin
+    realtime start_time;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("cases=%s", case_dir));
@@ -1378,7 +1512,12 @@ module rfix_tb;
       dwell_first_time[i] = 0.0;
       dwell_last_time[i]  = 0.0;
     end
-    run_clocks(period_ns * test_fraction(), ring_ns * test_fraction());
+    clk_ns           = period_ns;
+    scan_ring_random = 32'h1656_67B1 ^ (seed << 12);
+    if (test_name == "reset_both") clk_ns = SHIFT_NS;
+    run_clocks(clk_ns * test_fraction(), ring_ns * test_fraction());
+    if (test_name == "reset_both") scan_flush_phase();
+    start_time = $realtime;
 
     // Both resets from the start
     #(2.0 * period_ns);
@@ -1386,7 +1525,7 @@ module rfix_tb;
     #(6.0 * period_ns);
     rst_n             = 1'b1;
     core_release_time = $realtime;
-    #(5.3 * ring_ns - $realtime);
+    #(start_time + 5.3 * ring_ns - $realtime);
     ring_rst_n        = 1'b1;
     ring_release_time = $realtime;
 
