@@ -60,6 +60,7 @@ function:
 # ------------------------------------------------------------------------------
 
 include flow/flow.mk
+include flow/eco.mk
 include flow/views.mk
 
 # ------------------------------------------------------------------------------
@@ -78,7 +79,7 @@ test: model-check schedule-check vectors-check fft-bench unit-benches reset-x fu
 nostall:
 	bash tb/nostall/run.sh rtl
 	bash tb/nostall/run.sh $(FLOW_RESULTS)/1_2_yosys.v
-	bash tb/nostall/run.sh $(FLOW_RESULTS)/6_final.v
+	bash tb/nostall/run.sh $(FINAL_RESULTS)/6_final.v
 
 # The same simulation must reject a sequencer that waits between windows
 nostall-damaged:
@@ -86,7 +87,7 @@ nostall-damaged:
 
 
 
-NETLIST ?= $(FLOW_RESULTS)/6_final.v
+NETLIST ?= $(FINAL_RESULTS)/6_final.v
 
 scan-sim:
 	bash tb/scan/run.sh $(NETLIST)
@@ -109,22 +110,22 @@ scan-sim-damaged:
 CHECK_BUILD := build/own_checks
 
 clock-report:
-	CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	CLOCK_ODB=$(FINAL_RESULTS)/6_final.odb CLOCK_SPEF=$(FINAL_RESULTS)/6_final.spef \
 	  openroad -exit -no_init flow/clock_report.tcl
 
 # The damaged copy has no matching SPEF, so it is timed on estimates
 clock-report-damaged:
-	CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init tests/cases/clock/damage.tcl
+	CLOCK_ODB=$(FINAL_RESULTS)/6_final.odb openroad -exit -no_init tests/cases/clock/damage.tcl
 	! CLOCK_ODB=$(CHECK_BUILD)/cases/clock_damaged.odb CLOCK_ESTIMATE=1 CLOCK_OUTPUT=$(CHECK_BUILD)/cases/clock \
 	  openroad -exit -no_init flow/clock_report.tcl > $(CHECK_BUILD)/clock_damaged.log 2>&1
 	grep -q "^FAIL  slow func: .*/A_CLK slew .* over the Liberty limit" $(CHECK_BUILD)/clock_damaged.log
 
 layout-check:
-	openroad -python -exit flow/check_floorplan.py $(FLOW_RESULTS)/6_final.odb --final --gds $(FLOW_RESULTS)/6_final.gds
+	openroad -python -exit flow/check_floorplan.py $(FINAL_RESULTS)/6_final.odb --final --gds $(FINAL_RESULTS)/6_final.gds
 
 layout-check-damaged:
-	LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init tests/cases/floorplan/damage_final.tcl
-	$${PYTHON_EXE:-python3} tests/cases/floorplan/damage_gds.py $(FLOW_RESULTS)/6_final.gds $(CHECK_BUILD)/cases/damaged.gds
+	LAYOUT_ODB=$(FINAL_RESULTS)/6_final.odb openroad -exit -no_init tests/cases/floorplan/damage_final.tcl
+	$${PYTHON_EXE:-python3} tests/cases/floorplan/damage_gds.py $(FINAL_RESULTS)/6_final.gds $(CHECK_BUILD)/cases/damaged.gds
 	! openroad -python -exit flow/check_floorplan.py $(CHECK_BUILD)/cases/damaged_final.odb --final \
 	  --gds $(CHECK_BUILD)/cases/damaged.gds > $(CHECK_BUILD)/layout_damaged.log 2>&1
 	grep -q "^FAIL  no wires in the keep-out" $(CHECK_BUILD)/layout_damaged.log
@@ -142,9 +143,9 @@ layout-check-damaged:
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := reset-x scan-sim scan-sim-damaged nostall nostall-damaged clock-report clock-report-damaged \
               layout-check layout-check-damaged regfile-report regfile-report-damaged \
-              views-check views-check-damaged
+              views-check views-check-damaged triage triage-damaged
 
-signoff: final
+signoff: eco views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/rfix -D build=$(FLOW_BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -156,18 +157,31 @@ signoff: final
 # Reports
 # ------------------------------------------------------------------------------
 
-.PHONY: regfile-report regfile-report-damaged layout-picture
+.PHONY: regfile-report regfile-report-damaged layout-picture triage triage-damaged
 
-# Timed on sign-off's own extraction at the slow corner
-SIGNOFF_SPEF ?= build/signoff/rfix/parasitics/slow_1p08V_125C.spef
+# Failing endpoints and pins of the last sign-off run by unit and cause
+SIGNOFF_PATHS ?= build/signoff/rfix/timing/func/slow_1p08V_125C/setup.rpt
+
+triage:
+	$(PYTHON) flow/triage.py paths build/signoff/rfix/report.json $(SIGNOFF_PATHS)
+
+# The same triage must reject a path report with a line it cannot read
+triage-damaged:
+	$(PYTHON) tests/cases/triage/damage.py $(SIGNOFF_PATHS) $(CHECK_BUILD)/cases/damaged_setup.rpt
+	! $(PYTHON) flow/triage.py paths - $(CHECK_BUILD)/cases/damaged_setup.rpt > $(CHECK_BUILD)/triage_damaged.log 2>&1
+	grep -q "^TRIAGE FAIL: .*unknown line" $(CHECK_BUILD)/triage_damaged.log
+
+# Timed on the final stage's extraction at the slow corner, made as
+# sign-off makes it
+SIGNOFF_SPEF ?= $(FINAL_RESULTS)/6_final_slow.spef
 
 regfile-report:
-	REGFILE_ODB=$(FLOW_RESULTS)/6_final.odb REGFILE_SPEF=$(SIGNOFF_SPEF) \
+	REGFILE_ODB=$(FINAL_RESULTS)/6_final.odb REGFILE_SPEF=$(SIGNOFF_SPEF) \
 	  openroad -exit -no_init flow/regfile_report.tcl
 
 # The same report must reject a register file whose operand registers are gone
 regfile-report-damaged:
-	REGFILE_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init tests/cases/regfile/damage.tcl
+	REGFILE_ODB=$(FINAL_RESULTS)/6_final.odb openroad -exit -no_init tests/cases/regfile/damage.tcl
 	! REGFILE_ODB=$(CHECK_BUILD)/cases/regfile_damaged.odb openroad -exit -no_init flow/regfile_report.tcl \
 	  > $(CHECK_BUILD)/regfile_damaged.log 2>&1
 	grep -q "^REGFILE FAIL: entry or operand registers not found" $(CHECK_BUILD)/regfile_damaged.log
@@ -176,4 +190,4 @@ regfile-report-damaged:
 	grep -q "^REGFILE FAIL: .* neither standard-cell flops nor logic" $(CHECK_BUILD)/regfile_latch.log
 
 layout-picture:
-	$${PYTHON_EXE:-python3} flow/layout_picture.py $(FLOW_RESULTS)/6_final.odb build/own_checks/routed.png
+	$${PYTHON_EXE:-python3} flow/layout_picture.py $(FINAL_RESULTS)/6_final.odb build/own_checks/routed.png

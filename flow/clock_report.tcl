@@ -159,7 +159,7 @@ proc annotate {} {
   if {$estimate} {
     estimate_parasitics -placement
   } else {
-    read_spef $spef
+    read_spef [expr {$::env(CLOCK_CORNER) eq "typ" ? $spef : "[file rootname $spef]_$::env(CLOCK_CORNER).spef"}]
   }
 }
 

@@ -121,6 +121,7 @@ export POST_CTS_TCL           = $(RFIX_FLOW_DIR)/post_cts.tcl
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(RFIX_FLOW_DIR)/global_route_pre.tcl
+export PRE_FINAL_REPORT_TCL = $(RFIX_FLOW_DIR)/final_report_pre.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        RFIX_BUILD=$(CURDIR)/$(FLOW_BUILD) \
        NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place cts groute route final eco ci-flow ci-flow-damaged floorplan-check floorplan-check-damaged early flow-clean
+.PHONY: synth floorplan place cts groute route final ci-flow ci-flow-damaged floorplan-check floorplan-check-damaged early flow-clean
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -50,17 +50,6 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# Timing ECO on the routed database, then the final report and GDS of the
-# ECO variant, which sign-off reads
-ECO_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/rfix/eco
-ECO_LOGS    := $(FLOW_BUILD)/logs/ihp-sg13g2/rfix/eco
-
-eco: final
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	set -o pipefail; ECO_SOURCE=$(FLOW_RESULTS) ECO_RESULTS=$(ECO_RESULTS) RFIX_FLOW_DIR=$(CURDIR)/flow \
-	  FILL_CELLS="$$(sed -n 's/^export FILL_CELLS *= *//p' flow/config.mk)" \
-	  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco.log
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # ----------------------------------------------------------------------------
 # Continuous integration

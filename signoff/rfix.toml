@@ -6,14 +6,16 @@
 include = "signoff/rfix.limits.toml"
 design  = "design.json"
 
-# The flow's build folder, which -D build=... moves
+# The flow's build folder and variant, which -D build=... moves. Sign-off
+# reads the ECO stage's database; synthesis stays in the base variant.
 [vars]
-build = "build/flow"
+build   = "build/flow"
+variant = "eco"
 
 [files]
 synth = "$build/results/ihp-sg13g2/rfix/base/1_2_yosys.v"
-odb   = "$build/results/ihp-sg13g2/rfix/base/6_final.odb"
-gds   = "$build/results/ihp-sg13g2/rfix/base/6_final.gds"
+odb   = "$build/results/ihp-sg13g2/rfix/$variant/6_final.odb"
+gds   = "$build/results/ihp-sg13g2/rfix/$variant/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
