@@ -139,10 +139,23 @@ beside pair A, and runs east below pair A's channel for the rest of its
 area, to x = 1117.92 um in the trial. Other cells may also be placed inside
 it. The region shapes global placement and is removed before legalization,
 because repair and clock tree buffers join no group and the detailed placer
-keeps every other cell out of a group's region. In the trial the register
-file is placed in the middle of the region, with most of its cells between
-x = 314 and 1069 um and y = 452 and 811 um, the butterfly to its north-west,
-the window to its south-west and the sequencer to its south.
+keeps every other cell out of a group's region.
+
+Inside the region the register file has a placement plan of its own
+(``flow/regfile_place.tcl``), because left to the placer its flops spread
+over a 1031 x 571 um box and one entry's write select reached its 36 data
+multiplexers through seven weak buffers (route-7). The plan sets the 32
+entries out as columns and the 36 bits as rows, four placement rows to a
+bit, in an array of about 571 x 594 um at the east end of the region. The
+read gates sit above their entry flops, the operand registers of read ports
+0 and 1 in the column that faces the butterfly to the west, and those of
+port 2 in the east column toward the power stage. Each control register is
+placed by its connections: one that reaches bits on both sides of the middle
+goes to a band between bits 17 and 18, and one that reaches only some bits
+goes beside them, as the four write select copies of each entry do. The plan
+finds every cell by query, holds the placed cells through global placement
+and then releases them, so that repair can size them and legalization only
+moves them onto sites.
 
 The power stage lies east of the region, the detector and accumulator in
 the band between the tile pairs, the cluster logic south of them beside
