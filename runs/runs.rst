@@ -31,6 +31,11 @@ Liberty models carry the kit's characterization, which is not silicon data.
    route-6     GDS, timing only      -0.686       -45.82       -0.027         0         not    1802.88 x 1202.04 um               frozen_pass
                                                                                         run
    route-7     GDS, make signoff     -0.604       -5.06        +0.027         0         0      1802.88 x 1202.04 um, 51.6%        frozen_pass
+   eco-7       ECO on route-7,       +0.057       0.00         +0.027         0         not    route-7 and 56 cells               eco
+               sign-off timing                                                          run
+   cts-11      clock tree only       not timed    not timed    not timed      none      none   route-7's placement                clock_tree
+   regfile-2   global routing        +0.514       0.00         not timed      0         none   route-7's netlist                  regfile_placement
+   route-8     GDS, ECO, sign-off    +0.079       0.00         +0.034         0         0      1802.88 x 1202.04 um, 52.5%        closure_pass
    ==========  ====================  ===========  ===========  =============  ========  =====  =================================  ========================
 
 Overflow and DRC count belong to global and detailed routing, which the trial
@@ -43,3 +48,9 @@ slow corner, 5% derates, every corner), and hold is the worst over the
 corners. Utilization is sign-off's figure, cells and macros over the whole
 core, which the plan's count (core less the keep-out) exceeds by about a
 point.
+
+Run cts-11 gave a slow-corner arrival spread of 0.291 ns on route-7's
+placement, and regfile-2 gave the register file's write slack on global
+routing estimates with 1.12 times the capacitance. From route-8 on the flow
+estimates with the routed extraction's layer values and sign-off's corner
+scale (run record of the correlation), and the ECO stage follows routing.
