@@ -159,7 +159,9 @@ worst "regfile entry to operand"  [pins u_regfile.g_entry*value*/CLK] [pins u_re
 worst "regfile drain R2"          [pins u_regfile.read2_select_q*/CLK] [pins u_regfile.read2_data*/D]
 worst "regfile write"             "" [pins u_regfile.g_entry*value*/D]
 worst "regfile write select"      [pins u_regfile.g_entry*select*/CLK] [pins u_regfile.g_entry*value*/D]
-worst "regfile write data W0 W1"  [pins u_butterfly.result_*_q*/CLK] [pins u_regfile.g_entry*value*/D]
+# Synthesis names the last result stage after the write ports
+worst "regfile write data W0 W1"  [pins u_butterfly.result_*_q*/CLK u_butterfly.write*_data*/CLK] \
+                                  [pins u_regfile.g_entry*value*/D]
 worst "regfile write data W2"     [pins u_window*/CLK] [pins u_regfile.g_entry*value*/D]
 worst "regfile entry clock gate"  "" [pins u_regfile.g_entry*u_gate*/GATE]
 
