@@ -80,9 +80,9 @@ with its fix and the run that covers it.
    ===  ========  ==================================================  ==================================================  =====================================================
    Id   Severity  Failing case                                        Fix                                                 Covered by
    ===  ========  ==================================================  ==================================================  =====================================================
-   F1   serious   The register file's flops spread over a 1031 x 571  Four copies of each entry's write selects, one per  register file report at sign-off's slow corner
-                  um box, and one entry's write select reaches its    nine bits, and a placement plan that sets the       parasitics; worst setup path of the closure run
-                  36 data multiplexers through seven weak buffers     entries out as rows against the butterfly.
+   F1   serious   The register file's flops spread over a 1031 x 571  Four copies of each entry's write selects, one per  register file report on the slow-corner extraction
+                  um box, and one entry's write select reaches its    nine bits, and a placement plan that sets the       (route-9: box 601 x 578 um, write slack +0.807 ns,
+                  36 data multiplexers through seven weak buffers     entries out as rows against the butterfly.          read slack +1.795 ns)
                   (route-7, setup -0.604 ns).
    F2   serious   Both sign-off modes hold ``scan_en`` by case        The shift mode times ``scan_en`` at its 22 ns       sign-off slack of the shift mode (route-7: 4777
                   analysis, so the enable tree to every scan flop     budget against both clocks. The flow times it at    enable endpoints, setup +20.24 ns and hold +0.39 ns

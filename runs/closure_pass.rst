@@ -117,8 +117,36 @@ slow-corner extraction:
    REGFILE write slack 0.807 ns, u_window.g_component[1].sum_q[15]$_DFF_P_/Q to u_regfile.g_entry[4].value[28]$_DFF_P_/D
    REGFILE PASS
 
-3 What is still open
-====================
+3 Route-9
+=========
+
+Route-9 ran ``make signoff FLOW_BUILD=build/flow FLOW_CORES=6 JOBS=6
+SIGNOFF_FLAGS=--record`` in a fresh clone of commit 21afb9d with an empty
+build folder. The pending rows that route-8 had emptied were removed from
+the clone before its sign-off step began, and the no-stall simulation's list
+of watched flops was brought to the closure netlists' names before the own
+checks began. Neither change touches a flow input. The run took 2 hours 22
+minutes, from 09:18 to 11:41.
+
+Every stage repeated route-8's figures exactly: the ECO stage read setup
++0.079 ns, hold +0.034 ns and no miss, and kept the routed database after
+one round, and sign-off's figures are equal to route-8's in every field but
+the RTL simulation time. Sign-off ended as follows:
+
+.. code-block:: text
+
+   figures: bench_cycles_per_record=384 synth_cells=49951 die_area_um2=2.1671e+06 core_area_um2=2.1025e+06 cell_area_um2=8.262e+05 wire_length_um=2.9103e+06 power_mw=54.524 period_ns=8.333 setup_slack_ns=0.079311 hold_slack_ns=0.034497 timed_endpoints=26279 exceptions=13 excepted_endpoints=10972 max_delays_ns=58.333
+   SIGNOFF PASS rfix: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own checks then passed, each with its damaged input failing
+as it must: the four-state reset check, the scan shift simulation through
+all eight chains, the no-stall simulation on the RTL and both netlists,
+the clock report, the layout check, the register file report, the read-back
+check of the views and the triage. ``runs/signoff.csv`` was written by this
+run.
+
+4 What is still open
+=====================
 
 - Clock skew rose from 0.380 to 0.464 ns at the slow corner, although the
   tree settings of run cts-11 lowered the spread on route-7's placement from

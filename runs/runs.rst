@@ -36,6 +36,7 @@ Liberty models carry the kit's characterization, which is not silicon data.
    cts-11      clock tree only       not timed    not timed    not timed      none      none   route-7's placement                clock_tree
    regfile-2   global routing        +0.514       0.00         not timed      0         none   route-7's netlist                  regfile_placement
    route-8     GDS, ECO, sign-off    +0.079       0.00         +0.034         0         0      1802.88 x 1202.04 um, 52.5%        closure_pass
+   route-9     GDS, make signoff     +0.079       0.00         +0.034         0         0      1802.88 x 1202.04 um, 52.5%        closure_pass, release
    ==========  ====================  ===========  ===========  =============  ========  =====  =================================  ========================
 
 Overflow and DRC count belong to global and detailed routing, which the trial
