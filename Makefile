@@ -6,7 +6,8 @@
 SHELL   := /bin/bash
 PYTHON  ?= python3
 SIGNOFF ?= signoff
-CONFIG  := signoff/rfix.toml
+LEVEL   ?= rfix
+CONFIG  := signoff/$(LEVEL).toml
 JOBS    ?= 8
 
 .PHONY: all test model-check schedule-check vectors-check fft-bench unit-benches reset-x bench mutants coverage function \
@@ -43,17 +44,17 @@ reset-x:
 	bash tb/reset_x/run.sh
 
 bench:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/$(LEVEL)-bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/$(LEVEL)-mutants
 
 coverage:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage --out build/signoff/coverage
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage --out build/signoff/$(LEVEL)-coverage
 
 # Bench, mutants and coverage in one run, as CI takes them
 function:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/$(LEVEL)-function
 
 # ------------------------------------------------------------------------------
 # Flow
@@ -64,10 +65,44 @@ include flow/eco.mk
 include flow/views.mk
 
 # ------------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------------
+
+LEVELS      := rfix rfix16
+LEVEL_CORES ?= 7
+
+# Runs a target for both levels side by side, each on its own threads and
+# build folder, and prints the lines of each log that match the pattern. A
+# failing level's log is printed whole.
+define both_levels
+	mkdir -p build/logs
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level FLOW_CORES=$(LEVEL_CORES) JOBS=$(LEVEL_CORES) $(1) \
+	    > build/logs/$(1)_$$level.log 2>&1 & \
+	done; \
+	for level in $(LEVELS); do \
+	  wait -n || status=1; \
+	done; \
+	for level in $(LEVELS); do \
+	  echo "== $(1) $$level"; \
+	  if ! tail -n 1 build/logs/$(1)_$$level.log | grep -q '^$(1) done$$'; then cat build/logs/$(1)_$$level.log; fi; \
+	  grep -E $(2) build/logs/$(1)_$$level.log || echo "nothing matched in build/logs/$(1)_$$level.log"; \
+	done; \
+	exit $$status
+endef
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: model-check schedule-check vectors-check fft-bench unit-benches reset-x function ci-flow ci-flow-damaged early floorplan-check floorplan-check-damaged
+LEVEL_TESTS := reset-x function ci-flow ci-flow-damaged early floorplan-check floorplan-check-damaged
+
+test: model-check schedule-check vectors-check fft-bench unit-benches
+	$(call both_levels,test-level,'^SIGNOFF |^CI CHECKS |^RESET X |^FLOORPLAN |^make.*Error')
+
+test-level: $(LEVEL_TESTS)
+	@echo "test-level done"
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -94,12 +129,12 @@ scan-sim:
 
 # The same simulation must reject a damaged copy of the netlist
 scan-sim-damaged:
-	mkdir -p build/scan_sim
-	$(PYTHON) tests/cases/scan/damage.py $(NETLIST) build/scan_sim/damaged.v
-	bash tb/scan/run.sh build/scan_sim/damaged.v | tee build/scan_sim/damaged.log; test $${PIPESTATUS[0]} -eq 1
-	grep -q '^chain 5 .* FAIL$$' build/scan_sim/damaged.log
-	grep -q ' is in no chain$$' build/scan_sim/damaged.log
-	grep -qx 'SCAN SHIFT FAIL' build/scan_sim/damaged.log
+	mkdir -p $(CHECK_BUILD)/scan_sim
+	$(PYTHON) tests/cases/scan/damage.py $(NETLIST) $(CHECK_BUILD)/scan_sim/damaged.v
+	bash tb/scan/run.sh $(CHECK_BUILD)/scan_sim/damaged.v | tee $(CHECK_BUILD)/scan_sim/damaged.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q '^chain 5 .* FAIL$$' $(CHECK_BUILD)/scan_sim/damaged.log
+	grep -q ' is in no chain$$' $(CHECK_BUILD)/scan_sim/damaged.log
+	grep -qx 'SCAN SHIFT FAIL' $(CHECK_BUILD)/scan_sim/damaged.log
 
 # ------------------------------------------------------------------------------
 # Clock and layout checks
@@ -107,10 +142,12 @@ scan-sim-damaged:
 
 .PHONY: clock-report clock-report-damaged layout-check layout-check-damaged
 
-CHECK_BUILD := build/own_checks
+CHECK_BUILD_rfix   = build/own_checks
+CHECK_BUILD_rfix16 = build/own_checks16
+export CHECK_BUILD = $(CHECK_BUILD_$(LEVEL))
 
 clock-report:
-	CLOCK_ODB=$(FINAL_RESULTS)/6_final.odb CLOCK_SPEF=$(FINAL_RESULTS)/6_final.spef \
+	CLOCK_ODB=$(FINAL_RESULTS)/6_final.odb CLOCK_SPEF=$(FINAL_RESULTS)/6_final.spef CLOCK_OUTPUT=$(CHECK_BUILD) \
 	  openroad -exit -no_init flow/clock_report.tcl
 
 # The damaged copy has no matching SPEF, so it is timed on estimates
@@ -145,12 +182,17 @@ OWN_CHECKS := reset-x scan-sim scan-sim-damaged nostall nostall-damaged clock-re
               layout-check layout-check-damaged regfile-report regfile-report-damaged \
               views-check views-check-damaged triage triage-damaged
 
-signoff: eco views
+signoff:
+	$(call both_levels,signoff-level,'^SIGNOFF |^own check ')
+
+# One level: every stage to GDS, its sign-off and its own checks
+signoff-level: eco views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/rfix -D build=$(FLOW_BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/$(LEVEL) -D build=$(FLOW_BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
+	echo "signoff-level done"; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -160,10 +202,10 @@ signoff: eco views
 .PHONY: regfile-report regfile-report-damaged layout-picture triage triage-damaged
 
 # Failing endpoints and pins of the last sign-off run by unit and cause
-SIGNOFF_PATHS ?= build/signoff/rfix/timing/func/slow_1p08V_125C/setup.rpt
+SIGNOFF_PATHS ?= build/signoff/$(LEVEL)/timing/func/slow_1p08V_125C/setup.rpt
 
 triage:
-	$(PYTHON) flow/triage.py paths build/signoff/rfix/report.json $(SIGNOFF_PATHS)
+	$(PYTHON) flow/triage.py paths build/signoff/$(LEVEL)/report.json $(SIGNOFF_PATHS)
 
 # The same triage must reject a path report with a line it cannot read
 triage-damaged:
@@ -181,7 +223,7 @@ regfile-report:
 
 # The same report must reject a register file whose operand registers are gone
 regfile-report-damaged:
-	REGFILE_ODB=$(FINAL_RESULTS)/6_final.odb openroad -exit -no_init tests/cases/regfile/damage.tcl
+	REGFILE_ODB=$(FINAL_RESULTS)/6_final.odb REGFILE_CASES=$(CHECK_BUILD)/cases openroad -exit -no_init tests/cases/regfile/damage.tcl
 	! REGFILE_ODB=$(CHECK_BUILD)/cases/regfile_damaged.odb openroad -exit -no_init flow/regfile_report.tcl \
 	  > $(CHECK_BUILD)/regfile_damaged.log 2>&1
 	grep -q "^REGFILE FAIL: entry or operand registers not found" $(CHECK_BUILD)/regfile_damaged.log
@@ -190,4 +232,4 @@ regfile-report-damaged:
 	grep -q "^REGFILE FAIL: .* neither standard-cell flops nor logic" $(CHECK_BUILD)/regfile_latch.log
 
 layout-picture:
-	$${PYTHON_EXE:-python3} flow/layout_picture.py $(FINAL_RESULTS)/6_final.odb build/own_checks/routed.png
+	$${PYTHON_EXE:-python3} flow/layout_picture.py $(FINAL_RESULTS)/6_final.odb $(CHECK_BUILD)/routed.png

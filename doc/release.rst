@@ -13,13 +13,19 @@ rfix 1.0 release note
 
 Release 1.0 of ``rfix`` is the block hardened flat on IHP SG13G2 at
 120 MHz, with ``LANES = 1``, at the frozen outline of 1802.88 x 1202.04 um.
-It is tagged ``v1.0``. The flow inputs of the release are those of commit
-21afb9d, which run route-9 built with ``make signoff`` from a fresh clone in
-an empty build folder. Later commits up to the tag change documents, run
-records, the list of open items, the names that the no-stall simulation
-watches in a netlist, and the size and risk report scripts. None of them is
-an input of the flow, and route-9's own checks ran with the new watched
-names.
+The release commit is 4652fe0de4ef0253e98b9b2a89caf604692adb09, whose
+message begins "Release 1.0". The flow inputs of the release are those of
+commit 21afb9d, which run route-9 built with ``make signoff`` from a fresh
+clone in an empty build folder. Later commits up to the release commit
+change documents, run records, the list of open items, the names that the
+no-stall simulation watches in a netlist, and the size and risk report
+scripts. None of them is an input of the flow.
+
+Route-9's clone was edited while the run went on. Pending rows were removed
+from ``signoff/pending``, and the no-stall simulation's list of watched
+names was renamed before its netlist runs. The run therefore does not come
+from one commit alone. Runs of record after release 1.0 start from one
+commit and are not edited, and a changed input starts a new run.
 
 Route-9 gave SIGNOFF PASS with every one of the project's own checks
 passing, in 2 hours 22 minutes on six threads. ``signoff run
@@ -82,12 +88,12 @@ check:
 5 Rebuilding the views
 ======================
 
-Every view is rebuilt from a clone of the tagged commit with the IHP SG13G2
-kit and the tools that the README names:
+Every view is rebuilt from a clone at the release commit with the IHP
+SG13G2 kit and the tools that the README names:
 
 .. code-block:: sh
 
-   git clone REPOSITORY rfix && cd rfix && git checkout v1.0
+   git clone REPOSITORY rfix && cd rfix && git checkout 4652fe0de4ef0253e98b9b2a89caf604692adb09
    make signoff          # flow to GDS, ECO stage, views, sign-off, own checks
    make views-check      # read-back of the views against the RTL's ports
 

@@ -76,8 +76,8 @@ def side_of(port):
 # RTL ports
 # ----------------------------------------------------------------------------
 
-def read_rtl(root):
-    with open(os.path.join(root, "design.json")) as source:
+def read_rtl(root, design_json):
+    with open(os.path.join(root, design_json)) as source:
         design = json.load(source)
     top = design["top"]
     for path in design["files"]:
@@ -87,7 +87,7 @@ def read_rtl(root):
         if header:
             break
     else:
-        raise Unparsed(f"no module {top} in the files of design.json")
+        raise Unparsed(f"no module {top} in the files of {design_json}")
     ports = {}
     for declaration in header.group(2).split(","):
         match = re.fullmatch(r"\s*(input|output|inout)\s+(?:logic|wire)?\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*", declaration)
@@ -737,6 +737,8 @@ def main():
     parser = argparse.ArgumentParser(description="Read the hand-off views back against the RTL ports")
     parser.add_argument("views", help="folder of the views, as make views writes it")
     parser.add_argument("--root", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+    parser.add_argument("--design", default=os.environ.get("RFIX_DESIGN", "design.json"),
+                        help="design JSON of the level, relative to the root")
     arguments = parser.parse_args()
     views = arguments.views
 
@@ -749,7 +751,7 @@ def main():
             report(False, f"{label}: {type(error).__name__} {error}")
         return None
 
-    rtl = run("rtl", read_rtl, arguments.root)
+    rtl = run("rtl", read_rtl, arguments.root, arguments.design)
     if rtl is None:
         print("VIEWS FAIL")
         return 1

@@ -11,6 +11,14 @@ export RFIX_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 export RFIX_FLOW_DIR  = $(RFIX_ROOT)/flow
 export RFIX_BUILD    ?= $(RFIX_ROOT)/build/flow
 
+# ----------------------------------------------------------------------------
+# Level
+# ----------------------------------------------------------------------------
+
+# rfix (one lane) or rfix16 (two lanes), from one RTL and one flow
+export RFIX_LEVEL ?= rfix
+include $(RFIX_FLOW_DIR)/levels/$(RFIX_LEVEL).mk
+
 SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS  = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
@@ -18,8 +26,9 @@ SRAM_MACROS  = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 # Sources and constraints
 # ----------------------------------------------------------------------------
 
-# The file list of design.json, else every file in rtl/
-RFIX_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(RFIX_ROOT)/design.json'))['files']))" 2>/dev/null)
+# The file list of the level's design JSON, else every file in rtl/
+RFIX_DESIGN ?= $(if $(filter rfix,$(RFIX_LEVEL)),design.json,designs/$(RFIX_LEVEL).json)
+RFIX_FILES  ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(RFIX_ROOT)/$(RFIX_DESIGN)'))['files']))" 2>/dev/null)
 ifeq ($(strip $(RFIX_FILES)),)
   RFIX_FILES = $(patsubst $(RFIX_ROOT)/%,%,$(sort $(wildcard $(RFIX_ROOT)/rtl/*.sv)))
 endif

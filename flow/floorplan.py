@@ -16,8 +16,9 @@ import odb
 
 UTILIZATION      = 0.53
 
-# Outline frozen at RTL freeze, sized from the routed design
-FROZEN_DIE       = (1802.88, 1202.04)
+# Outline of the level, frozen at RTL freeze from the routed design. A
+# level without one is sized from its synthesized netlist.
+FROZEN_DIE       = tuple(float(value) for value in os.environ.get("RFIX_DIE", "").split()) or None
 ASPECT           = 1.5
 KEEPOUT_FRACTION = 0.2
 CHANNEL          = 40.0
@@ -34,6 +35,14 @@ ROW_HEIGHT       = 3.78
 # for the placer's own density with its pin-density allowance
 FFT_UNITS   = ["u_regfile", "u_butterfly", "u_window", "u_fft_sequencer"]
 FFT_DENSITY = 0.50
+
+# At two lanes, lane l reads SRAM l of either pair, so its detector
+# registers sit in the band where SRAM l of pair A faces SRAM l of pair B.
+# With the accumulator's lane registers in the band too, the placer counted
+# lane 0 at 69% of the band against its target of 62% and did not converge
+# (trial rfix16-place-1), so the accumulator follows by connectivity.
+LANES      = int(os.environ.get("RFIX_LANES", "1"))
+LANE_CELLS = [r"u_detector\.g_lane\[{lane}\]\."]
 
 INPUT_SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 TILE_SRAM  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -313,6 +322,21 @@ def plan(block, width, height, unit_area):
             halos.append((x, y1, x1, min(core[3], y1 + HALO)))
     halos = [box for box in halos if box[2] - box[0] > 0.01 and box[3] - box[1] > 0.01]
 
+    # Lane regions over the x overlap of the two SRAMs of a lane, from the
+    # pin edge of pair B to that of pair A
+    lane_boxes = []
+    if LANES == 2:
+        for lane in range(2):
+            south = macros[f"b{lane}"]
+            north = macros[f"a{lane}"]
+            x0 = core[0] + snap_up(max(south[1], north[1]) - core[0], SITE_WIDTH)
+            x1 = core[0] + snap_down(min(south[1], north[1]) + tile_width - core[0], SITE_WIDTH)
+            y0 = rows_from_bottom(core[1] + tile_height + 2 * ROW_HEIGHT)
+            y1 = core[1] + snap_down(a_y - 2 * ROW_HEIGHT - core[1], ROW_HEIGHT)
+            if x1 - x0 < 40.0:
+                raise SystemExit(f"lane {lane}: SRAMs {north[0].getName()} and {south[0].getName()} overlap by {x1 - x0:.1f} um only")
+            lane_boxes.append((x0, y0, x1, y1))
+
     # Global routing overflowed along the pin edge of pair A, where the
     # SRAM pins meet the logic that the placer packs below them, so the band
     # below that edge takes cells at half density
@@ -329,6 +353,7 @@ def plan(block, width, height, unit_area):
                    for name, (inst, x, y, orient) in macros.items()},
         "channels": channels,
         "fft_boxes": fft_boxes,
+        "lane_boxes": lane_boxes,
         "registers": registers,
         "pins": pins,
     }
@@ -425,6 +450,20 @@ def write_floorplan(path, layout):
         "  }",
         "}",
     ]
+    for lane, box in enumerate(layout["lane_boxes"]):
+        pattern = "|".join(cells.format(lane=lane) for cells in LANE_CELLS)
+        lines += [
+            "",
+            f"# Lane {lane} region",
+            f"set region [odb::dbRegion_create $block lane{lane}]",
+            f"odb::dbBox_create $region {{*}}[to_dbu {{{' '.join(fmt(v) for v in box)}}}]",
+            f"set group [odb::dbGroup_create $region lane{lane}]",
+            "foreach inst [$block getInsts] {",
+            f"  if {{[regexp {{^({pattern})}} [string map {{\\\\ {{}}}} [$inst getName]]]}} {{",
+            "    $group addInst $inst",
+            "  }",
+            "}",
+        ]
 
     write_if_changed(path, "\n".join(lines) + "\n")
 
@@ -514,6 +553,7 @@ figures.update({
     "macros": layout["macros"],
     "channels": layout["channels"],
     "fft_boxes": layout["fft_boxes"],
+    "lane_boxes": layout["lane_boxes"],
     "cells_at_sram_pins": len(layout["registers"]),
     "pins": layout["pins"],
 })

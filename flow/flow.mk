@@ -7,7 +7,19 @@ FLOW_HOME    ?= /opt/orfs/flow
 SIGNOFF      ?= signoff
 OPENROAD     ?= openroad
 FLOW_CORES   ?= 8
-FLOW_BUILD   ?= build/flow
+
+# Each level has its own settings and build folder
+LEVEL        ?= rfix
+include flow/levels/$(LEVEL).mk
+
+FLOW_BUILD_rfix   = build/flow
+FLOW_BUILD_rfix16 = build/flow16
+FLOW_BUILD       ?= $(FLOW_BUILD_$(LEVEL))
+
+# Design JSON of the level, which the project's own checks read too
+DESIGN_JSON_rfix   = design.json
+DESIGN_JSON_rfix16 = designs/rfix16.json
+export RFIX_DESIGN = $(DESIGN_JSON_$(LEVEL))
 FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/rfix/base
 FLOW_LOGS    := $(FLOW_BUILD)/logs/ihp-sg13g2/rfix/base
 
@@ -15,6 +27,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
        RFIX_BUILD=$(CURDIR)/$(FLOW_BUILD) \
+       RFIX_LEVEL=$(LEVEL) \
        NUM_CORES=$(FLOW_CORES)
 
 .PHONY: synth floorplan place cts groute route final ci-flow ci-flow-damaged floorplan-check floorplan-check-damaged early flow-clean
@@ -82,7 +95,7 @@ floorplan-check-damaged:
 	! $(OPENROAD) -python -exit flow/check_floorplan.py $(FLOW_BUILD)/cases/damaged.odb
 
 early:
-	$(SIGNOFF) run signoff/rfix.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/$(LEVEL).early
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_BUILD)/floorplan

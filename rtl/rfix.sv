@@ -3,8 +3,12 @@
 // RFI excision and moment engine, top level
 // ----------------------------------------------------------------------------
 
+`ifndef RFIX_LANES
+`define RFIX_LANES 1
+`endif
+
 module rfix #(
-  parameter int LANES = 1
+  parameter int LANES = `RFIX_LANES
 ) (
   // Core clock and reset
   input  logic         clk,

@@ -307,3 +307,119 @@ modules and one in control logic, for none of which an input sequence shows
 it at the ports. Survivor 12 is caught by the register file testbench,
 which the sign-off check does not run. The second draw (run F) passes both
 bars.
+
+6 Level rfix16
+==============
+
+6.1 Run
+-------
+
+The level ``rfix16`` runs the same twelve runs of the top-level testbench on
+the same RTL at two lanes (``RFIX_LANES`` 2 from its design JSON), with the
+default draw.
+
+.. code-block:: sh
+
+   signoff run signoff/rfix16.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/rfix16_function
+
+Every bench run passed, at 256 cycles a record, and the check reported the
+following.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 146 s
+           note: survivor 3 (all): rtl/rfix_accumulator.sv:299: u_accumulator.g_part[0].term_valid is never reset
+           note: survivor 12 (all): rtl/rfix_clock_gate.sv:13: u_regfile.g_entry[0].u_gate.clk inverted at pin CLK of u_regfile.g_entry[7].u_gate.u_cell
+           note: survivor 20 (all): rtl/rfix_tile_buffer.sv:122: 'detect_pair == PAIR_A' stuck at 1, in the logic of u_tile_buffer.sram_read
+           note: survivor 28 (all): rtl/rfix_tile_buffer.sv:87: u_tile_buffer.next_pair_full is never reset
+           note: survivor 94 (control): rtl/rfix_sram_256x32.sv:40: u_tile_buffer.u_tile_sram_b1.read_pending stuck at 1
+           note: survivor 110 (control): rtl/rfix_regfile.sv:58: u_regfile.g_entry[25].write_q is never reset
+
+The figures of ``mutants/mutants.csv`` are given in the table below.
+
+.. table:: Mutant figures of rfix16
+
+   =======  ==================  ==================  ==========  ============================  ======
+   Draw     All modules         Control logic       Replaced    Survivors                     Time
+   =======  ==================  ==================  ==========  ============================  ======
+   default  26 of 30 (86.7 %)   18 of 20 (90.0 %)   2 proved    3, 12, 20, 28, 94, 110        146 s
+   =======  ==================  ==================  ==========  ============================  ======
+
+The two proved equivalent are 95 and 107, in the lag digit and lane
+registers of the accumulator.
+
+6.2 Survivors
+-------------
+
+Five of the six survivors are mutants of the same RTL as survivors of
+``rfix``, under other numbers, and none is visible at the block's ports at
+two lanes either. The table gives the verdicts, with the section of the
+``rfix`` reason that applies.
+
+.. table:: Survivors of rfix16
+
+   ===  ===================================================  ==========  =====================  ==========================
+   No.  Mutant                                               rfix        Verdict                Covered by
+   ===  ===================================================  ==========  =====================  ==========================
+   3    ``term_valid`` of the accumulator loses its reset    3, 2.1      not visible            directed reset phase, not
+                                                                                                caught
+   12   register file entry 7 on the inverted ``clk``        12, 2.2     not visible at ports   register file testbench
+   20   tile SRAM A1 also read while pair B is in use        21, 2.4     not visible            none
+   28   ``next_pair_full`` of the tile buffer loses its      28, 2.5     not visible            none
+        reset
+   94   ``read_pending`` of tile SRAM B1 stuck at 1          94, proved  not visible            none
+   110  register file ``write_q`` of entry 25 loses its      109, 2.7    not visible            none
+        reset
+   ===  ===================================================  ==========  =====================  ==========================
+
+Survivors 3, 12 and 110 lie in the accumulator's lag terms and in the
+register file, where ``LANES`` changes nothing that their reasons rest on.
+At two lanes the lag terms of a pair run over both lanes' differences, but
+``active`` is still held at 0 during the reset and the lag sum is still
+cleared by the first cell of the next tile. The FFT engine does not depend
+on ``LANES``, so the no-stall simulation on the two-lane RTL again reads no
+entry in the cycle of its write (least write-back to next read 1 cycle).
+The register file testbench does not depend on ``LANES`` either, and its
+write-edge phase catches survivor 12 as in Section 2.2. It was not run
+again for this record.
+
+Survivor 28 is unchanged by the shorter tile. The detector uses
+``next_pair_full`` only in the last cycle of its accumulation pass, 192
+cycles after a tile start at two lanes, and the register is rewritten at
+every ``clk`` edge once the reset releases.
+
+6.3 Tile SRAM A1 read with pair B
+---------------------------------
+
+At two lanes the detector reads both SRAMs of its pair in every cycle of a
+pass, so survivor 20 reads A1 in every such cycle while pair B is in use,
+and pair A is filled by the power stage meanwhile. When a write to A1 falls
+in the same cycle, the wrapper's address select keeps the write address,
+and the kit's model writes the array as before and passes the written word
+to its output (write-through, since ``A_REN`` is high with ``A_WEN``). A1's
+read register takes the extra words, but ``tile_data1`` follows SRAM B1
+until two cycles after the detector turns to pair A. The detector uses a
+word only two cycles after its own read of it, so every word of pair A that
+it uses comes from a read issued after that turn. No output differs.
+
+6.4 Tile SRAM B1 read register
+------------------------------
+
+With ``read_pending`` stuck at 1, the read register of SRAM B1 loads the
+macro's output at every edge, not only at the edge after a read. The kit's
+model changes its output only at a read, or at a write with ``A_REN`` high,
+which the unmutated tile buffer never raises together, since a pair is
+written and read in different tiles. The register therefore holds the word
+of the last read from the edge after that read, as before, and differs only
+before the first read after power-up, when the detector uses none of it.
+The check proved this mutant equivalent at one lane (94 in runs A and C of
+``rfix``). At two lanes its proof did not end within the check's time, so it
+stays a survivor.
+
+6.5 Open points
+---------------
+
+The default draw passes both bars at two lanes. No survivor is visible at
+the ports, so no test was added, and survivor 12 is caught only by the
+register file testbench, which the sign-off check does not run. The second
+draw (``--seed 2``) has not been run at two lanes.

@@ -43,7 +43,14 @@ case "$view" in
     name=$(basename "$view" .v)
     ;;
 esac
-build=${NOSTALL_BUILD:-build/nostall}/$name
+# The level's design JSON gives the defines of the RTL compile. A level
+# other than rfix builds in a folder named after its JSON.
+design_json=${RFIX_DESIGN:-design.json}
+level=$(basename "$design_json" .json)
+case "$level" in
+  design) build=${NOSTALL_BUILD:-build/nostall}/$name ;;
+  *)      build=${NOSTALL_BUILD:-build/nostall}/$level/$name ;;
+esac
 mkdir -p "$build"
 
 # ----------------------------------------------------------------------------
@@ -70,10 +77,17 @@ srams=("$build/sram_core_delay.v" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sr
 # Design and watched registers
 # ----------------------------------------------------------------------------
 
+defines=()
 case "$view" in
   rtl|damaged)
-    mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-    [ "${#design[@]}" -gt 1 ] || fail "no RTL files in design.json"
+    files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json") \
+      || fail "$design_json could not be read"
+    define_lines=$(python3 -c 'import json, sys
+for name, value in (json.load(open(sys.argv[1])).get("defines") or {}).items():
+    print(f"-D{name}={value}")' "$design_json") || fail "$design_json could not be read"
+    mapfile -t design <<< "$files"
+    [ "${#design[@]}" -gt 1 ] || fail "no RTL files in $design_json"
+    [ -z "$define_lines" ] || mapfile -t defines <<< "$define_lines"
     if [ "$view" = damaged ]; then
       python3 tests/cases/nostall/damage.py rtl/rfix_fft_sequencer.sv "$build/rfix_fft_sequencer.sv" \
         || fail "the sequencer could not be damaged"
@@ -93,7 +107,7 @@ esac
 # ----------------------------------------------------------------------------
 
 start=$SECONDS
-if ! timeout 900 iverilog -g2012 -DFUNCTIONAL -I "$build" -s rfix_nostall_tb -o "$build/rfix_nostall_tb.vvp" \
+if ! timeout 900 iverilog -g2012 -DFUNCTIONAL "${defines[@]}" -I "$build" -s rfix_nostall_tb -o "$build/rfix_nostall_tb.vvp" \
     "${sources[@]}" tb/nostall/rfix_nostall_tb.sv > "$build/build.log" 2>&1; then
   tail -n 20 "$build/build.log"
   fail "the $name view does not compile in Icarus"

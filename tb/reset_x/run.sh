@@ -8,7 +8,14 @@ set -uo pipefail
 
 cd "$(dirname "$0")/../.."
 
-build=build/icarus/reset_x
+# The level's design JSON gives the defines of the RTL compile. A level
+# other than rfix builds in a folder named after its JSON.
+design_json=${RFIX_DESIGN:-design.json}
+level=$(basename "$design_json" .json)
+case "$level" in
+  design) build=build/icarus/reset_x ;;
+  *)      build=build/icarus/$level/reset_x ;;
+esac
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
@@ -16,9 +23,18 @@ mkdir -p "$build"
 # Build
 # ----------------------------------------------------------------------------
 
-mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+if ! files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json") \
+    || ! define_lines=$(python3 -c 'import json, sys
+for name, value in (json.load(open(sys.argv[1])).get("defines") or {}).items():
+    print(f"-D{name}={value}")' "$design_json"); then
+  echo "RESET X FAIL: $design_json could not be read"
+  exit 1
+fi
+mapfile -t design <<< "$files"
+defines=()
+[ -z "$define_lines" ] || mapfile -t defines <<< "$define_lines"
 
-if ! iverilog -g2012 -DFUNCTIONAL -s rfix_reset_x_tb -o "$build/rfix_reset_x_tb.vvp" \
+if ! iverilog -g2012 -DFUNCTIONAL "${defines[@]}" -s rfix_reset_x_tb -o "$build/rfix_reset_x_tb.vvp" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \

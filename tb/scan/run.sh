@@ -21,7 +21,14 @@ seed=${SEED:-1}
 
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 
-build=build/scan_sim/$(basename "$netlist" .v)
+# A netlist needs no defines, so the level's design JSON gives only the
+# build folder. A level other than rfix builds in one named after its JSON.
+design_json=${RFIX_DESIGN:-design.json}
+level=$(basename "$design_json" .json)
+case "$level" in
+  design) build=build/scan_sim/$(basename "$netlist" .v) ;;
+  *)      build=build/scan_sim/$level/$(basename "$netlist" .v) ;;
+esac
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"

@@ -45,5 +45,6 @@ $sram_pin disconnect
 $sram_pin connect [[$farthest getFirstOutput] getNet]
 $farthest swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
 
-file mkdir build/own_checks/cases
-write_db build/own_checks/cases/clock_damaged.odb
+set cases [expr {[info exists ::env(CHECK_BUILD)] ? $::env(CHECK_BUILD) : "build/own_checks"}]/cases
+file mkdir $cases
+write_db $cases/clock_damaged.odb

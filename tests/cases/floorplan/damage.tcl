@@ -5,7 +5,8 @@
 
 # Pair A's a1 moves 20 um into its keep-out channel and b0 turns its pins
 # south, away from the logic
-read_db build/flow/results/ihp-sg13g2/rfix/base/3_3_place_gp.odb
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+read_db $build/results/ihp-sg13g2/rfix/base/3_3_place_gp.odb
 set block [ord::get_db_block]
 
 foreach inst [$block getInsts] {
@@ -20,5 +21,5 @@ foreach inst [$block getInsts] {
   }
 }
 
-file mkdir build/flow/cases
-write_db build/flow/cases/damaged.odb
+file mkdir $build/cases
+write_db $build/cases/damaged.odb

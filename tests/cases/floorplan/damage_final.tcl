@@ -59,5 +59,6 @@ foreach inst [$block getInsts] {
 }
 $nearest setLocation [expr {$x0 - [[$nearest getMaster] getWidth] + 480}] [expr {$y0 - [[$nearest getMaster] getHeight] + 3780}]
 
-file mkdir build/own_checks/cases
-write_db build/own_checks/cases/damaged_final.odb
+set cases [expr {[info exists ::env(CHECK_BUILD)] ? $::env(CHECK_BUILD) : "build/own_checks"}]/cases
+file mkdir $cases
+write_db $cases/damaged_final.odb
