@@ -100,6 +100,21 @@ LEVEL_TESTS := reset-x function ci-flow ci-flow-damaged early floorplan-check fl
 
 test: model-check schedule-check vectors-check fft-bench unit-benches
 	$(call both_levels,test-level,'^SIGNOFF |^CI CHECKS |^RESET X |^FLOORPLAN |^make.*Error')
+	$(MAKE) --no-print-directory rfix-unchanged rfix-unchanged-damaged
+
+# rfix's synthesized netlist proved equivalent to release 1.0's
+RELEASE_BUILD := build/release_equiv
+
+rfix-unchanged:
+	FLOW_CORES=2 RELEASE_BUILD=$(RELEASE_BUILD) bash flow/release_equiv.sh build/flow/results/ihp-sg13g2/rfix/base/1_2_yosys.v
+
+# The same proof must reject a netlist with one gate's inputs swapped
+rfix-unchanged-damaged:
+	mkdir -p $(RELEASE_BUILD)/cases
+	$(PYTHON) tests/cases/equiv/damage.py build/flow/results/ihp-sg13g2/rfix/base/1_2_yosys.v $(RELEASE_BUILD)/cases/damaged.v
+	! FLOW_CORES=2 RELEASE_BUILD=$(RELEASE_BUILD)/cases RELEASE_TREE=$(RELEASE_BUILD)/tree bash flow/release_equiv.sh $(RELEASE_BUILD)/cases/damaged.v \
+	  > $(RELEASE_BUILD)/cases/damaged.log 2>&1
+	grep -qx 'RELEASE EQUIVALENCE FAIL' $(RELEASE_BUILD)/cases/damaged.log
 
 test-level: $(LEVEL_TESTS)
 	@echo "test-level done"

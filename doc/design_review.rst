@@ -91,3 +91,32 @@ with its fix and the run that covers it.
                   one drains, so a record takes 392 cycles, eight     cycle after its last read of the current one.       cycles per record on the RTL)
                   more than the one-lane figure of 384.
    ===  ========  ==================================================  ==================================================  =====================================================
+
+4 Derivative rfix16
+===================
+
+The two-lane level ``rfix16`` (Section 1.2 of the specification) was
+reviewed with the requirements, the plan and the measured figures of release
+1.0. The table gives each finding with its fix and the test or run that
+covers it.
+
+.. table:: Findings of the review of rfix16
+
+   ===  ========  ==================================================  ==================================================  =====================================================
+   Id   Severity  Failing case                                        Fix                                                 Covered by
+   ===  ========  ==================================================  ==================================================  =====================================================
+   D1   serious   The locked testbench instantiates ``rfix`` and      The top module stays ``rfix``, and each level       bench runs of rfix16-function (12 of 12); gate-level
+                  overrides no parameter, so a top named ``rfix16``   gives ``LANES`` by the define ``RFIX_LANES``, 1     simulation of rfix16's netlists in its whole
+                  does not elaborate, and a forced parameter would    where it is absent.                                 sign-off run; rfix's netlist equivalent to release
+                  measure another design.                                                                                 1.0's (run record of rfix unchanged)
+   D2   serious   The two-lane size was stated against the wrong      Both counts are stated, and the ceiling bounds      trial synthesis rfix16-synth-1 (54,471 cells) and
+                  ceiling: 62,500 placed cells "within" a limit of    synthesized cells at 1.5 times 62,000.              placed trial rfix16-place-2 (63,244 cells), size by
+                  62,000 that bounds synthesized cells.                                                                   unit (run record of the rfix16 trial)
+   D3   serious   An outline of 1.84 x 1.23 mm gives 53.2% over the   The outline is sized by Section 8's count, first    placed trial rfix16-place-2 (1836.96 x 1224.72 um);
+                  whole core but 54.8% over the core less the         from the placed trial, then frozen from the         CI floorplan check; frozen outline from the routed
+                  keep-out, the plan's count.                         routed design.                                      design (Section 9.1 of the specification)
+   D4   minor     Pair A sits about 275 um west of pair B, so each    Lane regions are found by query from the placed     placed picture of rfix16-place-2; detector lane paths
+                  lane's SRAMs overlap by about 140 um, not 280.      macros over each lane's x overlap (141 um).         in its timing report (-0.15 and -0.12 ns)
+   D5   minor     The skew budget of about 0.4 ns was already         The budget stays, and the tree is fixed at its      clock report of rfix16 at the slow corner, with the
+                  missed by ``rfix`` (0.464 ns).                      cause.                                              miss listed if it stands
+   ===  ========  ==================================================  ==================================================  =====================================================

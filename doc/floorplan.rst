@@ -319,3 +319,83 @@ takes the place of ``scan_in`` at the input of the gate that drives
    0 to 6   ``clk``       626 or 627
    7        ``ring_clk``  68
    =======  ============  =======
+
+9.10 Level rfix16
+-----------------
+
+The two-lane level uses the floorplan generator, hooks and constraints of
+``rfix`` with the settings of its own level file. The macros, channels,
+halos, pin sides and the register file's region follow the rules above on
+the level's outline. The settings that differ are described here.
+
+**Outline.** The trial placement ran at the plan's estimate of 1876.80 x
+1251.18 um. Its placed cells and macros, 1,123,155 um2, give a 3:2 outline
+of 1836.96 x 1224.72 um at 53% of the core less the keep-out, which the
+first full pass uses. The outline is frozen from the routed design of that
+pass (Section 9.10.1).
+
+**Lane regions.** Lane ``l`` reads SRAM ``l`` of either pair, so its
+detector registers (``u_detector.g_lane[l]``) are held in a region over the
+x overlap of ``a<l>`` and ``b<l>``, from two rows above pair B's pin edge to
+two rows below pair A's. The generator finds both macros by query and
+stops if they overlap by less than 40 um. At 1836.96 x 1224.72 um each
+overlap is 141.1 um wide. The accumulator's lane registers are left to the
+placer, because with them the lane 0 region was counted above the target
+density and global placement did not converge.
+
+**Pin band.** The band of reduced density below pair A's pin edge keeps its
+rows, and it is removed before legalization, so that pair A's read
+registers take the first row at their pins as pair B's do. With the rows
+cut under the band, they lay 30 to 55 um from their macro.
+
+**Group buffers.** Timing-driven global placement keeps the buffers that
+its repair inserts, but they join no group, so the placer pushed many of
+them out of the register file's region. A buffer whose pins all meet cells
+of one group is moved to the median of those pins after global placement.
+
+**Reset trees.** The synchronized resets of both domains are each
+distributed by a balanced tree of at most eight loads a buffer, built after
+the first repair of placement and marked ``dont_touch``. Each buffer takes
+the smallest of ``sg13g2_buf_2`` to ``sg13g2_buf_16`` whose loads see at
+most 0.5 ns at the slow corner. The ``rst_n`` tree holds 357 sinks at a
+depth of three buffers.
+
+**Data transition.** The constraints hold data pins to 1.0 ns, about an
+eighth of the ``clk`` period, against Liberty's 2.5 ns. At the slow corner a
+gate slows by up to a third of its input slew (``sg13g2_nand2_1``), so a
+pin at 1.0 ns costs about 0.3 ns, under 4% of the period. Clock paths keep
+Liberty's limit.
+
+**Clock tree.** The trunk repeater spacing is derived for
+``sg13g2_buf_16`` at the slow corner. No layer is reserved for the clock,
+so its wire value is that of the flow's estimate, dominated by the via
+stacks. The values are listed below.
+
+.. table:: Repeater values at the slow corner
+
+   =============================  ============  ======================================
+   Quantity                       Value         Source
+   =============================  ============  ======================================
+   Output resistance R_drv        0.300 kohm    delay slope at 0.15 ns input slew
+   Intrinsic delay t_0            0.154 ns      same tables at zero load
+   Input capacitance C_in         15.9 fF       pin ``A``
+   Wire resistance r              2.50 ohm/um   clock wire estimate, vias included
+   Wire capacitance c             0.160 fF/um   0.143 fF/um scaled by 1.12
+   =============================  ============  ======================================
+
+With the intrinsic delay standing for the driver's parasitic load, the
+delay per unit length is least at L = sqrt(2 R_drv (C_in + C_par) / (r c)),
+about 890 um. A segment that drives a cluster of eight clock pins within
+100 um directly then leaves about 350 ps at the pins, against the 150 ps at
+which sign-off holds clock pins. The slew reaches 150 ps at about 490 um,
+so the spacing is 400 um (117 ps), which leaves 20% for the spread of the
+extracted wire resistance. On the trial placement that took the depth from
+15 to 21 buffer levels down to 7 to 13 and the mean insertion delay at the
+slow corner from 2.73 to 2.00 ns.
+
+After the SRAM taps, every tree net that reaches a register more than
+0.38 ns ahead of the latest register gets one more ``sg13g2_buf_16`` in
+front of its registers. Those were single registers hung on trunk nets and
+the leaves of gated branches that the tree builder balanced short (the
+detector's). On the trial placement the arrival spread fell from 0.484 to
+0.374 ns at the slow corner (placement estimates, before repair).

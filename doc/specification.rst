@@ -70,9 +70,27 @@ record every 256 cycles.
 The top parameter ``LANES`` sets the bins per cycle of the detector and
 accumulator. At 2 the three passes over a tile take 192 cycles and a record
 leaves every 256 cycles. At 1 the passes take 384 cycles, a record leaves
-every 384 cycles and only 13 of the 16 channels fit. The default is 1, chosen
-at the trial synthesis because the block synthesized far above its planned
-size (the run record of the trial synthesis gives the counts).
+every 384 cycles and only 13 of the 16 channels fit, since 16 channels at
+3 MS/s need a record every 320 cycles.
+
+The block is hardened as two levels from one RTL. Both have the top module
+``rfix``, the same ports, clocks, modes, budgets, pin sides, keep-out rule,
+layers and grid, and their views are alternatives for one slot. ``LANES``
+takes the value of the define ``RFIX_LANES``, which each level's design JSON
+and flow settings give, and is 1 where the define is absent.
+
+.. table:: Levels
+
+   ==========  =========  ==========================  =====================
+   Level       ``LANES``  Design JSON                 Records
+   ==========  =========  ==========================  =====================
+   ``rfix``    1          ``design.json``             one per 384 cycles
+   ``rfix16``  2          ``designs/rfix16.json``     one per 256 cycles
+   ==========  =========  ==========================  =====================
+
+``rfix`` is release 1.0, chosen at the trial synthesis because the block
+synthesized far above its planned size (the run record of the trial
+synthesis gives the counts). ``rfix16`` serves all 16 channels.
 
 2 Numeric formats
 =================

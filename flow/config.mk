@@ -117,9 +117,10 @@ export TNS_END_PERCENT        = 100
 # repeated here. Clock gates are clustered by two, the smallest size the
 # tree builder accepts, so that each pair gets its own delay buffers against
 # the register tree (run record of the clock tree)
+RFIX_CTS_DISTANCE ?= 100
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-  -distance_between_buffers 100 \
+  -distance_between_buffers $(RFIX_CTS_DISTANCE) \
   -macro_clustering_size 2 -macro_clustering_max_diameter 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(RFIX_FLOW_DIR)/pre_cts.tcl

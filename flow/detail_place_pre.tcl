@@ -14,3 +14,13 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# The detailed placer takes a blockage at reduced density for a full one,
+# so the pin band goes once it has thinned global placement
+if {[info exists ::env(RFIX_BAND_ROWS)]} {
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}

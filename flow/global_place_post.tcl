@@ -3,6 +3,9 @@
 # Register file release, SRAM output registers, scan chains
 # ----------------------------------------------------------------------------
 
+# Repair buffers of one group, back beside their cells
+source $::env(RFIX_FLOW_DIR)/group_buffer_place.tcl
+
 # The register file array was held FIRM through global placement. It is
 # released to PLACED, so that repair can size its cells and detailed
 # placement only legalizes them.

@@ -8,6 +8,11 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 source $::env(RFIX_FLOW_DIR)/sram_clock.tcl
 
+# Early registers behind one more buffer, where the level sets a skew target
+if {[info exists ::env(RFIX_SKEW_TARGET)]} {
+  source $::env(RFIX_FLOW_DIR)/clock_floor.tcl
+}
+
 # Port budgets count from the mean clock arrival at the registers once the
 # tree exists, so the constraints are read again before repair
 set ::clock_tree_built 1

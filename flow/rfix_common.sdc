@@ -34,6 +34,20 @@ set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {m_axis_tdata* m_axis_tvalid}]
 
 # ----------------------------------------------------------------------------
+# Data transition
+# ----------------------------------------------------------------------------
+
+# A level that sets RFIX_DATA_TRANSITION (ns) holds data pins below
+# Liberty's 2.5 ns, to about an eighth of the 8.333 ns clk period (1.0 ns).
+# At the slow corner a gate slows by up to a third of its input slew
+# (sg13g2_nand2_1), so a pin at 1.0 ns costs about 0.3 ns against a sharp
+# edge, under 4% of the period, where 2.5 ns cost 0.65 ns. Clock paths keep
+# Liberty's limit.
+if {[info exists ::env(RFIX_DATA_TRANSITION)]} {
+  set_max_transition -data_path $::env(RFIX_DATA_TRANSITION) [get_clocks {clk ring_clk}]
+}
+
+# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 

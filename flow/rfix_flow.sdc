@@ -21,6 +21,12 @@ set_case_analysis 0 [get_ports scan_mode]
 # ORFS reads a copy of this file from its results folder
 source [file join $::env(RFIX_FLOW_DIR) rfix_common.sdc]
 
+# Repair reads Liberty's and the design's slew limits but no clock's, so the
+# flow gives the data limit to the whole design as well
+if {[info exists ::env(RFIX_DATA_TRANSITION)]} {
+  set_max_transition $::env(RFIX_DATA_TRANSITION) [current_design]
+}
+
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------

@@ -10,7 +10,7 @@ cut_rows -halo_width_x 0.96 -halo_width_y 0.0 -row_min_width 10
 # blockage (the keep-out and the macro channels) are cut around it
 set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
+  if {[$blockage isSoft] || ([info exists ::env(RFIX_BAND_ROWS)] && [$blockage getMaxDensity] > 0)} {
     continue
   }
   set area [$blockage getBBox]

@@ -23,10 +23,12 @@ gds   = "$build/results/ihp-sg13g2/rfix/$variant/6_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["flow/rfix_func.sdc"]
+vars = { RFIX_DATA_TRANSITION = "1.0" }
 
 [[mode]]
 name = "shift"
 sdc  = ["flow/rfix_shift.sdc"]
+vars = { RFIX_DATA_TRANSITION = "1.0" }
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -10,3 +10,38 @@ export VERILOG_DEFINES = -DRFIX_LANES=2
 # for the 63,244 cells and five SRAMs that trial rfix16-place-2 placed at
 # the plan's estimate of 1876.80 x 1251.18 um
 export RFIX_DIE = 1836.96 1224.72
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Synchronized resets distributed by balanced trees after the first repair,
+# in place of the serial buffer chains that it builds. In the global
+# placement step the tree stopped with EST-0104 (trial rfix16-route-2).
+export RFIX_RESET_TREES = u_core_reset u_ring_reset
+export POST_RESIZE_TCL  = $(RFIX_FLOW_DIR)/reset_tree.tcl
+
+# Repair buffers of timing-driven global placement join no group, so they
+# are moved back beside the cells of their region
+export RFIX_GROUP_BUFFERS = 1
+
+# Data slew limit of the constraints in ns, derived in the SDC
+export RFIX_DATA_TRANSITION = 1.0
+
+# The pin band below pair A keeps its rows and goes before legalization, so
+# that pair A's read registers stay in the first row at their pins. With
+# the rows cut, they lay 30 to 55 um below it (trial rfix16-place-2).
+export RFIX_BAND_ROWS = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Repeaters every 400 um, the slew-limited spacing of sg13g2_buf_16 on the
+# clock wire (specification, Section 9.8). The delay-optimal spacing of
+# about 890 um leaves the fanout-8 leaves over 150 ps.
+export RFIX_CTS_DISTANCE = 400
+
+# Registers more than 0.38 ns ahead of the latest get one more tree buffer,
+# which holds the tree to the specification's skew of about 0.4 ns
+export RFIX_SKEW_TARGET = 0.38

@@ -9,6 +9,7 @@ import sys
 from pathlib import Path
 
 WATCH = Path(__file__).with_name("watch.txt")
+START = Path(__file__).with_name("start.txt")
 TOP = "rfix"
 
 
@@ -27,6 +28,18 @@ def read_watch():
     return entries
 
 
+def read_start():
+    entries = []
+    for number, line in enumerate(START.read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) != 2:
+            sys.exit(f"{START}:{number}: expected 2 fields, found {len(fields)}")
+        entries.append((fields[0], int(fields[1])))
+    return entries
+
+
 # Each module as its cell instances by type and by escaped name
 def read_modules(netlist):
     modules = {}
@@ -41,15 +54,15 @@ def read_modules(netlist):
     return modules
 
 
-def flop_reference(modules, name):
+def flop_reference(modules, name, pin="Q"):
     """dut.\\u_a.name$_DFF_ .Q in a flat netlist, dut.u_a.\\name$_DFF_ .Q in a hierarchical one."""
     escaped, plain = modules[TOP]
     if name in escaped:
-        return f"dut.\\{name} .Q"
+        return f"dut.\\{name} .{pin}"
     instance, _, local = name.partition(".")
     kind = plain.get(instance, "").lstrip("\\")
     if kind in modules and local in modules[kind][0]:
-        return f"dut.{instance}.\\{local} .Q"
+        return f"dut.{instance}.\\{local} .{pin}"
     return None
 
 
@@ -75,6 +88,26 @@ def main():
                 references.append(reference or "1'bx")
             value = "{" + ", ".join(references) + "}"
         lines.append(f"wire [{bits - 1}:0] watch_{name} = {value};")
+
+    # Start values for a netlist view: each listed flop takes 0 at its first
+    # clock edge, through its D pin, and runs free after it
+    if modules is not None:
+        for number, (pattern, bits) in enumerate(read_start()):
+            for bit in range(bits):
+                flop_name = pattern.replace("#", str(bit)) if "#" in pattern else pattern
+                data = flop_reference(modules, flop_name, "D")
+                clock = flop_reference(modules, flop_name, "CLK")
+                if data is None:
+                    missing.append(flop_name)
+                    continue
+                lines += [
+                    f"initial begin : start_{number}_{bit}",
+                    f"  force {data} = 1'b0;",
+                    f"  @(posedge {clock});",
+                    "  #0.05;",
+                    f"  release {data};",
+                    "end",
+                ]
 
     if missing:
         for flop_name in missing:
