@@ -106,3 +106,10 @@ slack after detailed placement and global routing without overflow.
 Route-9 grew from 760,948 um2 placed to 826,196 um2 routed (8.6%) with the
 clock tree, hold repair and the ECO, so the outline is frozen from the
 routed design, not from this trial.
+
+.. figure:: placed_rfix16_trial.png
+
+   Placed trial rfix16-place-2 by unit: register file red, butterfly blue,
+   window green, power stage orange, detector pink, accumulator teal,
+   record output salmon, SRAMs hatched. The lane regions are the two narrow
+   columns between pair A (north) and pair B (south).
