@@ -19,6 +19,27 @@ configuration ring has its own asynchronous 20 MHz clock ``ring_clk``. The
 block contains five SRAMs and one supply pair (``VDD``, ``VSS``), and it uses
 no layer above TopMetal1.
 
+The block is built as two levels from one RTL and one flow: ``rfix`` (one
+lane, release 1.0) and ``rfix16`` (two lanes). Both have the cell name
+``rfix``, the same ports on the same sides, the same clocks, modes and port
+budgets, and the same keep-out rule, layers and grid, so their views are
+alternatives for one slot. They differ in outline and throughput, as listed
+below.
+
+.. table:: Levels for the slot
+
+   ==========  ==================  ================  =========================
+   Level       Outline (um)        Records           Channels served
+   ==========  ==================  ================  =========================
+   ``rfix``    1802.88 x 1202.04   one per 384       13 of 16
+                                   cycles
+   ``rfix16``  not frozen yet      one per 256       16 of 16
+                                   cycles
+   ==========  ==================  ================  =========================
+
+The rest of this document describes ``rfix``. ``rfix16`` has reached a first
+full pass, not sign-off, and its views are not for integration yet.
+
 The figures below come from run route-9, the ``make signoff`` of the closure,
 unless another run is named. The views were built from the ECO variant of
 route-8's build folder, whose database route-9 reproduced figure for figure.
@@ -673,14 +694,10 @@ tile in the cycle after the last read of the current one. At 120 MHz
 and 128 samples per dwell that carries about 39 MS/s, so 13 of the 16
 channels (3 MS/s each) fit.
 
-With ``LANES = 2`` the passes take 192 cycles, and the workload run measured
-256 cycles per record, so all 16 channels fit. The two-lane RTL synthesized
-to 708,684 um2 of cells without SRAMs, against 658,704 um2 at one lane (trial
-synthesis). It was never placed or routed. Added to route-4's routed area,
-the 49,980 um2 more give 55.4% at the frozen outline before the scan growth
-and repair of the added logic, above the 53% target. A two-lane build
-therefore needs the outline reopened, a full flow run and sign-off. Its ports,
-pins and views keep the same form.
+With ``LANES = 2`` (level ``rfix16``) the passes take 192 cycles, and the
+workload run measures 256 cycles per record, so all 16 channels fit. The
+level has its own outline, since its 54,471 synthesized cells and their
+repair do not fit ``rfix``'s at 53%.
 
 16 What was checked
 ===================

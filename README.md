@@ -116,29 +116,37 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's checks, the FFT engine bench, the unit benches, the
-four-state reset check, the top-level bench with its mutants and coverage
-through `signoff`, the flow through global placement with its constraint
-checks, `signoff run --early` on the placed database and the floorplan check
-with its damaged case. Stage targets are `make synth`, `make floorplan`,
-`make place`, `make cts`, `make groute`, `make route`, `make final`,
-`make eco` and `make views`.
+It runs the model's checks, the FFT engine bench and the unit benches once,
+then for both levels side by side, each on seven threads: the four-state
+reset check, the top-level bench with its mutants and coverage through
+`signoff`, the flow through global placement with its constraint checks
+and their damaged case, `signoff run --early` on the placed database, and
+the floorplan check with its damaged case. Last it proves `rfix`'s
+synthesized netlist equivalent to release 1.0's, and shows the proof fail
+on a damaged netlist (`make rfix-unchanged rfix-unchanged-damaged`).
+
+Every flow and check target takes `LEVEL=rfix` (the default) or
+`LEVEL=rfix16`, with the level's settings in `flow/levels/` and its build
+folder (`build/flow` or `build/flow16`). Stage targets are `make synth`,
+`make floorplan`, `make place`, `make cts`, `make groute`, `make route`,
+`make final`, `make eco` and `make views`.
 
     make signoff
 
-builds every stage to GDS from a clean checkout, then the ECO stage and the
-hand-off views (`make views`: GDS, abstract LEF, Liberty at the slow and
-fast corners, netlists with and without physical cells, SPEF at both
-corners and the SDC of each mode). It runs the whole
-`signoff run signoff/rfix.toml` on the ECO stage's database and then the
-project's own checks, each with its damaged input: the four-state reset
-check (`reset-x`), the scan shift simulation through every chain of the
-final netlist (`scan-sim`), the FFT no-stall simulation on the RTL and both
-netlists (`nostall`), the clock report of latency, skew and clock-pin slew
-at three corners in both modes (`clock-report`), the layout check of
-utilization, keep-out, pin sides, macro orientation, channels, routing
-layers and TopMetal2 in the GDS (`layout-check`), the register file's
-bounding box, slack and cell types (`regfile-report`), the read-back check
-of the views against the RTL's ports (`views-check`) and the grouping of
-failing paths by unit and cause (`triage`). It takes about two and a half
-hours on six threads.
+builds both levels side by side from a clean checkout, each on seven threads
+(`LEVEL_CORES=7`), with its log in `build/logs/`. For each level it builds
+every stage to GDS, then the ECO stage and the hand-off views (`make views`:
+GDS, abstract LEF, Liberty at the slow and fast corners, netlists with and
+without physical cells, SPEF at both corners and the SDC of each mode). It
+runs the whole `signoff run signoff/LEVEL.toml` on the ECO stage's database
+and then the project's own checks, each with its damaged input: the
+four-state reset check (`reset-x`), the scan shift simulation through every
+chain of the final netlist (`scan-sim`), the FFT no-stall simulation on the
+RTL and both netlists (`nostall`), the clock report of latency, skew and
+clock-pin slew at three corners in both modes (`clock-report`), the layout
+check of utilization, keep-out, pin sides, macro orientation, channels,
+routing layers and TopMetal2 in the GDS (`layout-check`), the register
+file's bounding box, slack and cell types (`regfile-report`), the read-back
+check of the views against the RTL's ports (`views-check`) and the grouping
+of failing paths by unit and cause (`triage`). `make LEVEL=rfix16
+signoff-level` runs one level alone.
