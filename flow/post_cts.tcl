@@ -6,6 +6,11 @@
 # Tree as built, for restarts of the steps below
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
+# Clock nets over the fanout limit split, where the level asks for it
+if {[info exists ::env(RFIX_CLOCK_FANOUT)]} {
+  source $::env(RFIX_FLOW_DIR)/clock_fanout.tcl
+}
+
 source $::env(RFIX_FLOW_DIR)/sram_clock.tcl
 
 # Early registers behind one more buffer, where the level sets a skew target

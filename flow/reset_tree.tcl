@@ -92,9 +92,11 @@ proc buffered_fanout {net} {
 }
 
 # insert_buffer appends a number to the names that it is given
+# A net may not share its buffer's name, since a netlist reader then finds
+# a cell and a wire of one name (yosys in sign-off's gate-level simulation)
 proc tree_names {buffer name} {
   set inst [sta::sta_to_db_inst $buffer]
-  $inst rename $name
+  $inst rename ${name}_buffer
   [[$inst findITerm X] getNet] rename $name
 }
 

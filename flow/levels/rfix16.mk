@@ -42,6 +42,10 @@ export RFIX_BAND_ROWS = 1
 # about 890 um leaves the fanout-8 leaves over 150 ps.
 export RFIX_CTS_DISTANCE = 400
 
+# At that spacing the tree builder drove up to 32 branches from one buffer
+# (run rfix16-route-4), so nets over the fanout limit are split after it
+export RFIX_CLOCK_FANOUT = 1
+
 # Registers more than 0.38 ns ahead of the latest get one more tree buffer,
 # which holds the tree to the specification's skew of about 0.4 ns
 export RFIX_SKEW_TARGET = 0.38
