@@ -12,6 +12,8 @@
 set fanout_limit 8
 set block        [ord::get_db_block]
 
+estimate_parasitics -placement
+
 proc load_point {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}] \
