@@ -184,6 +184,7 @@ layout-check-damaged:
 	grep -q "^FAIL  no cells or macros in the keep-out" $(CHECK_BUILD)/layout_damaged.log
 	grep -q "^FAIL  signal wires on Metal1 to Metal5 only" $(CHECK_BUILD)/layout_damaged.log
 	grep -q "^FAIL  no TopMetal2 or TopVia2 shapes in the GDS" $(CHECK_BUILD)/layout_damaged.log
+	grep -q "^FAIL  chain tails reach their scan_out (7 of 8)" $(CHECK_BUILD)/layout_damaged.log
 
 # ------------------------------------------------------------------------------
 # Sign-off

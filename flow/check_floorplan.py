@@ -124,7 +124,7 @@ def scan_loads(net):
 
 
 def reaches_port(net, name, depth=4):
-    """Whether a net drives the named output port within a few cells."""
+    """Whether a net drives the named output port within a few cells, repeaters aside."""
     if any(bterm.getName() == name for bterm in net.getBTerms()):
         return True
     if depth == 0:
@@ -132,7 +132,9 @@ def reaches_port(net, name, depth=4):
     for iterm in net.getITerms():
         if iterm.isInputSignal() and iterm.getMTerm().getName() != "SCD":
             output = iterm.getInst().getFirstOutput()
-            if output is not None and output.getNet() is not None and reaches_port(output.getNet(), name, depth - 1):
+            # Repair and hold buffers on the way do not count against the depth
+            step = 0 if iterm.getInst().getMaster().getName().startswith(REPEATERS) else 1
+            if output is not None and output.getNet() is not None and reaches_port(output.getNet(), name, depth - step):
                 return True
     return False
 

@@ -4,8 +4,8 @@
 # ----------------------------------------------------------------------------
 
 # A new signal net runs 20 um into the keep-out on Metal4 and has a
-# segment on TopMetal1, and the cell nearest the keep-out's south-west
-# corner moves one site into it
+# segment on TopMetal1, the cell nearest the keep-out's south-west corner
+# moves one site into it, and scan_out[2] loses its driver
 set database [expr {[info exists ::env(LAYOUT_ODB)] ? $::env(LAYOUT_ODB) : "build/flow/results/ihp-sg13g2/rfix/base/6_final.odb"}]
 read_db $database
 set block [ord::get_db_block]
@@ -58,6 +58,18 @@ foreach inst [$block getInsts] {
   }
 }
 $nearest setLocation [expr {$x0 - [[$nearest getMaster] getWidth] + 480}] [expr {$y0 - [[$nearest getMaster] getHeight] + 3780}]
+
+# ----------------------------------------------------------------------------
+# Scan output
+# ----------------------------------------------------------------------------
+
+# scan_out[2] loses its driver, so chain 2's tail reaches no port
+set port_net [[$block findBTerm {scan_out[2]}] getNet]
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    $iterm disconnect
+  }
+}
 
 set cases [expr {[info exists ::env(CHECK_BUILD)] ? $::env(CHECK_BUILD) : "build/own_checks"}]/cases
 file mkdir $cases
