@@ -15,7 +15,6 @@ include flow/levels/$(LEVEL).mk
 FLOW_BUILD_rfix   = build/flow
 FLOW_BUILD_rfix16 = build/flow16
 FLOW_BUILD       ?= $(FLOW_BUILD_$(LEVEL))
-export FLOW_BUILD
 
 # Design JSON of the level, which the project's own checks read too
 DESIGN_JSON_rfix   = design.json
@@ -93,7 +92,7 @@ floorplan-check:
 # The same check must reject a damaged copy of the placed design
 floorplan-check-damaged:
 	rm -f $(FLOW_BUILD)/cases/damaged.odb
-	$(OPENROAD) -exit -no_init tests/cases/floorplan/damage.tcl
+	FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) -exit -no_init tests/cases/floorplan/damage.tcl
 	! $(OPENROAD) -python -exit flow/check_floorplan.py $(FLOW_BUILD)/cases/damaged.odb > $(FLOW_BUILD)/cases/floorplan_damaged.log 2>&1
 	grep -q "^FAIL  SRAM b0 is R0, expected MX" $(FLOW_BUILD)/cases/floorplan_damaged.log
 

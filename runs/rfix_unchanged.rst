@@ -145,7 +145,28 @@ counterexample was found for it. The miter was left undecided, which the
 script counts as a failure. With the full ``dprove`` engines the same case
 had run ten minutes without a result, which is why they are switched off.
 
-5 Not checked
+5 Whole flow
+============
+
+Run route-10 rebuilt ``rfix`` with ``make signoff`` from a fresh clone of
+commit fec5d09 in an empty build folder, side by side with ``rfix16``, on
+seven threads. The databases of placement (``3_place.odb``), the clock tree
+(``4_cts.odb``), detailed routing (``5_2_route.odb``) and the final stage
+(``6_final.odb``), base and ECO variant, are identical, byte for byte, to
+those of route-9. The GDS files differ in 1,590 bytes from the first
+timestamp of the library header on, and the bytes were not compared
+further. Sign-off gave the figures of route-9 exactly:
+
+.. code-block:: text
+
+   figures: bench_cycles_per_record=384 synth_cells=49951 die_area_um2=2.1671e+06 ...
+     power_mw=54.524 period_ns=8.333 setup_slack_ns=0.079311 hold_slack_ns=0.034497 ...
+   SIGNOFF PASS rfix: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every one of the project's own checks passed, and each damaged case failed
+as it must.
+
+6 Not checked
 =============
 
 The proof holds from the all-zero state of both netlists and says nothing
