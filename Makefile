@@ -96,11 +96,12 @@ endef
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-LEVEL_TESTS := reset-x function ci-flow ci-flow-damaged early floorplan-check floorplan-check-damaged
+LEVEL_TESTS   := reset-x function ci-flow ci-flow-damaged early floorplan-check floorplan-check-damaged
+RELEASE_TESTS := rfix-unchanged rfix-unchanged-damaged
 
 test: model-check schedule-check vectors-check fft-bench unit-benches
 	$(call both_levels,test-level,'^SIGNOFF |^CI CHECKS |^RESET X |^FLOORPLAN |^make.*Error')
-	$(MAKE) --no-print-directory rfix-unchanged rfix-unchanged-damaged
+	$(MAKE) --no-print-directory $(RELEASE_TESTS)
 
 # rfix's synthesized netlist proved equivalent to release 1.0's
 RELEASE_BUILD := build/release_equiv

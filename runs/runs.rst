@@ -37,6 +37,7 @@ Liberty models carry the kit's characterization, which is not silicon data.
    regfile-2   global routing        +0.514       0.00         not timed      0         none   route-7's netlist                  regfile_placement
    route-8     GDS, ECO, sign-off    +0.079       0.00         +0.034         0         0      1802.88 x 1202.04 um, 52.5%        closure_pass
    route-9     GDS, make signoff     +0.079       0.00         +0.034         0         0      1802.88 x 1202.04 um, 52.5%        closure_pass, release
+   route-10    GDS, make signoff     +0.079       0.00         +0.034         0         0      1802.88 x 1202.04 um, 52.5%        rfix_unchanged
    ==========  ====================  ===========  ===========  =============  ========  =====  =================================  ========================
 
 Overflow and DRC count belong to global and detailed routing, which the trial
@@ -55,3 +56,36 @@ placement, and regfile-2 gave the register file's write slack on global
 routing estimates with 1.12 times the capacitance. From route-8 on the flow
 estimates with the routed extraction's layer values and sign-off's corner
 scale (run record of the correlation), and the ECO stage follows routing.
+
+Route-10 rebuilt ``rfix`` from a fresh clone after the levels were added,
+side by side with ``rfix16``, and gave route-9's databases byte for byte.
+
+2 Runs of rfix16
+================
+
+The table lists the runs of the two-lane level in the same terms. The
+trials stop at placement or global routing and give the flow's figures.
+
+.. table:: Runs of rfix16
+
+   ==============  ====================  ===========  ===========  =============  ========  =====  =================================  ===================
+   Run             Stage reached         WNS (ns)     TNS (ns)     Hold (ns)      Overflow  DRC    Area                               Record
+   ==============  ====================  ===========  ===========  =============  ========  =====  =================================  ===================
+   rfix16-synth-1  synthesis             not timed    not timed    not timed      none      none   727,660 um2 cells, 54,471 cells    rfix16_trial
+   rfix16-place-1  global placement,     -58.0        -49,544      not timed      none      none   1876.80 x 1251.18 um (trial)       rfix16_trial
+                   stopped
+   rfix16-place-2  detailed placement    -0.40        -1.59        not timed      none      none   1876.80 x 1251.18 um, 50.0%        rfix16_trial
+                                                                                                   (placed, CI check's count)
+   rfix16-route-1  detailed routing,     +0.003       0.00         +0.041         0         2 at   1836.96 x 1224.72 um               rfix16_flow
+                   stopped                                                                  stop
+   rfix16-route-2  global routing,       not timed    not timed    not timed      none      none   1836.96 x 1224.72 um               rfix16_flow
+                   stopped twice
+   rfix16-route-3  global routing        +0.004       0.00         +0.048         0         none   1836.96 x 1224.72 um               rfix16_flow
+   rfix16-route-4  GDS, make signoff     +0.385       0.00         +0.021         0         0      1836.96 x 1224.72 um, 56.1%        rfix16_first_pass
+   ==============  ====================  ===========  ===========  =============  ========  =====  =================================  ===================
+
+Route-1 and route-3 give the flow's figures after repair at global routing.
+Route-4 gives sign-off's slack, measured while 60 reset tree nets had no
+or partial parasitics, and its utilization is the layout check's count of
+the core less the keep-out.
+
