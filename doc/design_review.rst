@@ -105,18 +105,22 @@ covers it.
    ===  ========  ==================================================  ==================================================  =====================================================
    Id   Severity  Failing case                                        Fix                                                 Covered by
    ===  ========  ==================================================  ==================================================  =====================================================
-   D1   serious   The locked testbench instantiates ``rfix`` and      The top module stays ``rfix``, and each level       bench runs of rfix16-function (12 of 12); gate-level
-                  overrides no parameter, so a top named ``rfix16``   gives ``LANES`` by the define ``RFIX_LANES``, 1     simulation of rfix16's netlists in its whole
-                  does not elaborate, and a forced parameter would    where it is absent.                                 sign-off run; rfix's netlist equivalent to release
-                  measure another design.                                                                                 1.0's (run record of rfix unchanged)
+   D1   serious   The locked testbench instantiates ``rfix`` and      The top module stays ``rfix``, and each level       bench runs of rfix16-function (12 of 12); gatesim of
+                  overrides no parameter, so a top named ``rfix16``   gives ``LANES`` by the define ``RFIX_LANES``, 1     rfix16-route-5 on both netlists (24 of 24); rfix's
+                  does not elaborate, and a forced parameter would    where it is absent.                                 netlist proved equivalent to release 1.0's, and
+                  measure another design.                                                                                 route-10 equal to route-9 (run record of rfix
+                                                                                                                          unchanged)
    D2   serious   The two-lane size was stated against the wrong      Both counts are stated, and the ceiling bounds      trial synthesis rfix16-synth-1 (54,471 cells) and
                   ceiling: 62,500 placed cells "within" a limit of    synthesized cells at 1.5 times 62,000.              placed trial rfix16-place-2 (63,244 cells), size by
                   62,000 that bounds synthesized cells.                                                                   unit (run record of the rfix16 trial)
    D3   serious   An outline of 1.84 x 1.23 mm gives 53.2% over the   The outline is sized by Section 8's count, first    placed trial rfix16-place-2 (1836.96 x 1224.72 um);
-                  whole core but 54.8% over the core less the         from the placed trial, then frozen from the         CI floorplan check; frozen outline from the routed
-                  keep-out, the plan's count.                         routed design.                                      design (Section 9.1 of the specification)
+                  whole core but 54.8% over the core less the         from the placed trial, then frozen from the         CI floorplan check; outline frozen from
+                  keep-out, the plan's count.                         routed design.                                      rfix16-route-5 at 1888.32 x 1258.74 um (Section
+                                                                                                                          9.10.1 of the specification)
    D4   minor     Pair A sits about 275 um west of pair B, so each    Lane regions are found by query from the placed     placed picture of rfix16-place-2; detector lane paths
                   lane's SRAMs overlap by about 140 um, not 280.      macros over each lane's x overlap (141 um).         in its timing report (-0.15 and -0.12 ns)
-   D5   minor     The skew budget of about 0.4 ns was already         The budget stays, and the tree is fixed at its      clock report of rfix16 at the slow corner, with the
-                  missed by ``rfix`` (0.464 ns).                      cause.                                              miss listed if it stands
+   D5   minor     The skew budget of about 0.4 ns was already         The budget stays, and the tree is fixed at its      clock report of rfix16-route-5 at the slow corner:
+                  missed by ``rfix`` (0.464 ns).                      cause: repeaters every 400 um, a skew floor and     0.438 ns (0.412 ns by sign-off), against 0.490 ns
+                                                                      clock nets split to the fanout limit.               for rfix's route-10; the miss stands and is listed
+                                                                                                                          in the README
    ===  ========  ==================================================  ==================================================  =====================================================

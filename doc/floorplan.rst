@@ -399,3 +399,31 @@ front of its registers. Those were single registers hung on trunk nets and
 the leaves of gated branches that the tree builder balanced short (the
 detector's). On the trial placement the arrival spread fell from 0.484 to
 0.374 ns at the slow corner (placement estimates, before repair).
+
+9.10.1 Frozen outline
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline of ``rfix16`` is frozen from the routed design of run
+rfix16-route-5, the first full pass, which ran at the placed trial's
+outline. Its cells, fill aside, and its macros are taken as the area to
+place, and the height is found as for ``rfix`` (Section 9.1).
+
+.. table:: Frozen outline of rfix16
+
+   ====================================================  ====================
+   Quantity                                              Value
+   ====================================================  ====================
+   Routed cells, fill aside (rfix16-route-5)             65,784, 914,853 um2
+   Routed cells and macros                               1,192,527 um2
+   Utilization at the first outline, 1836.96 x 1224.72   56.0%
+   Die                                                   1888.32 x 1258.74 um
+   Die area                                              2,376,904 um2
+   Aspect ratio                                          1.5002
+   Core margin, x and y                                  10.08 um, 11.34 um
+   Keep-out side, a fifth of the die height              251.75 um
+   Free core area at the rounded outline                 2,251,059 um2
+   Utilization of route-5's cells at the frozen outline  52.98%
+   ====================================================  ====================
+
+The frozen die is 9.7% larger in area than ``rfix``'s (2,167,134 um2). The
+closure of ``rfix16`` is run at this outline.

@@ -33,7 +33,7 @@ below.
    ==========  ==================  ================  =========================
    ``rfix``    1802.88 x 1202.04   one per 384       13 of 16
                                    cycles
-   ``rfix16``  not frozen yet      one per 256       16 of 16
+   ``rfix16``  1888.32 x 1258.74   one per 256       16 of 16
                                    cycles
    ==========  ==================  ================  =========================
 

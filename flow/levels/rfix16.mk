@@ -6,10 +6,11 @@
 export RFIX_LANES      = 2
 export VERILOG_DEFINES = -DRFIX_LANES=2
 
-# Outline of the placed trial: 3:2 at 53% of the core less the keep-out
-# for the 63,244 cells and five SRAMs that trial rfix16-place-2 placed at
-# the plan's estimate of 1876.80 x 1251.18 um
-export RFIX_DIE = 1836.96 1224.72
+# Outline frozen from the routed design of run rfix16-route-5: 3:2 at 53%
+# of the core less the keep-out for its 65,784 cells and five SRAMs
+# (1,192,527 um2). Route-5 itself ran at the placed trial's 1836.96 x
+# 1224.72 um, where it filled 56.0%.
+export RFIX_DIE = 1888.32 1258.74
 
 # ----------------------------------------------------------------------------
 # Placement

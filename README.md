@@ -15,21 +15,27 @@ The picture is the routed layout of run route-9 at the frozen outline
 register file red, butterfly blue, window green, power stage orange,
 detector pink, accumulator teal, record output salmon, SRAMs hatched.
 
-The block is built with one lane (`LANES = 1`): the detector and
-accumulator take one bin per cycle, a record leaves every 384 cycles, and
-the block serves 13 of the 16 channels. The two-lane build, at 256 cycles
-per record for all 16 channels, is described in the specification but was
-not hardened, because the trial synthesis came out far above the planned
-size.
+The block is built as two levels from one RTL and one flow, with the same
+ports, clocks, modes, budgets, pin sides and layers, so their views are
+alternatives for one slot (Section 1.2 of the specification).
 
-## Targets and results
+| Level | `LANES` | Records | Channels | State |
+|-------|---------|---------|----------|-------|
+| `rfix` | 1 | one per 384 cycles | 13 of 16 | release 1.0, signed off |
+| `rfix16` | 2 | one per 256 cycles | 16 of 16 | first full pass, not signed off |
+
+## Targets and results of rfix
 
 The table gives each target of the specification against run route-9,
 which is `make signoff` from a fresh clone of commit 21afb9d in an empty
 build folder (flow inputs unchanged since). Its verdict is SIGNOFF PASS,
 and every one of the project's own checks passed, so the block is signed off
 at its targets. The release run (`signoff run signoff/rfix.toml --release`)
-on the same build also gave SIGNOFF PASS (`runs/release.rst`).
+on the same build also gave SIGNOFF PASS (`runs/release.rst`). Run
+route-10 rebuilt `rfix` from a fresh clone after the second level was added
+and gave route-9's databases byte for byte and the same sign-off figures,
+and `make rfix-unchanged` proves its synthesized netlist equivalent to
+release 1.0's (`runs/rfix_unchanged.rst`).
 
 | Target | Specification | Measured | Run |
 |--------|---------------|----------|-----|
@@ -54,7 +60,48 @@ on the same build also gave SIGNOFF PASS (`runs/release.rst`).
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | route-9 |
 | Power | reported | 54.5 mW on the workload at typical | route-9 |
 
+## Targets and results of rfix16
+
+The table gives the same targets for the two-lane level against its first
+full pass, run rfix16-route-5: `make LEVEL=rfix16 signoff-level` from a
+fresh clone of commit e287731 in an empty build folder, at the placed
+trial's outline of 1836.96 x 1224.72 um (`runs/rfix16_first_pass.rst`).
+Its verdict is SIGNOFF FAIL, with hold at the fast corner, the `rtl` check
+and the missing record rows open, so `rfix16` is not signed off.
+
+| Target | Specification | Measured | Run |
+|--------|---------------|----------|-----|
+| Core clock, slow corner with OCV | 8.333 ns, setup slack >= 0 | +0.594 ns | rfix16-route-5 |
+| Hold, slow and fast corners | >= 0 with 0.05 ns uncertainty | -0.013 ns at fast on 4 register file scan pins (open), +0.159 ns at slow | rfix16-route-5 |
+| Port budgets and skew at port registers | as the limits | met; port skew 0.236 ns | rfix16-route-5 |
+| Slew, capacitance, fanout | Liberty and SDC limits, data slew 1.0 ns | 0 pins over at every corner | rfix16-route-5 |
+| Throughput | one record per 256 cycles at two lanes | 256.00 cycles per record on the workload run | rfix16-route-5 (bench) |
+| Size | about 54,000 synthesized (plan, Section 12.2) | 54,471 after synthesis, 65,784 routed (fill aside) | rfix16-route-5 |
+| Outline | 3:2 at 53%, frozen from the routed design | ran at 1836.96 x 1224.72 um (56.0% by the plan's count); frozen at 1888.32 x 1258.74 um | rfix16-route-5 |
+| Static IR drop | 3% per rail | 0.066% worst rail | rfix16-route-5 |
+| DRC and LVS | no marker, no waiver | DRC 0 markers, LVS clean | rfix16-route-5 |
+| Clock tree | fanout 8, skew about 0.4 ns | skew 0.412 ns by sign-off, 0.438 ns by the clock report at slow; mean insertion 1.67 ns at slow; clock-pin slew 85 ps at typical | rfix16-route-5 |
+| Bench | bit-exact against the model | 12 of 12 runs pass, on RTL and on both netlists | rfix16-route-5 |
+| Coverage | 90% lines and branches | 99.0% lines, 98.4% branches | rfix16-route-5 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | rfix16-route-5 |
+| Power | reported | 63.1 mW on the workload at typical | rfix16-route-5 |
+
+The project's own checks all passed on route-5 with their damaged cases
+failing, except the layout check. Its utilization of 56.0% belongs to the
+first outline, and the chain-tail fault that it also reported was the
+check's own, fixed after route-5's commit (`runs/rfix16_first_pass.rst`).
+The register file report gave a box of 583.7 x 578.3 um with read slack
++3.968 ns and write slack +2.312 ns, the no-stall simulation 0 wait cycles
+on the RTL and both netlists, and the clock report a skew of 0.438 ns at the
+slow corner.
+
 ## Status
+
+Both levels build from the same RTL, flow and checks. `rfix`'s flow inputs
+are those of route-9 in effect: every setting that `rfix16` adds is held in
+`flow/levels/rfix16.mk` and is absent at `rfix`.
+
+### rfix
 
 The RTL is frozen. The outline is frozen at 1802.88 x 1202.04 um, the size
 at which the routed design of run route-4 fills 53% of the core less the
@@ -73,8 +120,8 @@ routes only the changed nets again (`runs/eco.rst`). The block is one flat
 level, so sign-off's timing is already flat timing and no separate flat run
 is needed.
 
-Nothing is listed in `signoff/pending`. These points stay open without a
-failing check, and the run records give their figures:
+Nothing of `rfix` is listed in `signoff/pending`. These points stay open
+without a failing check, and the run records give their figures:
 
 - Clock skew on `clk` rose from 0.380 to 0.464 ns at the slow corner with the
   register file's placement plan, although timing passes with it
@@ -88,6 +135,38 @@ failing check, and the run records give their figures:
   were not run in the release run, as its note says for designs of over
   10,000 cells.
 - No chip-level flow has read the hand-off views yet.
+
+### rfix16
+
+`rfix16` has passed its function runs and one full pass to GDS, the whole
+sign-off in both modes and the project's own checks (`runs/rfix16_trial.rst`,
+`runs/rfix16_flow.rst`, `runs/rfix16_first_pass.rst`). Its outline is now
+frozen at 1888.32 x 1258.74 um from that pass, and closure follows at that
+outline. Its settings beyond `rfix`'s are balanced reset trees, a data
+transition limit of 1.0 ns, repair buffers of the register file's region
+moved back beside their cells, a pin band below pair A with rows, clock
+repeaters every 400 um, a skew floor of 0.38 ns and clock nets split to the
+fanout limit (Section 9.10 of the specification). These items are open in
+`signoff/pending` with their figures:
+
+- hold at the fast corner, -0.013 ns on four scan data pins of the register
+  file, where the ECO stage read +0.020 ns;
+- the `rtl` check, with register differences from the RTL in the
+  accumulator's product terms of lane part 0, while the bench passes on both
+  netlists;
+- the run record rows, which wait for a signed-off run at the frozen
+  outline.
+
+These stay open without a failing sign-off check:
+
+- The clock skew of 0.412 ns at the slow corner (sign-off's figure) is just
+  over the plan's 0.4 ns, and the SRAM leads are 0.2 to 0.3 ns against the
+  planned 0.5 ns.
+- The no-stall simulation of the netlists gives `u_accumulator.kept_count`
+  a start value of 0 at its first clock edge, because at two lanes
+  four-state simulation cannot clear it (`tb/nostall/start.txt`).
+- Six mutants survive the default draw, none visible at the ports
+  (`runs/mutants.rst`).
 
 ## Repository
 
