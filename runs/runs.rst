@@ -82,6 +82,7 @@ trials stop at placement or global routing and give the flow's figures.
                    stopped twice
    rfix16-route-3  global routing        +0.004       0.00         +0.048         0         none   1836.96 x 1224.72 um               rfix16_flow
    rfix16-route-4  GDS, make signoff     +0.385       0.00         +0.021         0         0      1836.96 x 1224.72 um, 56.1%        rfix16_first_pass
+   rfix16-route-5  GDS, make signoff     +0.594       0.00         -0.013         0         0      1836.96 x 1224.72 um, 56.0%        rfix16_first_pass
    ==============  ====================  ===========  ===========  =============  ========  =====  =================================  ===================
 
 Route-1 and route-3 give the flow's figures after repair at global routing.

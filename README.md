@@ -227,5 +227,8 @@ check of utilization, keep-out, pin sides, macro orientation, channels,
 routing layers and TopMetal2 in the GDS (`layout-check`), the register
 file's bounding box, slack and cell types (`regfile-report`), the read-back
 check of the views against the RTL's ports (`views-check`) and the grouping
-of failing paths by unit and cause (`triage`). `make LEVEL=rfix16
-signoff-level` runs one level alone.
+of failing paths by unit and cause (`triage`). Both levels together took
+1 hour 52 minutes in runs route-10 and rfix16-route-4. `make LEVEL=rfix16
+signoff-level` runs one level alone. The thread counts are part of the
+result: global placement of `rfix` diverged (GPL-0304) on four threads in a
+trial of CI, so CI and `make signoff` keep seven threads a level.
