@@ -174,10 +174,11 @@ These stay open without a failing sign-off check:
 |-------------|----------|
 | `doc/`      | specification, interface, design review table, floorplan, FFT schedule, closing report on the known risks and the size, integration notes |
 | `rtl/`      | SystemVerilog of the block, one module per file |
+| `designs/`  | design JSON of `rfix16` (that of `rfix` is `design.json`) |
 | `model/`    | bit-exact reference model, FFT schedule generator and checker, vector generator |
 | `tests/`    | vectors written by the model, damaged inputs for the project's checks (`cases/`) |
 | `tb/`       | top-level bench, FFT engine bench, unit benches, four-state reset check, scan shift simulation |
-| `flow/`     | constraints by mode, OpenROAD-flow-scripts settings, hooks, floorplan generator, ECO, own checks |
+| `flow/`     | constraints by mode, OpenROAD-flow-scripts settings and the settings of each level (`levels/`), hooks, floorplan generator, ECO, own checks, release equivalence proof |
 | `signoff/`  | sign-off configuration, the specification's limits, open items |
 | `runs/`     | table of runs, run records, layout pictures |
 
