@@ -90,3 +90,9 @@ load_ff   = 10
 [[goal]]
 figure = "bench_cycles_per_record"
 max    = 256
+
+# Outline frozen after the first full pass, 1888.32 x 1258.74 um
+[[goal]]
+figure = "die_area_um2"
+min    = 2376903
+max    = 2376905
