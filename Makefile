@@ -11,7 +11,7 @@ CONFIG  := signoff/$(LEVEL).toml
 JOBS    ?= 8
 
 .PHONY: all test model-check schedule-check vectors-check fft-bench unit-benches reset-x bench mutants coverage function \
-        early floorplan-check signoff help
+        early floorplan-check signoff views help
 
 all: test
 
@@ -202,8 +202,12 @@ OWN_CHECKS := reset-x scan-sim scan-sim-damaged nostall nostall-damaged clock-re
 signoff:
 	$(call both_levels,signoff-level,'^SIGNOFF |^own check ')
 
+# Hand-off views of both levels, each read back
+views:
+	$(call both_levels,views-level,'^VIEWS |^FAIL |^make.*Error')
+
 # One level: every stage to GDS, its sign-off and its own checks
-signoff-level: eco views
+signoff-level: eco $(VIEWS_FILES)
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/$(LEVEL) -D build=$(FLOW_BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -216,7 +220,7 @@ signoff-level: eco views
 # Reports
 # ------------------------------------------------------------------------------
 
-.PHONY: regfile-report regfile-report-damaged layout-picture triage triage-damaged
+.PHONY: regfile-report regfile-report-damaged region-report layout-picture triage triage-damaged
 
 # Failing endpoints and pins of the last sign-off run by unit and cause
 SIGNOFF_PATHS ?= build/signoff/$(LEVEL)/timing/func/slow_1p08V_125C/setup.rpt
@@ -247,6 +251,11 @@ regfile-report-damaged:
 	! REGFILE_ODB=$(CHECK_BUILD)/cases/regfile_latch.odb openroad -exit -no_init flow/regfile_report.tcl \
 	  > $(CHECK_BUILD)/regfile_latch.log 2>&1
 	grep -q "^REGFILE FAIL: .* neither standard-cell flops nor logic" $(CHECK_BUILD)/regfile_latch.log
+
+# Density of the register file and lane regions on the final layout
+region-report:
+	REGION_ODB=$(FINAL_RESULTS)/6_final.odb REGION_FLOORPLAN=$(FLOW_BUILD)/floorplan/floorplan.json \
+	  openroad -exit -no_init flow/region_report.tcl
 
 layout-picture:
 	$${PYTHON_EXE:-python3} flow/layout_picture.py $(FINAL_RESULTS)/6_final.odb $(CHECK_BUILD)/routed.png

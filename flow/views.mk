@@ -29,9 +29,12 @@ VIEWS_FILES := $(VIEWS)/rfix.gds $(VIEWS)/rfix.lef $(VIEWS)/rfix.v $(VIEWS)/rfix
                $(VIEWS)/sdc/rfix_func.sdc $(VIEWS)/sdc/rfix_shift.sdc $(VIEWS)/sdc/rfix_common.sdc \
                $(VIEWS)/sdc/rfix_func_resolved.sdc $(VIEWS)/sdc/rfix_shift_resolved.sdc
 
-.PHONY: views views-check views-check-damaged views-pins
+.PHONY: views-level views-check views-check-damaged views-pins
 
-views: $(VIEWS_FILES)
+# One level's views, read back
+views-level: $(VIEWS_FILES)
+	$(PYTHON) flow/check_views.py $(VIEWS)
+	@echo "views-level done"
 
 # ----------------------------------------------------------------------------
 # Layout, abstract and netlists

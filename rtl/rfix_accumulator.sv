@@ -124,6 +124,7 @@ module rfix_accumulator #(
   logic               gated_clk;
   logic               busy;
 
+  logic [3:0]         first_bin;
   logic [31:0]        lane_power [LANES];
   logic [31:0]        kept_power [LANES];
   logic [LANES-1:0]   kept_cell;
@@ -192,11 +193,16 @@ module rfix_accumulator #(
   // Kept powers
   // --------------------------------------------------------------------------
 
+  // At two lanes lane 0 always takes an even bin. Bit 0 is tied low here
+  // rather than taken from the port, so that synthesis of this module drops
+  // the kept, sum and pair index registers that would only hold it.
   if (LANES == 2) begin : g_two_lanes
     assign lane_power[0] = tile_data0;
     assign lane_power[1] = tile_data1;
+    assign first_bin     = {accumulate_bin[3:1], 1'b0};
   end else begin : g_one_lane
     assign lane_power[0] = accumulate_bin[0] ? tile_data1 : tile_data0;
+    assign first_bin     = accumulate_bin;
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -212,7 +218,7 @@ module rfix_accumulator #(
       kept_power[lane] <= accumulate_keep[lane] ? lane_power[lane] : 32'd0;
     end
     kept_cell  <= accumulate_keep;
-    kept_bin   <= accumulate_bin;
+    kept_bin   <= first_bin;
     kept_frame <= accumulate_frame;
     kept_last  <= accumulate_last;
   end
