@@ -10,8 +10,10 @@ set flow_dir   $::env(RFIX_FLOW_DIR)
 set threads    [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 6}]
 set rounds     [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 
-# A round must gain at least this much worst setup slack, or remove
-# electrical misses, to be kept
+# A round is kept when it gains at least this much worst setup slack,
+# removes electrical misses, or gains this much hold slack while hold still
+# misses. It is dropped when it brings a setup, hold or electrical miss to
+# a design that had none.
 set least_gain 0.005
 
 # ----------------------------------------------------------------------------
@@ -52,7 +54,7 @@ if {![info exists ::env(ECO_ROUND)]} {
     set text [read $log]
     close $log
     foreach line [split $text \n] {
-      if {[regexp {FLW-09(3[3-7]|38)} $line]} {
+      if {[regexp {FLW-093[3-9]} $line]} {
         puts $line
       }
     }
@@ -163,8 +165,13 @@ if {[file exists $best_file]} {
   set best [open $best_file]
   lassign [gets $best] best_database best_setup best_hold best_tns best_electrical
   close $best
-  if {$best_database ne $database && ($setup < $best_setup + $least_gain && $electrical >= $best_electrical || $hold < 0 && $best_hold >= 0)} {
-    utl::info FLW 934 "ECO round [expr {$round - 1}] gained nothing, $best_database is kept"
+  set gained [expr {$setup >= $best_setup + $least_gain || $electrical < $best_electrical ||
+    $best_hold < 0 && $hold >= $best_hold + $least_gain}]
+  set broken [expr {$setup < 0 && $best_setup >= 0 || $hold < 0 && $best_hold >= 0 ||
+    $electrical > 0 && $best_electrical == 0}]
+  if {$best_database ne $database && (!$gained || $broken)} {
+    set verdict [expr {$gained ? "brought a new miss" : "gained nothing"}]
+    utl::info FLW 934 "ECO round [expr {$round - 1}] $verdict, $best_database is kept"
     puts "ECO STOP"
     exit
   }
@@ -284,6 +291,14 @@ foreach net [$block getNets] {
   incr changed
 }
 utl::info FLW 937 "ECO round $round: $changed nets to route again"
+
+# A round with no net to route only moves neighbours and costs a full
+# detailed route (round 2 of rfix16-eco-5, 0 nets in 760 s)
+if {$changed == 0} {
+  utl::info FLW 939 "ECO round $round changed nothing, $database is kept"
+  puts "ECO STOP"
+  exit
+}
 
 global_route -end_incremental
 

@@ -103,7 +103,9 @@ miss hold at the fast corner by up to 13 ps, in both modes:
 
 The ECO stage read +0.020 ns of hold on its own extraction and kept the
 routed database, so its hold figure at the fast corner lies 0.034 ns above
-sign-off's on this design. The cause of that gap was not found.
+sign-off's on this design. The cause of that gap was not found here. It
+was later found in the ECO stage's rule for keeping a round (run record
+rfix16 hold at the fast corner).
 
 The ``rtl`` check, which compares the final netlist's registers with the
 RTL's in random runs, found differences in the accumulator's product terms:
@@ -115,7 +117,8 @@ RTL's in random runs, found differences in the accumulator's product terms:
 
 The top-level testbench passed on both netlists from three random starts
 and from all ones (``gatesim``), so no difference reached an output there.
-The cause was not found. ``rfix`` passes the same check.
+The cause was not found here. ``rfix`` passes the same check. The cause
+and the fix are in the run record rfix16 register differences from RTL.
 
 Sign-off's other 27 checks passed, among them DRC with 0 markers, LVS,
 IR drop (0.066% at most), electrical (0 pins over), and ``gatesim`` on both

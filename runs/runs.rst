@@ -83,6 +83,9 @@ trials stop at placement or global routing and give the flow's figures.
    rfix16-route-3  global routing        +0.004       0.00         +0.048         0         none   1836.96 x 1224.72 um               rfix16_flow
    rfix16-route-4  GDS, make signoff     +0.385       0.00         +0.021         0         0      1836.96 x 1224.72 um, 56.1%        rfix16_first_pass
    rfix16-route-5  GDS, make signoff     +0.594       0.00         -0.013         0         0      1836.96 x 1224.72 um, 56.0%        rfix16_first_pass
+   rfix16-synth-2  synthesis, rtl check  not timed    not timed    not timed      none      none   54,003 cells                       rfix16_rtl
+   rfix16-eco-5    ECO on route-5,       +0.323       0.00         +0.020         0         not    route-5 and 26 hold buffers        rfix16_hold
+                   sign-off timing                                                          run
    ==============  ====================  ===========  ===========  =============  ========  =====  =================================  ===================
 
 Route-1 and route-3 give the flow's figures after repair at global routing.
