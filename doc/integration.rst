@@ -23,37 +23,55 @@ The block is built as two levels from one RTL and one flow: ``rfix`` (one
 lane, release 1.0) and ``rfix16`` (two lanes). Both have the cell name
 ``rfix``, the same ports on the same sides, the same clocks, modes and port
 budgets, and the same keep-out rule, layers and grid, so their views are
-alternatives for one slot. They differ in outline and throughput, as listed
+alternatives for one slot. The top instantiates one of them. The levels
+differ in outline, keep-out, pin positions, power and throughput, as listed
 below.
 
 .. table:: Levels for the slot
 
-   ==========  ==================  ================  =========================
-   Level       Outline (um)        Records           Channels served
-   ==========  ==================  ================  =========================
-   ``rfix``    1802.88 x 1202.04   one per 384       13 of 16
-                                   cycles
-   ``rfix16``  1888.32 x 1258.74   one per 256       16 of 16
-                                   cycles
-   ==========  ==================  ================  =========================
+   ==========  ==================  ==================  =============  ===============  ========
+   Level       Outline (um)        Keep-out (um)       Records        Channels served  Power
+   ==========  ==================  ==================  =============  ===============  ========
+   ``rfix``    1802.88 x 1202.04   240.48 x 241.92     one per 384    13 of 16         54.5 mW
+                                                       cycles
+   ``rfix16``  1888.32 x 1258.74   252.00 x 253.26     one per 256    16 of 16         62.4 mW
+                                                       cycles
+   ==========  ==================  ==================  =============  ===============  ========
 
-The rest of this document describes ``rfix``. ``rfix16`` has reached a first
-full pass, not sign-off, and its views are not for integration yet.
+Power is sign-off's figure on the workload at the typical corner
+(Section 11). Where a section gives no figure for ``rfix16``, its text and
+figures hold for ``rfix`` alone.
 
-The figures below come from run route-9, the ``make signoff`` of the closure,
-unless another run is named. The views were built from the ECO variant of
-route-8's build folder, whose database route-9 reproduced figure for figure.
-Sign-off's figures meet every limit of the specification: setup slack +0.079
-ns at the slow corner and hold slack +0.034 ns at the fast corner in the
-functional mode, no slew, capacitance or fanout pin over its limit, and every
-port budget met.
+.. rfix16 sign-off run: to be filled
+
+The figures of ``rfix`` come from run route-9, the ``make signoff`` of the
+closure, unless another run is named. The views were built from the ECO
+variant of route-8's build folder, whose database route-9 reproduced figure
+for figure. Sign-off's figures meet every limit of the specification: setup
+slack +0.079 ns at the slow corner and hold slack +0.034 ns at the fast
+corner in the functional mode, no slew, capacitance or fanout pin over its
+limit, and every port budget met.
+
+The figures of ``rfix16`` come from run rfix16-route-6, a ``make
+LEVEL=rfix16 signoff-level`` from a fresh clone of commit 95af0e0 at the
+frozen outline, and its views were built in that run. Route-6's RTL
+predates a change to the accumulator (run record rfix16 register
+differences from RTL, Section 4), and its sign-off verdict was SIGNOFF
+FAIL. Hold at the fast corner missed by 0.009 ns on two register file
+endpoints, DRC found two markers below pair A, and the ``rtl`` check found
+the accumulator differences that the change removes. Setup slack was
++0.481 ns at the slow corner, and every port budget and electrical limit
+was met. The figures given here for ``rfix16`` will be replaced by those
+of its sign-off run.
 
 1.1 Views
 ---------
 
-``make views`` writes the hand-off views of a finished flow build into its
-``views`` folder, and ``make views-check`` reads them back against the RTL
-ports. The views are listed below.
+``make views`` writes the hand-off views of both levels, each into the
+``views`` folder of its own flow build (``build/flow`` for ``rfix``,
+``build/flow16`` for ``rfix16``), and ``make views-check`` reads one level's
+views back against the RTL ports. Both levels have the same file names,
+which are listed below.
 
 .. table:: Hand-off views
 
@@ -90,13 +108,17 @@ scaled to each corner's capacitance as sign-off scales it.
 2 Outline and layers
 ====================
 
-The outline is a rectangle of 1802.88 x 1202.04 um with its origin at the
-lower left corner. It was frozen at RTL freeze from the routed area of run
-route-4, at 53% utilization of the core less the keep-out (specification,
-Section 9.1). The core lies 10.08 um inside the west and east edges and
-11.34 um inside the south and north edges. The sides named in this document
-hold for the R0 orientation, which the top must use, because the interfaces
-are placed by side.
+The outline of ``rfix`` is a rectangle of 1802.88 x 1202.04 um with its
+origin at the lower left corner. It was frozen at RTL freeze from the routed
+area of run route-4, at 53% utilization of the core less the keep-out
+(specification, Section 9.1). The outline of ``rfix16`` is 1888.32 x
+1258.74 um, frozen in the same way from the routed area of run
+rfix16-route-5 (specification, Section 9.10.1). It is 85.44 um wider and
+56.70 um taller, so a slot that is to take either view must be sized for
+``rfix16``. In both levels the core lies 10.08 um inside the west and east
+edges and 11.34 um inside the south and north edges. The sides named in
+this document hold for the R0 orientation, which the top must use, because
+the interfaces are placed by side.
 
 The layers are used as listed below.
 
@@ -132,14 +154,26 @@ or in the shift mode where the port is timed only there. An asynchronous pin
 is bounded by a maximum delay and has no hold check, and a static pin is held
 by case analysis in both modes.
 
-.. begin of the generated pin table
+Both levels place each interface by the same rule, in a range measured from
+the macros and the keep-out of the level's own outline (specification,
+Section 9.5), and the pin placer orders the pins within their range by the
+placed logic. The sample and record pins lie at the same heights in both
+levels, the record pins on the level's own east edge, while the south pins
+of ``rfix16`` lie 38 to 85 um further east than those of ``rfix``, and the
+order of the bits differs. The top must be routed to the pins of the level
+that it places.
+
+3.1 Pins of rfix
+----------------
+
+.. begin of the generated pin table of rfix
 
 The tables below are generated from the abstract and the resolved
-constraints by ``make views-pins``, which rewrites them. Positions are
-the centres of the pin shapes in micrometres from the lower left corner
-of the outline.
+constraints of ``rfix`` by ``make views-pins``, which rewrites them.
+Positions are the centres of the pin shapes in micrometres from the lower
+left corner of the outline.
 
-.. table:: Signal pins
+.. table:: Signal pins of rfix
 
    =================  =====  ======  =======  ======  =========  =====================
    Pin                Side   Layer   x (um)   y (um)  Direction  Clock
@@ -356,7 +390,7 @@ of the outline.
 The supply straps run from the south edge to the north edge, except
 those that end below the keep-out.
 
-.. table:: Supply straps
+.. table:: Supply straps of rfix
 
    ===  =========  ======  ==========  ==========  ================  ==============  ==============
    Net  Layer      Straps  Width (um)  Pitch (um)  x range (um)      Below keep-out  Their top (um)
@@ -365,7 +399,245 @@ those that end below the keep-out.
    VSS  TopMetal1  59      2.20        30.24       16.54 to 1772.66  8               958.48
    ===  =========  ======  ==========  ==========  ================  ==============  ==============
 
-.. end of the generated pin table
+.. end of the generated pin table of rfix
+
+3.2 Pins of rfix16
+------------------
+
+.. begin of the generated pin table of rfix16
+
+The tables below are generated from the abstract and the resolved
+constraints of ``rfix16`` by ``make LEVEL=rfix16 views-pins``, which
+rewrites them. Positions are the centres of the pin shapes in micrometres
+from the lower left corner of the outline.
+
+.. table:: Signal pins of rfix16
+
+   =================  =====  ======  =======  ======  =========  =====================
+   Pin                Side   Layer   x (um)   y (um)  Direction  Clock
+   =================  =====  ======  =======  ======  =========  =====================
+   s_axis_tuser[10]   west   Metal3  0.36     365.82  input      clk
+   s_axis_tuser[11]   west   Metal3  0.36     366.66  input      clk
+   s_axis_tuser[12]   west   Metal3  0.36     367.50  input      clk
+   s_axis_tuser[2]    west   Metal3  0.36     368.34  input      clk
+   s_axis_tuser[13]   west   Metal3  0.36     369.18  input      clk
+   s_axis_tuser[14]   west   Metal3  0.36     370.02  input      clk
+   s_axis_tuser[15]   west   Metal3  0.36     370.86  input      clk
+   s_axis_tuser[1]    west   Metal3  0.36     371.70  input      clk
+   s_axis_tuser[0]    west   Metal3  0.36     372.54  input      clk
+   s_axis_tuser[3]    west   Metal3  0.36     373.38  input      clk
+   s_axis_tdata[24]   west   Metal3  0.36     374.22  input      clk
+   s_axis_tdata[3]    west   Metal3  0.36     375.06  input      clk
+   s_axis_tdata[21]   west   Metal3  0.36     375.90  input      clk
+   s_axis_tdata[4]    west   Metal3  0.36     376.74  input      clk
+   s_axis_tdata[16]   west   Metal3  0.36     377.58  input      clk
+   s_axis_tdata[30]   west   Metal3  0.36     378.42  input      clk
+   s_axis_tvalid      west   Metal3  0.36     379.26  input      clk
+   s_axis_tdata[14]   west   Metal3  0.36     380.10  input      clk
+   s_axis_tlast       west   Metal3  0.36     380.94  input      clk
+   s_axis_tdata[7]    west   Metal3  0.36     381.78  input      clk
+   s_axis_tdata[23]   west   Metal3  0.36     382.62  input      clk
+   s_axis_tdata[1]    west   Metal3  0.36     383.46  input      clk
+   s_axis_tdata[12]   west   Metal3  0.36     384.30  input      clk
+   s_axis_tdata[15]   west   Metal3  0.36     385.14  input      clk
+   s_axis_tready      west   Metal3  0.36     385.98  output     clk
+   s_axis_tdata[2]    west   Metal3  0.36     386.82  input      clk
+   s_axis_tdata[19]   west   Metal3  0.36     387.66  input      clk
+   s_axis_tdata[18]   west   Metal3  0.36     388.50  input      clk
+   s_axis_tdata[5]    west   Metal3  0.36     389.34  input      clk
+   s_axis_tdata[22]   west   Metal3  0.36     390.18  input      clk
+   s_axis_tdata[8]    west   Metal3  0.36     391.02  input      clk
+   s_axis_tdata[27]   west   Metal3  0.36     391.86  input      clk
+   s_axis_tdata[25]   west   Metal3  0.36     392.70  input      clk
+   s_axis_tdata[13]   west   Metal3  0.36     393.54  input      clk
+   s_axis_tdata[28]   west   Metal3  0.36     394.38  input      clk
+   s_axis_tdata[20]   west   Metal3  0.36     395.22  input      clk
+   s_axis_tdata[9]    west   Metal3  0.36     396.06  input      clk
+   s_axis_tdata[11]   west   Metal3  0.36     396.90  input      clk
+   s_axis_tdata[10]   west   Metal3  0.36     397.74  input      clk
+   s_axis_tdata[6]    west   Metal3  0.36     398.58  input      clk
+   s_axis_tdata[26]   west   Metal3  0.36     399.42  input      clk
+   s_axis_tdata[17]   west   Metal3  0.36     400.26  input      clk
+   s_axis_tdata[29]   west   Metal3  0.36     401.10  input      clk
+   s_axis_tdata[31]   west   Metal3  0.36     401.94  input      clk
+   s_axis_tuser[4]    west   Metal3  0.36     402.78  input      clk
+   s_axis_tuser[5]    west   Metal3  0.36     403.62  input      clk
+   s_axis_tuser[6]    west   Metal3  0.36     404.46  input      clk
+   s_axis_tuser[7]    west   Metal3  0.36     405.30  input      clk
+   s_axis_tuser[8]    west   Metal3  0.36     406.14  input      clk
+   s_axis_tuser[9]    west   Metal3  0.36     406.98  input      clk
+   s_axis_tdata[0]    west   Metal3  0.36     407.82  input      clk
+   scan_en            south  Metal2  414.24   0.36    input      clk, ring_clk (shift)
+   scan_in[0]         south  Metal2  423.84   0.36    input      clk (shift)
+   scan_out[7]        south  Metal2  424.80   0.36    output     ring_clk (shift)
+   scan_out[6]        south  Metal2  425.76   0.36    output     clk (shift)
+   scan_out[5]        south  Metal2  426.72   0.36    output     clk (shift)
+   scan_out[4]        south  Metal2  427.68   0.36    output     clk (shift)
+   scan_out[3]        south  Metal2  428.64   0.36    output     clk (shift)
+   scan_out[2]        south  Metal2  429.60   0.36    output     clk (shift)
+   scan_out[1]        south  Metal2  430.56   0.36    output     clk (shift)
+   scan_out[0]        south  Metal2  431.52   0.36    output     clk (shift)
+   scan_mode          south  Metal2  432.48   0.36    input      static
+   scan_in[7]         south  Metal2  433.44   0.36    input      ring_clk (shift)
+   scan_in[6]         south  Metal2  434.40   0.36    input      clk (shift)
+   scan_in[5]         south  Metal2  435.36   0.36    input      clk (shift)
+   scan_in[4]         south  Metal2  436.32   0.36    input      clk (shift)
+   scan_in[3]         south  Metal2  437.28   0.36    input      clk (shift)
+   scan_in[2]         south  Metal2  438.24   0.36    input      clk (shift)
+   scan_in[1]         south  Metal2  439.20   0.36    input      clk (shift)
+   ring_clk           south  Metal2  768.48   0.36    input      clock
+   ring_update        south  Metal2  769.44   0.36    input      ring_clk
+   ring_shift         south  Metal2  770.40   0.36    input      ring_clk
+   ring_rst_n         south  Metal2  771.36   0.36    input      asynchronous
+   ring_dout          south  Metal2  772.32   0.36    output     ring_clk
+   ring_din           south  Metal2  773.28   0.36    input      ring_clk
+   clk                south  Metal2  822.24   0.36    input      clock
+   rst_n              south  Metal2  953.76   0.36    input      asynchronous
+   m_axis_tdata[11]   east   Metal3  1887.96  170.94  output     clk
+   m_axis_tdata[46]   east   Metal3  1887.96  171.78  output     clk
+   m_axis_tdata[1]    east   Metal3  1887.96  172.62  output     clk
+   m_axis_tdata[82]   east   Metal3  1887.96  173.46  output     clk
+   m_axis_tdata[24]   east   Metal3  1887.96  174.30  output     clk
+   m_axis_tdata[76]   east   Metal3  1887.96  175.14  output     clk
+   m_axis_tdata[71]   east   Metal3  1887.96  175.98  output     clk
+   m_axis_tdata[78]   east   Metal3  1887.96  176.82  output     clk
+   m_axis_tdata[14]   east   Metal3  1887.96  177.66  output     clk
+   m_axis_tdata[57]   east   Metal3  1887.96  178.50  output     clk
+   m_axis_tdata[60]   east   Metal3  1887.96  179.34  output     clk
+   m_axis_tdata[13]   east   Metal3  1887.96  180.18  output     clk
+   m_axis_tdata[8]    east   Metal3  1887.96  181.02  output     clk
+   m_axis_tdata[29]   east   Metal3  1887.96  181.86  output     clk
+   m_axis_tdata[40]   east   Metal3  1887.96  182.70  output     clk
+   m_axis_tdata[37]   east   Metal3  1887.96  183.54  output     clk
+   m_axis_tdata[2]    east   Metal3  1887.96  184.38  output     clk
+   m_axis_tdata[43]   east   Metal3  1887.96  185.22  output     clk
+   m_axis_tdata[49]   east   Metal3  1887.96  186.06  output     clk
+   m_axis_tdata[47]   east   Metal3  1887.96  186.90  output     clk
+   m_axis_tdata[23]   east   Metal3  1887.96  187.74  output     clk
+   m_axis_tdata[36]   east   Metal3  1887.96  188.58  output     clk
+   m_axis_tdata[58]   east   Metal3  1887.96  189.42  output     clk
+   m_axis_tdata[55]   east   Metal3  1887.96  190.26  output     clk
+   m_axis_tdata[10]   east   Metal3  1887.96  191.10  output     clk
+   m_axis_tdata[65]   east   Metal3  1887.96  191.94  output     clk
+   m_axis_tdata[5]    east   Metal3  1887.96  192.78  output     clk
+   m_axis_tdata[6]    east   Metal3  1887.96  193.62  output     clk
+   m_axis_tdata[31]   east   Metal3  1887.96  194.46  output     clk
+   m_axis_tdata[75]   east   Metal3  1887.96  195.30  output     clk
+   m_axis_tdata[25]   east   Metal3  1887.96  196.14  output     clk
+   m_axis_tdata[64]   east   Metal3  1887.96  196.98  output     clk
+   m_axis_tdata[80]   east   Metal3  1887.96  197.82  output     clk
+   m_axis_tdata[68]   east   Metal3  1887.96  198.66  output     clk
+   m_axis_tdata[83]   east   Metal3  1887.96  199.50  output     clk
+   m_axis_tdata[52]   east   Metal3  1887.96  200.34  output     clk
+   m_axis_tdata[89]   east   Metal3  1887.96  201.18  output     clk
+   m_axis_tdata[79]   east   Metal3  1887.96  202.02  output     clk
+   m_axis_tdata[95]   east   Metal3  1887.96  202.86  output     clk
+   m_axis_tdata[88]   east   Metal3  1887.96  203.70  output     clk
+   m_axis_tdata[42]   east   Metal3  1887.96  204.54  output     clk
+   m_axis_tdata[12]   east   Metal3  1887.96  205.38  output     clk
+   m_axis_tdata[92]   east   Metal3  1887.96  206.22  output     clk
+   m_axis_tdata[18]   east   Metal3  1887.96  207.06  output     clk
+   m_axis_tdata[22]   east   Metal3  1887.96  207.90  output     clk
+   m_axis_tdata[90]   east   Metal3  1887.96  208.74  output     clk
+   m_axis_tdata[74]   east   Metal3  1887.96  209.58  output     clk
+   m_axis_tdata[28]   east   Metal3  1887.96  210.42  output     clk
+   m_axis_tdata[30]   east   Metal3  1887.96  211.26  output     clk
+   m_axis_tdata[15]   east   Metal3  1887.96  212.10  output     clk
+   m_axis_tdata[87]   east   Metal3  1887.96  212.94  output     clk
+   m_axis_tdata[73]   east   Metal3  1887.96  213.78  output     clk
+   m_axis_tdata[9]    east   Metal3  1887.96  214.62  output     clk
+   m_axis_tdata[44]   east   Metal3  1887.96  215.46  output     clk
+   m_axis_tdata[48]   east   Metal3  1887.96  216.30  output     clk
+   m_axis_tdata[50]   east   Metal3  1887.96  217.14  output     clk
+   m_axis_tdata[53]   east   Metal3  1887.96  217.98  output     clk
+   m_axis_tdata[59]   east   Metal3  1887.96  218.82  output     clk
+   m_axis_tdata[7]    east   Metal3  1887.96  219.66  output     clk
+   m_axis_tdata[63]   east   Metal3  1887.96  220.50  output     clk
+   m_axis_tdata[69]   east   Metal3  1887.96  221.34  output     clk
+   m_axis_tdata[72]   east   Metal3  1887.96  222.18  output     clk
+   m_axis_tdata[77]   east   Metal3  1887.96  223.02  output     clk
+   m_axis_tdata[33]   east   Metal3  1887.96  223.86  output     clk
+   m_axis_tdata[81]   east   Metal3  1887.96  224.70  output     clk
+   m_axis_tdata[61]   east   Metal3  1887.96  225.54  output     clk
+   m_axis_tdata[84]   east   Metal3  1887.96  226.38  output     clk
+   m_axis_tdata[85]   east   Metal3  1887.96  227.22  output     clk
+   m_axis_tdata[112]  east   Metal3  1887.96  228.06  output     clk
+   m_axis_tdata[91]   east   Metal3  1887.96  228.90  output     clk
+   m_axis_tdata[94]   east   Metal3  1887.96  229.74  output     clk
+   m_axis_tdata[119]  east   Metal3  1887.96  230.58  output     clk
+   m_axis_tdata[16]   east   Metal3  1887.96  231.42  output     clk
+   m_axis_tdata[20]   east   Metal3  1887.96  232.26  output     clk
+   m_axis_tdata[17]   east   Metal3  1887.96  233.10  output     clk
+   m_axis_tdata[93]   east   Metal3  1887.96  233.94  output     clk
+   m_axis_tdata[32]   east   Metal3  1887.96  234.78  output     clk
+   m_axis_tdata[41]   east   Metal3  1887.96  235.62  output     clk
+   m_axis_tdata[45]   east   Metal3  1887.96  236.46  output     clk
+   m_axis_tdata[4]    east   Metal3  1887.96  237.30  output     clk
+   m_axis_tdata[56]   east   Metal3  1887.96  238.14  output     clk
+   m_axis_tdata[113]  east   Metal3  1887.96  238.98  output     clk
+   m_axis_tdata[117]  east   Metal3  1887.96  239.82  output     clk
+   m_axis_tdata[27]   east   Metal3  1887.96  240.66  output     clk
+   m_axis_tdata[67]   east   Metal3  1887.96  241.50  output     clk
+   m_axis_tdata[39]   east   Metal3  1887.96  242.34  output     clk
+   m_axis_tdata[51]   east   Metal3  1887.96  243.18  output     clk
+   m_axis_tdata[19]   east   Metal3  1887.96  244.02  output     clk
+   m_axis_tdata[62]   east   Metal3  1887.96  244.86  output     clk
+   m_axis_tdata[101]  east   Metal3  1887.96  245.70  output     clk
+   m_axis_tdata[0]    east   Metal3  1887.96  246.54  output     clk
+   m_axis_tdata[21]   east   Metal3  1887.96  254.10  output     clk
+   m_axis_tdata[35]   east   Metal3  1887.96  256.62  output     clk
+   m_axis_tdata[3]    east   Metal3  1887.96  261.66  output     clk
+   m_axis_tdata[99]   east   Metal3  1887.96  265.02  output     clk
+   m_axis_tdata[102]  east   Metal3  1887.96  266.70  output     clk
+   m_axis_tdata[54]   east   Metal3  1887.96  269.22  output     clk
+   m_axis_tdata[38]   east   Metal3  1887.96  273.42  output     clk
+   m_axis_tdata[118]  east   Metal3  1887.96  283.50  output     clk
+   m_axis_tdata[121]  east   Metal3  1887.96  284.34  output     clk
+   m_axis_tdata[66]   east   Metal3  1887.96  285.18  output     clk
+   m_axis_tdata[26]   east   Metal3  1887.96  291.06  output     clk
+   m_axis_tdata[125]  east   Metal3  1887.96  291.90  output     clk
+   m_axis_tdata[122]  east   Metal3  1887.96  292.74  output     clk
+   m_axis_tdata[86]   east   Metal3  1887.96  293.58  output     clk
+   m_axis_tdata[104]  east   Metal3  1887.96  299.46  output     clk
+   m_axis_tdata[97]   east   Metal3  1887.96  307.86  output     clk
+   m_axis_tdata[120]  east   Metal3  1887.96  314.58  output     clk
+   m_axis_tdata[115]  east   Metal3  1887.96  320.46  output     clk
+   m_axis_tdata[96]   east   Metal3  1887.96  322.14  output     clk
+   m_axis_tdata[116]  east   Metal3  1887.96  322.98  output     clk
+   m_axis_tdata[114]  east   Metal3  1887.96  331.38  output     clk
+   m_axis_tdata[126]  east   Metal3  1887.96  349.86  output     clk
+   m_axis_tdata[103]  east   Metal3  1887.96  350.70  output     clk
+   m_axis_tdata[34]   east   Metal3  1887.96  355.74  output     clk
+   m_axis_tdata[70]   east   Metal3  1887.96  366.66  output     clk
+   m_axis_tdata[100]  east   Metal3  1887.96  369.18  output     clk
+   m_axis_tdata[106]  east   Metal3  1887.96  375.06  output     clk
+   m_axis_tvalid      east   Metal3  1887.96  379.26  output     clk
+   m_axis_tdata[109]  east   Metal3  1887.96  384.30  output     clk
+   m_axis_tready      east   Metal3  1887.96  385.98  input      clk
+   m_axis_tdata[98]   east   Metal3  1887.96  386.82  output     clk
+   m_axis_tdata[105]  east   Metal3  1887.96  387.66  output     clk
+   m_axis_tdata[108]  east   Metal3  1887.96  388.50  output     clk
+   m_axis_tdata[127]  east   Metal3  1887.96  391.02  output     clk
+   m_axis_tdata[107]  east   Metal3  1887.96  393.54  output     clk
+   m_axis_tdata[124]  east   Metal3  1887.96  396.90  output     clk
+   m_axis_tdata[110]  east   Metal3  1887.96  397.74  output     clk
+   m_axis_tdata[111]  east   Metal3  1887.96  399.42  output     clk
+   m_axis_tdata[123]  east   Metal3  1887.96  400.26  output     clk
+   =================  =====  ======  =======  ======  =========  =====================
+
+The supply straps run from the south edge to the north edge, except
+those that end below the keep-out.
+
+.. table:: Supply straps of rfix16
+
+   ===  =========  ======  ==========  ==========  ================  ==============  ==============
+   Net  Layer      Straps  Width (um)  Pitch (um)  x range (um)      Below keep-out  Their top (um)
+   ===  =========  ======  ==========  ==========  ================  ==============  ==============
+   VDD  TopMetal1  62      2.20        30.24       31.66 to 1878.50  9               1003.84
+   VSS  TopMetal1  62      2.20        30.24       16.54 to 1863.38  8               1004.59
+   ===  =========  ======  ==========  ==========  ================  ==============  ==============
+
+.. end of the generated pin table of rfix16
 
 4 Clocks
 ========
@@ -408,7 +680,10 @@ Sign-off measured a skew of 0.464 ns on ``clk`` at the slow corner, against
 sinks into one array, and the tree was not tuned again on that placement.
 The detector's registers are the earliest sinks and the tile buffer's
 registers beside the keep-out the latest. The skew at the port registers of
-``clk`` is 0.134 ns.
+``clk`` is 0.134 ns. In rfix16-route-6 sign-off measured a skew of 0.541 ns
+on ``clk`` at the slow corner, 0.128 ns at the port registers and a mean
+arrival of 1.818 ns at the registers. The insertion delays of ``rfix16``'s
+views were not tabulated.
 
 The port budgets count from the mean clock arrival at the block's registers,
 so the top's tree must allow for this latency at the registers that talk to
@@ -527,11 +802,26 @@ to more than the hold figure, counted from the edge at the block's clock pin.
 9 Keep-out
 ==========
 
-The keep-out is the north-east corner of the outline, from x = 1562.40 um
-and y = 960.12 um to the corner, 240.48 x 241.92 um. It is at least a fifth of
-the outline height on each side, rounded outward to the site and row grid. It
-serves the adjacent process monitor. The block holds no rows, cells, macros,
-pins or wires there on any layer, and its supply straps end 1.64 um below it.
+The keep-out is the north-east corner of the outline. It is at least a
+fifth of the outline height on each side, rounded outward to the site and
+row grid, so its size follows the level's outline. It serves the adjacent
+process monitor. The block holds no rows, cells, macros, pins or wires there
+on any layer. The keep-out of each level is listed below.
+
+.. table:: Keep-out by level
+
+   ==========  =====================  ===================  =======================
+   Level       Lower left (um)        Size (um)            Supply straps end below
+   ==========  =====================  ===================  =======================
+   ``rfix``    1562.40, 960.12        240.48 x 241.92      1.64 um
+   ``rfix16``  1636.32, 1005.48       252.00 x 253.26      0.89 to 1.64 um
+   ==========  =====================  ===================  =======================
+
+Each keep-out reaches the north-east corner of its own outline. With the
+lower left corners of both outlines at one point of the slot, the keep-out
+of ``rfix16`` lies inside the area that ``rfix`` leaves free, its keep-out
+and the margin beyond its outline, so a process monitor placed in
+``rfix16``'s keep-out suits either view.
 
 The abstract obstructs the keep-out on every metal and cut layer, TopMetal2
 included, so the top's placer and router keep its cells, macros and wires
@@ -572,33 +862,37 @@ was computed by sign-off from the workload's power at the typical corner
 (1.20 V) with every TopMetal1 pin shape held at the ideal supply, so it
 leaves out the drop along the straps that the top's feed causes.
 
-.. table:: Static IR drop of the block (route-9)
+.. table:: Static IR drop of the block
 
-   ======  ===========  ===========
-   Rail    Drop         Drop (mV)
-   ======  ===========  ===========
-   VDD     0.048%       0.580
-   VSS     0.045%       0.535
-   ======  ===========  ===========
+   ======  ====================  ====================
+   Rail    ``rfix``, route-9     ``rfix16``, route-6
+   ======  ====================  ====================
+   VDD     0.048%, 0.580 mV      0.055%, 0.658 mV
+   VSS     0.045%, 0.535 mV      0.044%, 0.523 mV
+   ======  ====================  ====================
 
-The top therefore has 2.95% of the supply on each rail for its own grid,
-bumps or pads and the block's straps.
+The top therefore has at least 2.94% of the supply on each rail for its own
+grid, bumps or pads and the block's straps, whichever level it places.
 
 The power on the workload (the sustained run of the top-level testbench, in
 the functional mode) is listed below. Only the typical corner (1.20 V, 25 C)
 was measured. The slow and fast corners and the shift mode have not been
 measured.
 
-.. table:: Power on the workload, typical corner, func (route-9)
+.. table:: Power on the workload, typical corner, func
 
-   ==============================  ==========
-   Part                            Power
-   ==============================  ==========
-   Internal                        39.67 mW
-   Switching                       14.84 mW
-   Leakage                         0.012 mW
-   Total                           54.52 mW
-   ==============================  ==========
+   ==============================  ====================  ====================
+   Part                            ``rfix``, route-9     ``rfix16``, route-6
+   ==============================  ====================  ====================
+   Internal                        39.67 mW              45.85 mW
+   Switching                       14.84 mW              16.52 mW
+   Leakage                         0.012 mW              0.013 mW
+   Total                           54.52 mW              62.39 mW
+   ==============================  ====================  ====================
+
+The workload is the same test of the testbench at both levels. ``rfix16``
+sends a record every 256 cycles and finishes it in 112,966 ns against
+164,666 ns for ``rfix``, spending 7,048 nJ on it against 8,978 nJ.
 
 12 Density fill
 ===============
@@ -635,33 +929,35 @@ which can keep the keep-out free if the process monitor needs that.
 The block has full scan with mux-D flops in eight chains, inserted by the
 flow. The chains are listed below.
 
-.. table:: Scan chains (route-9)
+.. table:: Scan chains
 
-   =======  ============  ============  ============================
-   Chain    Shift clock   Flops         Ports
-   =======  ============  ============  ============================
-   0 to 6   ``clk``       695 or 696    ``scan_in[n]``, ``scan_out[n]``
-   7        ``ring_clk``  68            ``scan_in[7]``, ``scan_out[7]``
-   =======  ============  ============  ============================
+   =======  ============  ===================  ===================  ===============================
+   Chain    Shift clock   Flops, ``rfix``      Flops, ``rfix16``    Ports
+   =======  ============  ===================  ===================  ===============================
+   0 to 6   ``clk``       695 or 696           745 or 746           ``scan_in[n]``, ``scan_out[n]``
+   7        ``ring_clk``  68                   68                   ``scan_in[7]``, ``scan_out[7]``
+   =======  ============  ===================  ===================  ===============================
 
 ``scan_mode`` is held high for the whole test. It bypasses both reset
 synchronizers, so ``rst_n`` and ``ring_rst_n`` then reach the flops directly
 and must be held high while shifting. ``scan_en`` high shifts every chain at
 each rising edge of its clock, and ``scan_en`` low captures. Both shift
-clocks have a period of 50 ns and may run together, and a full load takes 696
-cycles. ``scan_en`` also opens every clock gate. ``scan_out`` is low while
-``scan_mode`` is low, so it is constant in operation, and ``scan_mode`` must
-be tied low or driven low by the chip's test controller in normal use.
+clocks have a period of 50 ns and may run together, and a full load takes
+696 cycles in ``rfix`` and 746 in ``rfix16``. ``scan_en`` also opens every
+clock gate. ``scan_out`` is low while ``scan_mode`` is low, so it is
+constant in operation, and ``scan_mode`` must be tied low or driven low by
+the chip's test controller in normal use.
 
 ``scan_en`` is timed in the shift mode against both shift clocks with the
 22 ns budget of Section 7, and the functional mode holds it low by case
 analysis. Sign-off's worst shift setup path, from ``scan_en`` to a register
-file entry, has 21.35 ns of slack at the slow corner.
+file entry, has 21.35 ns of slack at the slow corner (20.67 ns in
+rfix16-route-6, into a detector register).
 
 The shift simulation of route-9's final netlist passed through every chain
-(4,937 scan flops, no bit in error). The chain order is held only in the
-netlist, no scan definition file is written, and no test patterns have been
-generated.
+(4,937 scan flops, no bit in error), and so did that of rfix16-route-6
+(5,287 scan flops). The chain order is held only in the netlist, no scan
+definition file is written, and no test patterns have been generated.
 
 14 SRAMs
 ========
@@ -695,23 +991,26 @@ and 128 samples per dwell that carries about 39 MS/s, so 13 of the 16
 channels (3 MS/s each) fit.
 
 With ``LANES = 2`` (level ``rfix16``) the passes take 192 cycles, and the
-workload run measures 256 cycles per record, so all 16 channels fit. The
-level has its own outline, since its 54,471 synthesized cells and their
-repair do not fit ``rfix``'s at 53%.
+workload run of rfix16-route-6 measures 256.00 cycles per record, the
+specification's two-lane figure, so all 16 channels fit with a record every
+256 cycles against the 320 that they need. The level has its own outline,
+since its 54,471 synthesized cells in route-6 and their repair do not fit
+``rfix``'s at 53%.
 
 16 What was checked
 ===================
 
-``make views-check`` passed on route-9's views. It reads every view back and
-compares it with the RTL ports: each pin in the abstract on its side and
-layer, every port in both Liberty models with setup, hold or clock-to-output
-arcs against its clock wherever the functional constraints time it, both
-netlists, every net of the netlist in both SPEF files with their capacitance
-scales, and every port label in the GDS. ``make views-check-damaged`` showed
-on the same views that the check fails on a pin moved to the wrong side, a
-missing setup arc and a missing SPEF net. The density deck and the shift
+``make views-check`` passed on route-9's views, and on rfix16-route-6's
+views in that run's own checks. It reads every view back and compares it
+with the RTL ports: each pin in the abstract on its side and layer, every
+port in both Liberty models with setup, hold or clock-to-output arcs against
+its clock wherever the functional constraints time it, both netlists, every
+net of the netlist in both SPEF files with their capacitance scales, and
+every port label in the GDS. ``make views-check-damaged`` showed on the
+views of both levels that the check fails on a pin moved to the wrong side,
+a missing setup arc and a missing SPEF net. The density deck and the shift
 simulation of Sections 12 and 13 ran on the layout and netlist of the same
-build.
+build. The density deck has not been run on ``rfix16``.
 
 The views have not been read by a chip-level flow, so the abstract's pin
 access, the TopMetal2 connection and the models' agreement with flat timing

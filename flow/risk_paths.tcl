@@ -203,11 +203,20 @@ worst "power to tile SRAM"        [pins u_power*/CLK] [pins u_tile_buffer*/A_DIN
 worst "tile read data onward"     [pins u_tile_buffer.u_tile_sram_*.read_data*/CLK] ""
 worst "record output"             "" [pins u_record_out*/D]
 
-# Median networks, one insertion step per cycle
-worst "tile word to sorted"       [pins u_tile_buffer.u_tile_sram_*.read_data*/CLK] [pins u_detector.g_lane*sorted*/D]
-worst "sorted to sorted"          [pins u_detector.g_lane*sorted*/CLK] [pins u_detector.g_lane*sorted*/D]
-worst "threshold multiply"        [pins u_detector.g_lane*/CLK u_detector.tile_k*/CLK u_detector.booth*/CLK] \
-                                  [pins u_detector.g_lane*product*/D u_detector.g_lane*threshold*/D]
+# Median networks by lane, one insertion step per cycle
+set lanes {}
+foreach pin [pins u_detector.g_lane*sorted*/D] {
+  regexp {g_lane\[([0-9]+)\]} [get_full_name $pin] -> number
+  dict set lanes $number {}
+}
+foreach number [lsort -integer [dict keys $lanes]] {
+  set lane "u_detector.g_lane\[$number\]"
+  worst "lane $number tile word to sorted" [pins u_tile_buffer.u_tile_sram_*.read_data*/CLK] [pins $lane.sorted*/D]
+  worst "lane $number sorted to sorted"    [pins $lane.sorted*/CLK] [pins $lane.sorted*/D]
+  worst "lane $number into sorted"         "" [pins $lane.sorted*/D]
+  worst "lane $number threshold multiply"  [pins $lane.*/CLK u_detector.tile_k*/CLK u_detector.booth*/CLK] \
+                                           [pins $lane.product*/D $lane.threshold*/D]
+}
 worst "flag compare"              "" [pins u_detector.flags*/D]
 worst "accumulator"               "" [pins u_accumulator*/D]
 

@@ -117,4 +117,4 @@ views-check-damaged: $(VIEWS_FILES)
 
 # Pin table of the integration notes, from the abstract and the constraints
 views-pins: $(VIEWS)/rfix.lef $(VIEWS)/sdc/rfix_func_resolved.sdc $(VIEWS)/sdc/rfix_shift_resolved.sdc
-	$(PYTHON) flow/views_pins.py $(VIEWS) doc/integration.rst
+	$(PYTHON) flow/views_pins.py --level $(LEVEL) --design $(RFIX_DESIGN) $(VIEWS) doc/integration.rst

@@ -3,16 +3,18 @@
 # Pin table of the integration notes from the views
 # ----------------------------------------------------------------------------
 
+import argparse
 import os
 import re
 import sys
+import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import check_views
 
-BEGIN = ".. begin of the generated pin table"
-END   = ".. end of the generated pin table"
+BEGIN = ".. begin of the generated pin table of {level}"
+END   = ".. end of the generated pin table of {level}"
 
 EDGE_ORDER = {"west": 0, "south": 1, "east": 2, "north": 3}
 
@@ -47,9 +49,16 @@ def table(title, header, rows):
 
 
 def main():
-    views, document = sys.argv[1:3]
+    parser = argparse.ArgumentParser(description="Pin table of the integration notes from the views")
+    parser.add_argument("views", help="folder of the views, as make views writes it")
+    parser.add_argument("document", help="document holding the level's generated pin table")
+    parser.add_argument("--level", default=os.environ.get("LEVEL", "rfix"), help="level whose table is rewritten")
+    parser.add_argument("--design", default=os.environ.get("RFIX_DESIGN", "design.json"),
+                        help="design JSON of the level, relative to the root")
+    arguments = parser.parse_args()
+    views, document, level = arguments.views, arguments.document, arguments.level
     root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
-    top, ports = check_views.read_rtl(root)
+    top, ports = check_views.read_rtl(root, arguments.design)
     macro = check_views.read_lef(os.path.join(views, "rfix.lef"))
     modes = {mode: check_views.read_resolved_sdc(os.path.join(views, "sdc", f"rfix_{mode}_resolved.sdc"))
              for mode in ("func", "shift")}
@@ -75,28 +84,31 @@ def main():
                             f"{straps[0][0]:.2f} to {straps[-1][2]:.2f}", len(short),
                             f"{short[0][3]:.2f}" if short else "none"])
 
-    lines = [BEGIN, "",
-             "The tables below are generated from the abstract and the resolved",
-             "constraints by ``make views-pins``, which rewrites them. Positions are",
-             "the centres of the pin shapes in micrometres from the lower left corner",
-             "of the outline.", ""]
-    lines += table("Signal pins", ["Pin", "Side", "Layer", "x (um)", "y (um)", "Direction", "Clock"],
+    begin, end = BEGIN.format(level=level), END.format(level=level)
+    command = "make views-pins" if level == "rfix" else f"make LEVEL={level} views-pins"
+    lines = [begin, ""]
+    lines += textwrap.wrap(f"The tables below are generated from the abstract and the resolved constraints of "
+                           f"``{level}`` by ``{command}``, which rewrites them. Positions are the centres of the "
+                           f"pin shapes in micrometres from the lower left corner of the outline.", 76)
+    lines += [""]
+    lines += table(f"Signal pins of {level}", ["Pin", "Side", "Layer", "x (um)", "y (um)", "Direction", "Clock"],
                    [row[2] for row in rows])
     lines += ["The supply straps run from the south edge to the north edge, except",
               "those that end below the keep-out.", ""]
-    lines += table("Supply straps", ["Net", "Layer", "Straps", "Width (um)", "Pitch (um)", "x range (um)",
-                                     "Below keep-out", "Their top (um)"], supply_rows)
-    lines += [END]
+    lines += table(f"Supply straps of {level}", ["Net", "Layer", "Straps", "Width (um)", "Pitch (um)", "x range (um)",
+                                                 "Below keep-out", "Their top (um)"], supply_rows)
+    lines += [end]
 
+    # Whole lines only, since one level's name begins another's
     with open(document) as source:
         text = source.read()
-    pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END), re.S)
+    pattern = re.compile("^" + re.escape(begin) + "$.*?^" + re.escape(end) + "$", re.S | re.M)
     if not pattern.search(text):
-        sys.exit(f"{document} has no generated pin table to replace")
+        sys.exit(f"{document} has no generated pin table of {level} to replace")
     text = pattern.sub(lambda match: "\n".join(lines), text)
     with open(document, "w") as target:
         target.write(text)
-    print(f"pin table of {len(rows)} pins and {len(supply_rows)} supplies written to {document}")
+    print(f"pin table of {level}, {len(rows)} pins and {len(supply_rows)} supplies, written to {document}")
 
 
 if __name__ == "__main__":
