@@ -3,7 +3,7 @@
 # Implementation flow targets of rfix
 # ----------------------------------------------------------------------------
 
-FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF      ?= signoff
 OPENROAD     ?= openroad
 FLOW_CORES   ?= 8
