@@ -8,8 +8,8 @@
 # gated branches that it balanced short (the detector's). Every net that
 # reaches a register earlier than the latest register less the skew target
 # gets one tree buffer in front of its registers. The buffer adds 0.10 to
-# 0.18 ns, which keeps the moved registers below the latest one. Run it after
-# the SRAM taps, whose stubs make the latest registers later.
+# 0.18 ns, which keeps the moved registers below the latest one. It runs
+# ahead of the SRAM taps, so that their leads count from the moved registers.
 set skew_target   [expr {$::env(RFIX_SKEW_TARGET)}]
 set block         [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]

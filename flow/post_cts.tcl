@@ -11,12 +11,14 @@ if {[info exists ::env(RFIX_CLOCK_FANOUT)]} {
   source $::env(RFIX_FLOW_DIR)/clock_fanout.tcl
 }
 
-source $::env(RFIX_FLOW_DIR)/sram_clock.tcl
-
-# Early registers behind one more buffer, where the level sets a skew target
+# Early registers behind one more buffer, where the level sets a skew target.
+# This comes before the SRAM taps, so that each lead counts from the final
+# register arrivals.
 if {[info exists ::env(RFIX_SKEW_TARGET)]} {
   source $::env(RFIX_FLOW_DIR)/clock_floor.tcl
 }
+
+source $::env(RFIX_FLOW_DIR)/sram_clock.tcl
 
 # Port budgets count from the mean clock arrival at the registers once the
 # tree exists, so the constraints are read again before repair

@@ -47,6 +47,16 @@ export RFIX_CTS_DISTANCE = 400
 # (run rfix16-route-4), so nets over the fanout limit are split after it
 export RFIX_CLOCK_FANOUT = 1
 
-# Registers more than 0.38 ns ahead of the latest get one more tree buffer,
-# which holds the tree to the specification's skew of about 0.4 ns
-export RFIX_SKEW_TARGET = 0.38
+# Clock wire estimate of the tree stage in kohm/um and pF/um, before the
+# corner scale of capacitance. Fitted to the extracted clock arrivals of run
+# rfix16-route-5, where the flow's 2.5 ohm/um read the trunk 0.15 ns late
+# against the delay buffers of the gated branches.
+export RFIX_CLOCK_WIRE = 0.9e-3 1.43e-4
+
+# Registers more than 0.32 ns ahead of the latest get one more tree buffer.
+# The margin under the specification's skew of about 0.4 ns is for the
+# routed tree, which spread 0.03 to 0.07 ns wider than the fitted estimate.
+export RFIX_SKEW_TARGET = 0.32
+
+# Each SRAM tap is moved until the measured lead is met, in up to three rounds
+export RFIX_SRAM_TAP_ROUNDS = 3
