@@ -86,6 +86,9 @@ trials stop at placement or global routing and give the flow's figures.
    rfix16-synth-2  synthesis, rtl check  not timed    not timed    not timed      none      none   54,003 cells                       rfix16_rtl
    rfix16-eco-5    ECO on route-5,       +0.323       0.00         +0.020         0         not    route-5 and 26 hold buffers        rfix16_hold
                    sign-off timing                                                          run
+   rfix16-route-6  GDS, make signoff     +0.481       0.00         -0.009         0         2      1888.32 x 1258.74 um, 52.8%        rfix16_frozen_pass
+   rfix16-cts-4    GDS, base variant     +0.60        0.00         not timed      0         not    1888.32 x 1258.74 um               rfix16_clock
+                                         (flow)                                             run
    ==============  ====================  ===========  ===========  =============  ========  =====  =================================  ===================
 
 Route-1 and route-3 give the flow's figures after repair at global routing.
