@@ -346,7 +346,13 @@ density and global placement did not converge.
 **Pin band.** The band of reduced density below pair A's pin edge keeps its
 rows, and it is removed before legalization, so that pair A's read
 registers take the first row at their pins as pair B's do. With the rows
-cut under the band, they lay 30 to 55 um from their macro.
+cut under the band, they lay 30 to 55 um from their macro. The SRAMs draw
+NWell along their pin edge from 0.225 um outside the macro, and a cell's
+NWell reaches 0.39 um past the NWell side of its row. A row whose NWell
+side faces a pin edge within 2.415 um is therefore cut beneath the macro,
+which keeps the kit's PWell width of 1.8 um between wells of different nets
+(NW.b1). At the frozen outline this removes the R0 row directly beneath
+pair A, and at ``rfix``'s outline no row.
 
 **Group buffers.** Timing-driven global placement keeps the buffers that
 its repair inserts, but they join no group, so the placer pushed many of
@@ -393,12 +399,29 @@ extracted wire resistance. On the trial placement that took the depth from
 15 to 21 buffer levels down to 7 to 13 and the mean insertion delay at the
 slow corner from 2.73 to 2.00 ns.
 
-After the SRAM taps, every tree net that reaches a register more than
-0.38 ns ahead of the latest register gets one more ``sg13g2_buf_16`` in
-front of its registers. Those were single registers hung on trunk nets and
-the leaves of gated branches that the tree builder balanced short (the
-detector's). On the trial placement the arrival spread fell from 0.484 to
-0.374 ns at the slow corner (placement estimates, before repair).
+The tree stage estimates the clock wire at 0.9 ohm/um and 0.143 fF/um
+before the corner scale, fitted to the extracted clock arrivals of run
+rfix16-route-5. At the flow's 2.5 ohm/um the tree builder balanced the
+register file's gated entries with delay buffers against trunk wire that
+then routed about 0.15 ns faster, so the entries ended late, 0.574 ns of
+skew at the slow corner in run rfix16-route-6. The repeater spacing above
+is kept, since the fitted wire only lengthens the slew-limited segment.
+
+Every tree net that then reaches a register more than 0.32 ns ahead of the
+latest register gets one more ``sg13g2_buf_16`` in front of its registers.
+The margin under the skew of Section 9 (about 0.4 ns) is for the routed
+tree, which spread 0.03 to 0.07 ns wider than the fitted estimate.
+
+The SRAM taps come after the floor, so that each lead counts from the final
+register arrivals. Each lead is counted from the registers within 100 um of
+the clock pin, as the clock report counts it, the tap buffer stands beside
+the tap net's pin nearest to the SRAM, and the tap is moved in up to three
+rounds until the lead is within 0.05 ns of 0.5 ns. With the buffer at the
+SRAM the tap net carried a stub of up to 600 um, and route-5's leads came
+out at 0.16 to 0.51 ns. On route-6's placement the tree with these changes
+routed at 0.362 ns of skew with leads of 0.446 to 0.493 ns at the slow
+corner (tree try rfix16-cts-4). At the fast corner the same taps lead by
+about 0.2 ns, since the tree's delays scale down with the corner.
 
 9.10.1 Frozen outline
 ~~~~~~~~~~~~~~~~~~~~~
