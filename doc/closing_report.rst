@@ -39,28 +39,29 @@ Route-7 had missed setup by 0.604 ns on 19 endpoints, with 16 slew and 7
 capacitance pins over. The changes between the two runs are described in the
 run record Closure runs of the block, Section 1.
 
-Every figure of ``rfix16`` belongs to run rfix16-route-6, a ``make
-LEVEL=rfix16 FLOW_CORES=8 JOBS=8 signoff-level`` from a fresh clone of
-commit 95af0e0 with a new build folder, at the frozen outline. Its RTL
-predates the change that ties bin bit 0 of the accumulator's kept bin low at
-two lanes (run record rfix16 register differences from RTL, Section 4), so
-the release run of ``rfix16`` will replace these figures. The ECO stage ran
-two rounds, gained nothing and kept the routed database. The project's
-scripts were run on route-6's own build folder, with the same corner,
-extraction and constraints as for ``rfix``.
+Every figure of ``rfix16`` belongs to run rfix16-route-7, the ``rfix16``
+half of the release run of 1.1, a ``make signoff LEVEL_CORES=7
+SIGNOFF_FLAGS=--record`` from a fresh clone of commit 4b87b9b in an empty
+build folder, at the frozen outline. Its RTL holds the change that ties bin
+bit 0 of the accumulator's kept bin low at two lanes (run record rfix16
+register differences from RTL, Section 4), its tree stage the fitted clock
+wire and the measured SRAM taps (run record rfix16 clock tree), and its
+floorplan the rows cut beneath pair A (run record rfix16 pass at the frozen
+outline, Section 3). The ECO stage tried one round, gained nothing and kept
+the routed database. The project's scripts were run on that run's own build
+folder, read only, with the same corner, extraction and constraints as for
+``rfix``.
 
-Sign-off's verdict on rfix16-route-6 was SIGNOFF FAIL with 26 checks
-passed. Setup had +0.481 ns at the slow corner, no slew, capacitance or
-fanout pin was over its limit, LVS was clean and the workload ran at 256
-cycles per record. These checks missed:
-
-- hold at the fast corner, by 0.009 ns on two scan data pins of the
-  register file in both modes (Section 2.3),
-- DRC, with two NW.b1 markers below pair A's pin edge (Section 4.3),
-- the ``rtl`` check, with 98 differences in the accumulator's product terms,
-  which the change named above removes,
-- the record of the run, since no sign-off run of ``rfix16`` has been
-  recorded yet.
+Sign-off's verdict on rfix16-route-7 was SIGNOFF PASS with 29 checks
+passed and none failed. Setup had +0.537 ns at the slow corner and hold
++0.019 ns at the fast corner in both modes. No slew, capacitance or fanout
+pin was over its limit, DRC found no marker, LVS was clean, the ``rtl``
+check found no difference and the workload ran at 256 cycles per record.
+In rfix16-route-6 hold had failed by 0.009 ns, DRC on two NW.b1 markers and
+the ``rtl`` check on 98 differences, and all three pass in rfix16-route-7.
+The ``record`` check, which route-6 also missed, wrote this run's figures
+to the sign-off record without comparing them and was not applicable, as
+were ``frozen``, ``rebuilt``, ``levels`` and ``faults``.
 
 The figures come from the sources listed below, those of ``rfix16`` from the
 same files under ``build/flow16`` and ``build/signoff/rfix16``.
@@ -95,12 +96,14 @@ The scripts were run as follows, in 25 s, 25 s and 4 s on one thread.
    python3 flow/size_by_unit.py build/flow5/results/ihp-sg13g2/rfix/base \
      --database $ECO/6_final.odb --run route-9
 
-The scripts were run on ``rfix16``'s build folder as follows, in 24 s,
-24 s, 4 s and 3 s on one thread. ``make region-report`` reads the ECO
-variant's final database and the floorplan record.
+The scripts were run on ``rfix16``'s build folder as follows, in 23 s,
+23 s, 4 s and 3 s on one thread, with the level's settings in the
+environment. The last command is what ``make LEVEL=rfix16 region-report``
+runs.
 
 .. code-block:: text
 
+   export RFIX_LANES=2 RFIX_DESIGN=designs/rfix16.json RFIX_DATA_TRANSITION=1.0
    ECO=build/flow16/results/ihp-sg13g2/rfix/eco
    REGFILE_ODB=$ECO/6_final.odb REGFILE_SPEF=$ECO/6_final_slow.spef \
      openroad -exit -no_init -threads 1 flow/regfile_report.tcl
@@ -109,15 +112,22 @@ variant's final database and the floorplan record.
      openroad -exit -no_init -threads 1 flow/risk_paths.tcl
 
    python3 flow/size_by_unit.py build/flow16/results/ihp-sg13g2/rfix/base \
-     --database $ECO/6_final.odb --run rfix16-route-6
+     --database $ECO/6_final.odb --run rfix16-route-7
 
-   make LEVEL=rfix16 region-report
+   REGION_ODB=$ECO/6_final.odb REGION_FLOORPLAN=build/flow16/floorplan/floorplan.json \
+     openroad -exit -no_init -threads 1 flow/region_report.tcl
 
 ``risk_paths.tcl`` reads the routed database, the slow-corner Liberty of the
 cells and SRAMs, ``flow/rfix_func.sdc`` and the slow-corner SPEF, and
-reproduces sign-off's worst setup path with the same start and end points
-(+0.079 ns in route-9, +0.481 ns in rfix16-route-6). It stops with
-``RISK FAIL`` when an input is missing or a path it asks for is not timed.
+reproduces sign-off's worst setup path of ``rfix`` with the same start and
+end points (+0.079 ns in route-9). It stops with ``RISK FAIL`` when an input
+is missing or a path it asks for is not timed. The port budgets of its
+session count from the ideal clock edge, where sign-off's count from the
+clock pin of a register at the mean arrival (``-reference_pin``), so its
+port paths differ from sign-off's by that register's latency. In
+rfix16-route-7 sign-off's worst setup path is such a port path (Section
+4.2), and the script's paths inside the block agree with sign-off's to
+1 ps (+0.552 ns into ``u_detector.g_lane[0].threshold[23]``).
 Synthesis names the butterfly's last result stage after its write ports
 (``write0_data``, ``write1_data``), so the W0 and W1 path now starts at
 either name. The median network paths are reported for each lane that the
@@ -172,37 +182,37 @@ with the slow-corner extraction:
    REGFILE write slack 0.807 ns, u_window.g_component[1].sum_q[15]$_DFF_P_/Q to u_regfile.g_entry[4].value[28]$_DFF_P_/D
    REGFILE PASS
 
-The figures of route-7 and route-9 of ``rfix`` and of rfix16-route-6 are
+The figures of route-7 and route-9 of ``rfix`` and of rfix16-route-7 are
 compared below. The box is taken over the flop outlines, the centre over
 cell origins, and the middle 90% leaves out the farthest 5% of the cells on
 each side in each direction. Slack is from ``risk_paths.tcl`` on sign-off's
 kind of extraction in every run.
 
-.. table:: Register file, runs route-7, route-9 and rfix16-route-6
+.. table:: Register file, runs route-7, route-9 and rfix16-route-7
 
    ================================================  ===========================================  ===========================================  ===========================================
-   Figure                                            route-7                                      route-9                                      rfix16-route-6
+   Figure                                            route-7                                      route-9                                      rfix16-route-7
    ================================================  ===========================================  ===========================================  ===========================================
-   Routed cells, ties and repair included            15,426                                       15,856                                       15,894
-   Box of the flops (um)                             10.08, 408.24 to 1044.48, 979.02             499.20, 430.92 to 1100.16, 1009.26           385.44, 457.38 to 988.80, 1031.94
-   Size of the box (um)                              1034.4 x 570.8                               601.0 x 578.3                                603.4 x 574.6
-   Middle 90% of all cells (um)                      134, 416 to 1023, 854                        530, 442 to 1065, 987                        432, 461 to 930, 1017
+   Routed cells, ties and repair included            15,426                                       15,856                                       15,933
+   Box of the flops (um)                             10.08, 408.24 to 1044.48, 979.02             499.20, 430.92 to 1100.16, 1009.26           392.64, 453.60 to 985.44, 1035.72
+   Size of the box (um)                              1034.4 x 570.8                               601.0 x 578.3                                592.8 x 582.1
+   Middle 90% of all cells (um)                      134, 416 to 1023, 854                        530, 442 to 1065, 987                        430, 461 to 930, 1021
    Centre of the register file (um)                  640, 647                                     794, 715                                     678, 740
-   Centre of the butterfly (um)                      339, 989                                     297, 904                                     279, 983
-   Read slack, R0 and R1, select to operand          +0.571 ns                                    +1.795 ns                                    +4.173 ns
-   Read slack, entry to operand                      +4.728 ns                                    +4.809 ns                                    +5.074 ns
-   Drain slack, R2                                   +1.424 ns                                    +2.170 ns                                    +4.166 ns
-   Write slack, worst                                -0.604 ns, from ``select2_q``                +0.807 ns, from the window (W2)              +1.768 ns, from the window (W2)
+   Centre of the butterfly (um)                      339, 989                                     297, 904                                     279, 992
+   Read slack, R0 and R1, select to operand          +0.571 ns                                    +1.795 ns                                    +4.181 ns
+   Read slack, entry to operand                      +4.728 ns                                    +4.809 ns                                    +5.345 ns
+   Drain slack, R2                                   +1.424 ns                                    +2.170 ns                                    +3.427 ns
+   Write slack, worst                                -0.604 ns, from ``select2_q``                +0.807 ns, from the window (W2)              +1.752 ns, from the window (W2)
    Write endpoints failing                           11                                           0                                            0
-   Write select to entry                             -0.604 ns                                    +4.549 ns                                    +5.669 ns
-   Write data, W0 and W1 from the butterfly          +1.832 ns                                    +2.233 ns                                    +4.412 ns
-   Write data, W2 from the window                    +0.029 ns                                    +0.807 ns                                    +1.768 ns
-   Write decode to selects                           +5.090 ns                                    +2.540 ns                                    +3.585 ns
-   Entry clock gate enable                           +5.988 ns                                    +6.610 ns                                    +6.786 ns
+   Write select to entry                             -0.604 ns                                    +4.549 ns                                    +5.578 ns
+   Write data, W0 and W1 from the butterfly          +1.832 ns                                    +2.233 ns                                    +4.400 ns
+   Write data, W2 from the window                    +0.029 ns                                    +0.807 ns                                    +1.752 ns
+   Write decode to selects                           +5.090 ns                                    +2.540 ns                                    +3.348 ns
+   Entry clock gate enable                           +5.988 ns                                    +6.610 ns                                    +6.864 ns
    Flops                                             1,452                                        1,644                                        1,644
    Clock gates                                       32                                           32                                           32
    AND-OR gates                                      10,598                                       10,598                                       10,598
-   Buffers and inverters                             2,031                                        2,066                                        2,104
+   Buffers and inverters                             2,031                                        2,066                                        2,143
    Tie cells                                         1,324                                        1,516                                        1,516
    ================================================  ===========================================  ===========================================  ===========================================
 
@@ -224,19 +234,19 @@ The worst read path starts at ``read1_select_q[16]``, which reaches its 36
 read gates through three ``buf_1`` cells, each on about 0.2 pF, and then
 passes six levels of the AND-OR tree.
 
-In rfix16-route-6 the register file report gave the lines below. The
-array is as dense as in route-9 (0.669 of the flop box). The worst write
-path has 1.768 ns left, 0.961 ns more than in route-9, and the worst read
-path 4.173 ns, 2.378 ns more. The worst write path is again the window's W2
-data, into ``g_entry[24].value[34]``.
+In rfix16-route-7 the register file report gave the lines below. The
+array is as dense as in route-9 (0.672 of the flop box against 0.669). The
+worst write path has 1.752 ns left, 0.945 ns more than in route-9, and the
+worst read path 4.181 ns, 2.386 ns more. The worst write path is again the
+window's W2 data, into ``g_entry[8].value[30]``.
 
 .. code-block:: text
 
-   REGFILE register box 385.44 457.38 988.80 1031.94 um, 603.4 x 574.6 um
-   REGFILE cell area 231980 um2, 0.669 of the register box
-   REGFILE masters of all 15894 cells are sg13g2 standard cells, none a latch (sg13g2_dlh*, sg13g2_dll*), macro or memory
-   REGFILE read slack 4.173 ns, u_regfile.read0_select_q[27]$_DFF_PN0_/Q to u_regfile.read0_data[5]$_DFF_P_/D
-   REGFILE write slack 1.768 ns, u_window.g_component[1].sum_q[13]$_DFF_P_/Q to u_regfile.g_entry[24].value[34]$_DFF_P_/D
+   REGFILE register box 392.64 453.60 985.44 1035.72 um, 592.8 x 582.1 um
+   REGFILE cell area 232015 um2, 0.672 of the register box
+   REGFILE masters of all 15933 cells are sg13g2 standard cells, none a latch (sg13g2_dlh*, sg13g2_dll*), macro or memory
+   REGFILE read slack 4.181 ns, u_regfile.read1_select_q[27]$_DFF_PN0_/Q to u_regfile.read1_data[5]$_DFF_P_/D
+   REGFILE write slack 1.752 ns, u_window.g_component[1].sum_q[15]$_DFF_P_/Q to u_regfile.g_entry[8].value[30]$_DFF_P_/D
    REGFILE PASS
 
 The masters were checked in the routed database by name twice.
@@ -253,10 +263,10 @@ it:
    REGFILE FAIL: 1 cells are neither standard-cell flops nor logic, first u_regfile.damaged_latch (sg13g2_dlhq_1)
    RISK FAIL: u_regfile.damaged_latch is sg13g2_dlhq_1, neither a flop nor a multiplexer or gate
 
-The same case on rfix16-route-6's database (the copy that ``make
-LEVEL=rfix16 regfile-report-damaged`` writes, read again by
-``risk_paths.tcl``) stopped both scripts with the same two lines. Neither
-script refused an instance of route-6's own database.
+The same case on rfix16-route-7's database (the copy that ``make
+LEVEL=rfix16 regfile-report-damaged`` writes in the run's own checks, read
+again by ``risk_paths.tcl``) stopped both scripts with the same two lines.
+Neither script refused an instance of rfix16-route-7's own database.
 
 2.3 Open
 --------
@@ -269,22 +279,13 @@ route-7), and the clock tree was not tuned again for it, so the clock skew
 at the slow corner rose from 0.380 to 0.464 ns (run record Closure runs of
 the block, Section 3). Timing passes with it.
 
-In rfix16-route-6 the register file has 1.768 ns left on writes and
-4.173 ns on reads, but it holds sign-off's only timing miss. Hold at the
-fast corner fails by 0.009 ns on two scan data pins (``SCD``) in both
-modes, each fed by a write select copy of its own entry:
-
-.. code-block:: text
-
-   fail hold/func/fast_1p32V_m40C: -0.009396 ns (at least 0),
-     u_regfile.g_entry[31].g_group[3].select1_q$_DFF_P_/Q to u_regfile.g_entry[31].value[32]$_DFF_P_/SCD;
-     2 of 10793 endpoints miss, by 0.01776 ns in all
-
-The second endpoint is ``g_entry[15].value[2]`` (-0.008 ns, from
-``select2_q``). Route-5 had missed in the same way on four endpoints by up
-to 0.013 ns (run record rfix16 first full pass, Section 3). The ECO stage
-read the same -0.009 ns on its own extraction this time and did not repair
-it, so the miss stays open for the release run.
+In rfix16-route-7 the register file has 1.752 ns left on writes and
+4.181 ns on reads, and its hold at the fast corner is met in both modes.
+The scan data pins (``SCD``) fed by a write select copy of their own entry,
+which missed by up to 0.009 ns in rfix16-route-6, keep +0.043 ns at worst
+(``g_entry[17].value[32]``, from ``select1_q``). The ECO stage read hold as
+met on the routed database (+0.019 ns), so it kept that database. Sign-off's
+worst hold at the fast corner lies at an SRAM input (Section 4.2).
 
 3 Fixed latencies of the FFT
 ============================
@@ -340,10 +341,10 @@ synthesis keeps (``result_valid_q[1]``, ``write0_early_address``,
 ``tests/cases/nostall`` the simulation counted 862 wait cycles and ended in
 ``NOSTALL FAIL``.
 
-The same simulation ran in the own checks of rfix16-route-6 on that run's
+The same simulation ran in the own checks of rfix16-route-7 on that run's
 RTL and netlists. At two lanes the 48 dwells take 15,590 cycles.
 
-.. table:: No-stall simulation, run rfix16-route-6
+.. table:: No-stall simulation, run rfix16-route-7
 
    ==============================================  ========  ===========  ========  ==========
    Figure                                          RTL       Synthesized  Final     Required
@@ -353,7 +354,7 @@ RTL and netlists. At two lanes the 48 dwells take 15,590 cycles.
    Read to write-back, butterfly (cycles)          6         6            6         at most 6
    Read to write-back, sample load (cycles)        3         3            3         3
    Records checked against the model               48 of 48  48 of 48     48 of 48  all
-   Simulation time                                 16 s      137 s        195 s
+   Simulation time                                 16 s      117 s        163 s
    ==============================================  ========  ===========  ========  ==========
 
 The damaged sequencer counted 866 wait cycles at two lanes and ended in
@@ -361,19 +362,19 @@ The damaged sequencer counted 866 wait cycles at two lanes and ended in
 
 The slack of each stage of the FFT pipeline is listed below.
 
-.. table:: FFT pipeline slack, runs route-7, route-9 and rfix16-route-6
+.. table:: FFT pipeline slack, runs route-7, route-9 and rfix16-route-7
 
    ==============================================  ===========  ===========  ==================================================  ==============
-   Stage                                           route-7      route-9      Worst endpoint in route-9                           rfix16-route-6
+   Stage                                           route-7      route-9      Worst endpoint in route-9                           rfix16-route-7
    ==============================================  ===========  ===========  ==================================================  ==============
-   Sequencer to read address registers             +1.765 ns    +0.079 ns    ``u_regfile.read2_select_q[14]``                    +1.759 ns
-   Read select to operand register                 +0.571 ns    +1.795 ns    ``u_regfile.read1_data[29]``                        +4.173 ns
-   Operand to product tree (``split_q``)           +0.572 ns    +1.639 ns    ``u_butterfly.g_component[1]...g_adder[0].z[18]``   +3.133 ns
-   Twiddle code to product tree (``split_q``)      -0.192 ns    +0.777 ns    ``u_butterfly.g_component[1]...g_adder[0].z[13]``   +2.714 ns
-   Carry-save rows                                 +3.908 ns    +4.915 ns    ``u_butterfly.product_sum_q``                       +5.196 ns
-   Result registers                                +0.787 ns    +3.759 ns    ``u_butterfly.result_top_q``                        +3.730 ns
-   Results to entries (W0, W1)                     +1.832 ns    +2.233 ns    ``u_regfile.g_entry[6].value[26]``                  +4.412 ns
-   Window to entries (W2)                          +0.029 ns    +0.807 ns    ``u_regfile.g_entry[4].value[28]``                  +1.768 ns
+   Sequencer to read address registers             +1.765 ns    +0.079 ns    ``u_regfile.read2_select_q[14]``                    +0.901 ns
+   Read select to operand register                 +0.571 ns    +1.795 ns    ``u_regfile.read1_data[29]``                        +4.181 ns
+   Operand to product tree (``split_q``)           +0.572 ns    +1.639 ns    ``u_butterfly.g_component[1]...g_adder[0].z[18]``   +2.651 ns
+   Twiddle code to product tree (``split_q``)      -0.192 ns    +0.777 ns    ``u_butterfly.g_component[1]...g_adder[0].z[13]``   +2.912 ns
+   Carry-save rows                                 +3.908 ns    +4.915 ns    ``u_butterfly.product_sum_q``                       +5.033 ns
+   Result registers                                +0.787 ns    +3.759 ns    ``u_butterfly.result_top_q``                        +3.819 ns
+   Results to entries (W0, W1)                     +1.832 ns    +2.233 ns    ``u_regfile.g_entry[6].value[26]``                  +4.400 ns
+   Window to entries (W2)                          +0.029 ns    +0.807 ns    ``u_regfile.g_entry[4].value[28]``                  +1.752 ns
    ==============================================  ===========  ===========  ==================================================  ==============
 
 The butterfly occupies 72, 631 to 559, 1126 um (middle 90%), north-west of
@@ -396,14 +397,17 @@ decoded read select of R2, at +0.079 ns as sign-off reports it:
 The sequencer's decode reaches the register file through two buffers, and
 a ``nand3_1`` of the select decode there drives 154 fF with a 2.09 ns slew.
 
-In rfix16-route-6 the same stage keeps +1.759 ns, from
-``u_fft_sequencer.slot[2]`` into ``u_regfile.read0_select_q[9]``. The flow
-of that level moves the repair buffers of the register file's region back
-beside their pins, which had raised this path from -0.001 to +1.682 ns on
-the placed trial (run record of the rfix16 flow trials, Section 2.2). Every
-stage of the pipeline has at least 1.7 ns left there. The result registers'
-worst endpoint is ``result_bottom_q`` (+3.730 ns) and the twiddle code's is
-``u_butterfly.g_component[0]...g_adder[0].x[8]``, from
+In rfix16-route-7 the same stage keeps +0.901 ns, from
+``u_fft_sequencer.slot[2]`` into ``u_regfile.read1_select_q[31]``, 0.858 ns
+less than in rfix16-route-6. The decode there reaches the register file
+through three ``buf_4`` wire buffers and two placement buffers, and the
+capture clock arrives 0.137 ns ahead of the launch clock. The flow of that
+level moves the repair buffers of the register file's region back beside
+their pins, which had raised this path from -0.001 to +1.682 ns on the
+placed trial (run record of the rfix16 flow trials, Section 2.2). Every
+stage of the pipeline has at least 0.9 ns left there. The result
+registers' worst endpoint is ``result_top_q`` (+3.819 ns) and the twiddle
+code's is ``u_butterfly.g_component[0]...g_adder[0].x[17]``, from
 ``cosine_code_q[17]``.
 
 3.3 Open
@@ -412,7 +416,7 @@ worst endpoint is ``result_bottom_q`` (+3.730 ns) and the twiddle code's is
 The sequencer to read address stage keeps 0.079 ns in ``rfix``, the
 smallest margin of the block. Sizing the ``nand3_1`` of the decode is the
 first remedy, since the stage cannot be split without a new schedule. The
-flow settings of ``rfix16`` that gave that stage +1.759 ns have not been
+flow settings of ``rfix16`` that gave that stage +0.901 ns have not been
 tried on ``rfix``, whose release must stay unchanged. The latencies
 themselves are met and shown by simulation on the RTL and both netlists of
 each level.
@@ -448,7 +452,7 @@ over the x overlap of the two SRAMs that the lane reads (specification,
 Section 9.10). Its floorplan record gives the positions below. The pin edge
 is the macro edge that holds its pins.
 
-.. table:: Macros, keep-out and regions of rfix16 (floorplan record of rfix16-route-6)
+.. table:: Macros, keep-out and regions of rfix16 (floorplan record of rfix16-route-7)
 
    =================================  ======  ====================  ====================  =============
    Object                             Orient  Lower left (um)       Upper right (um)      Pin edge (um)
@@ -497,53 +501,88 @@ stage's data into tile SRAM a0 (``A_DIN[12]``). The record outputs had
 +2.410 ns to the port budget, and the worst path into ``u_record_out`` had
 +2.769 ns, from ``m_axis_tready``.
 
-The SRAM paths of rfix16-route-6 are listed below in the same way, with
+The SRAM paths of rfix16-route-7 are listed below in the same way, with
 the hold of the SRAM inputs at the fast corner added from sign-off's timing
 table (``timing/func/fast_1p32V_m40C/sta.tsv``).
 
-.. table:: SRAM paths, run rfix16-route-6
+.. table:: SRAM paths, run rfix16-route-7
 
    =================================  ===========  ===========  ===========  ===========  ==============
    SRAM                               Read (ns)    Input setup  Input hold   Hold, fast   Read registers
    =================================  ===========  ===========  ===========  ===========  ==============
-   ``u_input_buffer.u_input_sram``    +0.898       +4.309       +0.240       +0.055       9.0 um
-   ``u_tile_buffer.u_tile_sram_a0``   +2.181       +4.550       +0.164       +0.005       17.3 um
-   ``u_tile_buffer.u_tile_sram_a1``   +2.281       +5.460       +0.137       +0.038       13.5 um
-   ``u_tile_buffer.u_tile_sram_b0``   +2.305       +4.757       +0.300       +0.092       17.3 um
-   ``u_tile_buffer.u_tile_sram_b1``   +2.261       +5.072       +0.307       +0.099       9.7 um
+   ``u_input_buffer.u_input_sram``    +1.223       +3.067       +0.130       +0.042       9.0 um
+   ``u_tile_buffer.u_tile_sram_a0``   +2.357       +4.163       +0.131       +0.019       17.3 um
+   ``u_tile_buffer.u_tile_sram_a1``   +2.247       +4.585       +0.184       +0.060       17.3 um
+   ``u_tile_buffer.u_tile_sram_b0``   +2.556       +4.493       +0.265       +0.060       17.3 um
+   ``u_tile_buffer.u_tile_sram_b1``   +2.555       +5.049       +0.395       +0.154       9.7 um
    =================================  ===========  ===========  ===========  ===========  ==============
 
-Pair A's read registers now lie as close to their macros as pair B's (at
-most 17.3 um, against 55.1 um in route-9), since the band below pair A's pin
+Pair A's read registers lie as close to their macros as pair B's (at most
+17.3 um, against 55.1 um in route-9), since the band below pair A's pin
 edge keeps its rows in ``rfix16`` (run record of the rfix16 flow trials,
-Section 2.5). The tile traffic of rfix16-route-6 had +5.125 ns from the
-power stage into the SRAM inputs and +1.220 ns from the tile read registers
-into the detector, and the record output +2.638 ns from ``m_axis_tready``.
-The thinnest SRAM input hold is +0.005 ns at the fast corner, from the power
-stage's ``power_data[24]`` into ``a0``'s ``A_DIN[24]``. The least SRAM clock
-lead in the project's clock report of route-6 is 0.239 ns at the slow
-corner, against the planned 0.5 ns.
+Section 2.5). The tile traffic of rfix16-route-7 had +4.577 ns from the
+power stage into the SRAM inputs and +0.972 ns from the tile read registers
+into the detector's flag register. The thinnest SRAM input hold is
++0.019 ns at the fast corner, from the power stage's ``power_data[3]`` into
+``a0``'s ``A_DIN[3]``, and it is sign-off's worst hold of the level. It was
++0.005 ns in rfix16-route-6, on ``A_DIN[24]``.
+
+The project's clock report of rfix16-route-7 gives SRAM clock leads of
+0.460 to 0.579 ns at the slow corner, against the planned 0.5 ns, and a
+register skew of 0.359 ns. In rfix16-route-6 the least lead was 0.239 ns
+and the skew 0.574 ns. The tree stage now measures each SRAM tap and moves
+it until its lead is met, which a tap can do only to within 0.05 to
+0.08 ns (run record rfix16 clock tree, Section 5). The leads of ``a0``
+(0.460 ns), the input SRAM (0.465 ns) and ``b0`` (0.484 ns) fall within
+that distance below the plan. At the fast corner the least lead is
+0.188 ns.
+
+The worst setup path of ``rfix16`` at sign-off runs from the record input
+``m_axis_tready`` into the record output register, at +0.537 ns:
+
+.. code-block:: text
+
+     1    7.3062    0.0388    0.0100    6.2289 ^ m_axis_tready (in)
+     2  100.4881    0.6378    0.5328    6.7617 ^ input5446/X (sg13g2_buf_1)
+     2   11.1992    0.1789    0.2779    7.0396 v u_record_out._1551_/Y (sg13g2_inv_1)
+     3   10.7094    0.0754    0.1079    7.1475 ^ u_record_out._1552_/Y (sg13g2_nand2_2)
+     2   26.8491    0.2850    0.2682    7.4157 v u_record_out._1564_/Y (sg13g2_o21ai_1)
+     8   62.2573    0.0698    0.2527    7.6684 v u_record_out/place16630/X (sg13g2_buf_8)
+     8   33.6373    0.1035    0.2048    7.8732 v u_record_out/place16602/X (sg13g2_buf_2)
+     8   37.3130    0.1997    0.2754    8.1486 v u_record_out/place16601/X (sg13g2_buf_1)
+     5   20.2209    0.1185    0.2468    8.3954 v u_record_out/place16600/X (sg13g2_buf_1)
+     1    9.0377    0.1538    0.1738    8.5692 ^ u_record_out._1803_/Y (sg13g2_nor2_1)
+     1    4.5915    0.0890    0.0986    8.6678 v u_record_out._1804_/Y (sg13g2_a21oi_1)
+                                        0.5366   slack (MET)
+
+The input's 4.6 ns budget counts from the clock pin of
+``u_regfile.g_entry[26].value[17]`` at 1.619 ns, and the capture clock
+arrives at 1.481 ns. The input buffer drives 100 fF, and the path then
+passes four buffers of the ``m_axis_tready`` fanout into the load logic of
+the output register.
+The record outputs had +1.790 ns to their port budget.
 
 The cell density of the placement regions on the final layout of
-rfix16-route-6 (``make region-report``) is listed below. Members are the
-cells of the units that the region holds (the four FFT units, or the lane's
-detector registers), and all cells include every other cell whose centre
-lies in the region.
+rfix16-route-7 (``flow/region_report.tcl``) is listed below. Members are
+the cells of the units that the region holds (the four FFT units, or the
+lane's detector registers), and all cells include every other cell whose
+centre lies in the region.
 
-.. table:: Region density, run rfix16-route-6
+.. table:: Region density, run rfix16-route-7
 
    ====================  ==========  =======  ========  ===================================================
    Region                Area (um2)  Members  All       Largest units, share of the area
    ====================  ==========  =======  ========  ===================================================
-   FFT region, west box  563,916     50.6%    56.5%     butterfly 22.8%, register file 19.6%, window 7.5%
-   FFT region, east box  197,465     56.5%    66.6%     register file 53.9%, top and tree 6.1%
-   lane 0 region         131,580     12.2%    24.1%     detector 14.9%, accumulator 2.8%
-   lane 1 region         131,580     12.3%    24.2%     detector 15.3%, accumulator 1.8%
+   FFT region, west box  563,916     50.3%    56.2%     butterfly 22.5%, register file 19.5%, window 7.5%
+   FFT region, east box  197,465     56.0%    66.1%     register file 54.0%, top and tree 5.9%
+   lane 0 region         131,580     12.7%    17.8%     detector 13.3%, top and tree 2.2%
+   lane 1 region         131,580     12.9%    18.2%     detector 13.9%, top and tree 1.7%
    ====================  ==========  =======  ========  ===================================================
 
 The lane's own registers fill an eighth of each lane region, and all cells
-inside about a quarter. The east box of the FFT region, which holds most of
-the register file's array, is the densest of the regions.
+inside under a fifth, against about a quarter in rfix16-route-6. The east
+box of the FFT region, which holds most of the register file's array, is
+the densest of the regions.
 
 Global routing ended with no overflow after four extra iterations. Its
 final report is listed below.
@@ -567,46 +606,34 @@ Detailed routing ended with no violation, and sign-off found no DRC marker
 and no antenna violation. The layout check found no cell, macro, wire or
 pin in the keep-out.
 
-Global routing of rfix16-route-6 ended with no overflow after five extra
+Global routing of rfix16-route-7 ended with no overflow after two extra
 iterations. Its final report is listed below.
 
-.. table:: Global routing, run rfix16-route-6
+.. table:: Global routing, run rfix16-route-7
 
    ========  ==============  ==============  =========  ========
    Layer     Resources       Demand          Usage      Overflow
    ========  ==============  ==============  =========  ========
-   Metal2    198,377         109,197         55.05%     0
-   Metal3    374,657         189,516         50.58%     0
-   Metal4    431,420         79,757          18.49%     0
-   Metal5    482,401         72,621          15.05%     0
+   Metal2    198,377         110,608         55.76%     0
+   Metal3    374,657         199,432         53.23%     0
+   Metal4    431,420         71,500          16.57%     0
+   Metal5    482,429         76,297          15.82%     0
    ========  ==============  ==============  =========  ========
 
 The reductions of Metal2 and Metal3 (60.9% and 42.4%) are those of ``rfix``,
-and the wirelength was 4,325,220 um. Metal2 and Metal3 use 4.9 and 4.4
-points more of their resources than in route-9. The congestion report that
-global routing wrote at its fifth extra iteration (``congestion-5.rpt``)
-lists 26 cells of the routing grid, each one track over on a vertical layer,
-all on the west edge beside the input SRAM (x = 0 to 7.2 um, y = 172.8 to
-360.0 um). Among the nets there are the sample stream's, whose pins lie just
-north of the input SRAM. That overflow was gone in the final report.
+and the wirelength was 4,350,204 um. Metal2 and Metal3 use 5.7 and 7.0
+points more of their resources than in route-9. Global routing writes a
+congestion report at every fifth extra iteration, so this run wrote none.
 Detailed routing ended with no violation, and sign-off found no antenna
-violation. Its DRC found two markers of one rule, one under each SRAM of
-pair A just below its pin edge (y = 1128.62 um):
+violation and no DRC marker. In rfix16-route-6 sign-off's DRC had found two
+markers of rule NW.b1, one under each SRAM of pair A at the clock tap
+buffer in the R0 row just below the pin edge (y = 1128.62 um). The rows
+whose NWell side faces an SRAM pin edge within 2.415 um now lose the part
+beneath the macro (run record rfix16 pass at the frozen outline,
+Section 3), which at this outline cuts the two R0 rows beneath pair A.
 
-.. code-block:: text
-
-   fail rule/NW.b1: 2 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
-     at (1387.68, 1127.61) in rfix, (930.72, 1127.61) in rfix
-
-Each marker lies at the SRAM's own clock tap buffer
-(``clkbuf_early_u_tile_buffer_u_tile_sram_a0_u_macro`` and its ``a1``
-twin, both ``sg13g2_buf_16``), which stands in the row whose top edge is
-2.18 um below the pin edge. That row exists because the band below pair A
-keeps its rows in ``rfix16``. In ``rfix`` the band has no rows, and its
-DRC was clean.
-
-The layout check of route-6 found no row, cell, macro, wire or pin in the
-keep-out of 252.00 x 253.26 um, pair A 40.32 um west of it, and no
+The layout check of rfix16-route-7 found no row, cell, macro, wire or pin
+in the keep-out of 252.00 x 253.26 um, pair A 40.32 um west of it, and no
 TopMetal2 shape in the GDS.
 
 4.3 Open
@@ -619,12 +646,11 @@ Pair A's read registers lie up to 55 um from their macro, against 10 um for
 pair B, and the cause was not examined. The SRAM figures rest on the kit's
 slow-corner Liberty models.
 
-In rfix16-route-6 the two NW.b1 markers at pair A's clock tap buffers fail
-sign-off's DRC and must be cleared before the release run. They were not
-examined beyond their position. The hold of ``a0``'s data inputs keeps
-5 ps at the fast corner, and the SRAM clock leads stay short of the plan.
-Congestion was read as the per-layer totals and the one report of the fifth
-iteration.
+In rfix16-route-7 the DRC and the hold of the SRAM inputs are met. The
+hold of ``a0``'s data inputs keeps 19 ps at the fast corner, and three
+SRAM clock leads lie up to 0.04 ns below the plan. Congestion was read as
+the per-layer totals alone, since global routing wrote no congestion report
+in this run.
 
 5 Median networks
 =================
@@ -650,7 +676,7 @@ SRAMs (Section 4.1).
 The detector starts the next full tile in the cycle after the last read of
 the current one, so a record takes 384 cycles, the specification's one-lane
 figure. In route-7 it took 392. At two lanes the passes take 192 cycles,
-and a record leaves every 256 cycles, as the workload of rfix16-route-6
+and a record leaves every 256 cycles, as the workload of rfix16-route-7
 measured.
 
 5.2 Figures
@@ -673,54 +699,53 @@ The detector paths of route-7 and route-9 are listed below.
 The detector lies between the tile pairs, at 750, 174 to 1394, 522 um
 (middle 90%) with its centre at 1120, 361 um.
 
-The detector paths of rfix16-route-6 are listed below by lane. The row of
+The detector paths of rfix16-route-7 are listed below by lane. The row of
 all paths into the sorted registers takes every start point, and its worst
 start in both lanes is the pair select ``u_tile_buffer.data_pair[1]``.
 
-.. table:: Detector paths by lane, run rfix16-route-6
+.. table:: Detector paths by lane, run rfix16-route-7
 
    ==============================================  ===========  ===========  ==============================================
    Path                                            Lane 0       Lane 1       Worst endpoint of the worse lane
    ==============================================  ===========  ===========  ==============================================
-   Tile read register to sorted registers          +1.419 ns    +1.220 ns    ``u_detector.g_lane[1].sorted[1][28]``
-   Sorted to sorted registers                      +2.582 ns    +2.420 ns    ``u_detector.g_lane[1].sorted[1][28]``
-   All paths into sorted registers                 +0.928 ns    +0.481 ns    ``u_detector.g_lane[1].sorted[1][28]``
-   Threshold multiply                              +0.911 ns    +0.912 ns    ``u_detector.g_lane[0].threshold[28]``
+   Tile read register to sorted registers          +1.149 ns    +1.091 ns    ``u_detector.g_lane[1].sorted[1][24]``
+   Sorted to sorted registers                      +2.626 ns    +2.327 ns    ``u_detector.g_lane[1].sorted[1][24]``
+   All paths into sorted registers                 +0.948 ns    +0.972 ns    ``u_detector.g_lane[0].sorted[2][16]``
+   Threshold multiply                              +0.552 ns    +0.960 ns    ``u_detector.g_lane[0].threshold[23]``
    ==============================================  ===========  ===========  ==============================================
 
-The flag register, which both lanes write, had +1.077 ns, also from the pair
-select (``u_detector.flags[56]``), and all 699 detector endpoints passed
-with +0.481 ns at worst.
+The flag register, which both lanes write, had +0.675 ns, also from the pair
+select (``u_detector.flags[113]``), and all 699 detector endpoints passed
+with +0.552 ns at worst.
 
-The pair select path of lane 1 is the worst setup path of ``rfix16``, and
-sign-off reports it with the same slack and end points. The select fans out
-through three buffers to the word multiplexers of the tile buffer, and the
-word then passes sixteen gates of the compare and insertion logic:
+The pair select paths, which set the level's worst path in rfix16-route-6
+at +0.481 ns, now keep +0.948 ns. The select's clock arrives 1.691 ns after
+the edge and the capture clocks of the two lanes 1.399 and 1.426 ns, so
+0.29 ns of the clock spread falls against them, against 0.435 ns in
+rfix16-route-6. The worst path inside the block is now lane 0's threshold
+multiply, the second path of sign-off's report at +0.552 ns. From the Booth
+step count ``booth_count[0]`` it passes 31 cells, eleven of them placement
+buffers, two of which drive over 100 fF, and a ``nand3_1`` on the way
+drives 58 fF with a 0.80 ns slew:
 
 .. code-block:: text
 
-     6    0.069    0.441    0.627    2.588 ^ u_tile_buffer.data_pair[1]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
-     8    0.073    0.461    0.500    3.682 ^ u_tile_buffer/place18788/X (sg13g2_buf_1)
-     3    0.025    0.310    0.458    4.139 v u_tile_buffer._0619_/Y (sg13g2_o21ai_1)
-     5    0.063    0.421    0.490    4.629 ^ u_detector._10466_/Y (sg13g2_inv_1)
-     8    0.039    0.253    0.265    8.025 ^ u_detector/fanout20693/X (sg13g2_buf_1)
-     1    0.062    0.102    0.227    8.756 v u_detector/place14003/X (sg13g2_buf_4)
-                                     0.481   slack (MET)
-
-The select's clock arrives 1.962 ns after the edge and the capture clock
-1.527 ns, so 0.435 ns of the clock spread falls against this path. In lane 0
-the capture clock arrives 1.544 ns after the edge.
+     4   31.3272    0.1404    0.4392    2.0436 ^ u_detector.booth_count[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+     8  111.6158    0.3606    0.3925    3.8893 ^ u_detector/place15203/X (sg13g2_buf_2)
+     8  106.8417    0.1859    0.4349    4.3242 ^ u_detector/place15202/X (sg13g2_buf_4)
+     5   44.5524    0.2890    0.3720    4.6962 ^ u_detector/place15201/X (sg13g2_buf_1)
+     1   58.1001    0.8035    0.7480    7.7226 v u_detector._08037_/Y (sg13g2_nand3_1)
+     1   16.8779    0.3021    0.2037    8.6329 ^ u_detector._08610_/Y (sg13g2_o21ai_1)
+                                        0.5517   slack (MET)
 
 5.3 Open
 --------
 
-In ``rfix`` only the one-lane network exists. In rfix16-route-6 the two-lane
-network is placed, routed and timed, and it holds the worst setup path of
-that level (+0.481 ns). If that margin must grow, the pair select's fanout
-and the late clock of the tile buffer's registers are the places to start.
-The figures belong to route-6's RTL, which the accumulator change does not
-touch in the detector, and the release run of ``rfix16`` has not yet
-confirmed them.
+In ``rfix`` only the one-lane network exists. In rfix16-route-7 the two-lane
+network is placed, routed and timed, and its worst path is lane 0's
+threshold multiply (+0.552 ns), only 15 ps more than the level's worst path
+at the record input. If that margin must grow, the fanout of
+``booth_count`` and the ``nand3_1`` on its path are the places to start.
 
 6 Planned size
 ==============
@@ -790,52 +815,53 @@ to or removed from the design to meet a size. The frozen outline was sized
 from route-4's routed area and holds this design at 52.5% utilization by
 sign-off's count.
 
-The same table for rfix16-route-6 is listed below. Its plan column is the
+The same table for rfix16-route-7 is listed below. Its plan column is the
 plan of ``rfix``, whose detector estimate was made for two lanes.
 
 ..
-   Generated by python3 flow/size_by_unit.py build/flow16/results/ihp-sg13g2/rfix/base --database build/flow16/results/ihp-sg13g2/rfix/eco/6_final.odb --run rfix16-route-6
+   Generated by python3 flow/size_by_unit.py build/flow16/results/ihp-sg13g2/rfix/base --database build/flow16/results/ihp-sg13g2/rfix/eco/6_final.odb --run rfix16-route-7
 
-.. table:: Cells by unit, run rfix16-route-6
+.. table:: Cells by unit, run rfix16-route-7
 
    ===================  ======  =========  =======  ==========  =======  =====  ======  ==========
    Unit                 Plan    Synthesis  Buffers  Area (um2)  Routed   Ties   Repair  Area (um2)
    ===================  ======  =========  =======  ==========  =======  =====  ======  ==========
-   ``u_input_buffer``   900     1,290      83       23,880      1,771    353    213     32,002
-   ``u_window``         1,600   3,715      243      42,632      3,833    162    201     43,999
-   ``u_regfile``        5,200   13,757     1,355    212,923     15,894   1,516  1,977   231,980
-   ``u_butterfly``      5,500   9,509      740      124,659     10,192   858    567     138,900
-   ``u_fft_sequencer``  700     292        13       4,699       341      31     32      5,984
-   ``u_power``          1,800   3,909      141      44,462      4,155    189    199     47,755
-   ``u_tile_buffer``    600     703        43       12,098      1,612    580    374     21,820
-   ``u_detector``       3,800   7,875      528      94,112      10,472   633    2,496   128,398
-   ``u_cluster``        2,300   1,460      18       12,197      1,509    0      67      12,572
-   ``u_accumulator``    4,300   9,569      786      113,425     10,594   705    1,108   130,288
-   ``u_record_out``     800     1,947      116      33,737      2,577    389    361     42,363
-   ``u_config_ring``    500     416        20       8,392       469      31     43      10,415
-   top-level logic              29         1        445         870      2      841     7,916
-   clock tree           3,000                                   1,451                   54,920
-   antenna diodes                                               109                     593
+   ``u_input_buffer``   900     1,290      83       23,880      1,762    353    204     31,658
+   ``u_window``         1,600   3,715      243      42,632      3,831    162    199     43,959
+   ``u_regfile``        5,200   13,757     1,355    212,923     15,933   1,516  2,016   232,015
+   ``u_butterfly``      5,500   9,509      740      124,659     10,170   858    545     138,609
+   ``u_fft_sequencer``  700     295        13       4,679       338      31     26      5,864
+   ``u_power``          1,800   3,909      141      44,462      4,146    189    190     47,697
+   ``u_tile_buffer``    600     703        43       12,098      1,609    580    371     22,030
+   ``u_detector``       3,800   7,752      515      92,896      9,748    632    1,881   122,118
+   ``u_cluster``        2,300   1,460      18       12,197      1,495    0      53      12,485
+   ``u_accumulator``    4,300   9,221      766      111,840     10,239   702    1,084   128,318
+   ``u_record_out``     800     1,947      116      33,737      2,518    389    302     41,929
+   ``u_config_ring``    500     416        20       8,392       478      31     52      10,500
+   top-level logic              29         1        445         820      2      791     7,328
+   clock tree           3,000                                   1,435                   54,724
+   antenna diodes                                               96                      523
    tap cells                                                    0                       0
-   total, fill aside    31,000  54,471     4,087    727,660     65,849   5,449  8,479   909,905
-   fill                                                         106,670                 1,038,998
+   total, fill aside    31,000  54,003     4,054    724,840     64,618   5,445  7,714   899,757
+   fill                                                         109,565                 1,045,996
    SRAM macros          5       5                   277,674     5                       277,674
    ===================  ======  =========  =======  ==========  =======  =====  ======  ==========
 
 At two lanes, for which its estimate was made, the detector synthesized to
-7,875 cells, 2.1 times the plan. Against route-9, the second lane added
-5,438 routed cells to the detector (10,472 against 5,034) and 1,630 to the
-accumulator, and repair buffers rose
-from 5,138 to 8,479, 2,496 of them in the detector. The register file,
-butterfly and window synthesize to the same cell counts as in ``rfix`` and
-came out within 2% of route-9's routed counts. In all, ``rfix16`` has 65,849
-routed cells (fill aside) and 909,905 um2 of cells, 13% more cells and 10%
-more cell area than ``rfix``. The frozen outline holds route-6 at 52.8% of
-the core less the keep-out by the layout check's count, or 51.4% of the
-whole core by sign-off's. The accumulator change that followed route-6
-removes three flip-flops and 468 synthesized cells (run record rfix16
-register differences from RTL, Section 4), so the release run will come out
-slightly smaller.
+7,752 cells, 2.0 times the plan. Against route-9, the second lane added
+4,714 routed cells to the detector (9,748 against 5,034) and 1,275 to the
+accumulator, and repair buffers rose from 5,138 to 7,714, 1,881 of them in
+the detector. The register file, butterfly and window synthesize to the
+same cell counts as in ``rfix`` and came out within 1% of route-9's routed
+counts. In all, ``rfix16`` has 64,618 routed cells (fill aside) and
+899,757 um2 of cells, 11% more cells and 9% more cell area than ``rfix``.
+The frozen outline holds rfix16-route-7 at 52.3% of the core less the
+keep-out by the layout check's count, or 51.0% of the whole core by
+sign-off's. The accumulator change that followed rfix16-route-6 (run record
+rfix16 register differences from RTL, Section 4) is part of this run, whose
+netlist synthesized to 54,003 cells, 468 fewer than route-6's. It routed
+1,231 fewer cells than route-6 with 10,148 um2 less cell area, and 765 of
+those cells were repair buffers.
 
 7 Not run
 =========
@@ -843,11 +869,12 @@ slightly smaller.
 The following was not run for this report:
 
 - timing of the risks at the typical and fast corners and in the shift
-  mode, for which only sign-off's worst figures are quoted,
-- a congestion map of global routing around the SRAMs, beyond the one
-  report that global routing of rfix16-route-6 wrote at an iteration,
+  mode, for which only sign-off's worst figures and the fast-corner hold of
+  the SRAM inputs are quoted,
+- a congestion map of global routing around the SRAMs, which neither
+  route-9 nor rfix16-route-7 wrote,
 - the scripts on route-9's own build folder, since route-8's folder holds
   a database with the same figures,
 - the region density report on ``rfix``,
-- any run of ``rfix16`` with the accumulator change, whose figures will
-  replace those of rfix16-route-6.
+- the port paths of ``risk_paths.tcl`` with sign-off's reference pins,
+  whose figures are taken from sign-off instead.

@@ -34,7 +34,7 @@ below.
    ==========  ==================  ==================  =============  ===============  ========
    ``rfix``    1802.88 x 1202.04   240.48 x 241.92     one per 384    13 of 16         54.5 mW
                                                        cycles
-   ``rfix16``  1888.32 x 1258.74   252.00 x 253.26     one per 256    16 of 16         62.4 mW
+   ``rfix16``  1888.32 x 1258.74   252.00 x 253.26     one per 256    16 of 16         62.3 mW
                                                        cycles
    ==========  ==================  ==================  =============  ===============  ========
 
@@ -42,7 +42,8 @@ Power is sign-off's figure on the workload at the typical corner
 (Section 11). Where a section gives no figure for ``rfix16``, its text and
 figures hold for ``rfix`` alone.
 
-.. rfix16 sign-off run: to be filled
+Sign-off's verdict on ``rfix16`` in run rfix16-route-7 was SIGNOFF PASS,
+with 29 checks passed, none failed and five not applicable.
 
 The figures of ``rfix`` come from run route-9, the ``make signoff`` of the
 closure, unless another run is named. The views were built from the ECO
@@ -52,17 +53,14 @@ slack +0.079 ns at the slow corner and hold slack +0.034 ns at the fast
 corner in the functional mode, no slew, capacitance or fanout pin over its
 limit, and every port budget met.
 
-The figures of ``rfix16`` come from run rfix16-route-6, a ``make
-LEVEL=rfix16 signoff-level`` from a fresh clone of commit 95af0e0 at the
-frozen outline, and its views were built in that run. Route-6's RTL
-predates a change to the accumulator (run record rfix16 register
-differences from RTL, Section 4), and its sign-off verdict was SIGNOFF
-FAIL. Hold at the fast corner missed by 0.009 ns on two register file
-endpoints, DRC found two markers below pair A, and the ``rtl`` check found
-the accumulator differences that the change removes. Setup slack was
-+0.481 ns at the slow corner, and every port budget and electrical limit
-was met. The figures given here for ``rfix16`` will be replaced by those
-of its sign-off run.
+The figures of ``rfix16`` come from run rfix16-route-7, the ``rfix16``
+half of the release run of 1.1 (``make signoff LEVEL_CORES=7
+SIGNOFF_FLAGS=--record`` from a fresh clone of commit 4b87b9b in an empty
+build folder), at the frozen outline, and its views were built in that run.
+Sign-off's figures meet every limit of the specification: setup slack
++0.537 ns at the slow corner and hold slack +0.019 ns at the fast corner in
+both modes, no slew, capacitance or fanout pin over its limit, no DRC
+marker, LVS clean and every port budget met.
 
 1.1 Views
 ---------
@@ -157,9 +155,10 @@ by case analysis in both modes.
 Both levels place each interface by the same rule, in a range measured from
 the macros and the keep-out of the level's own outline (specification,
 Section 9.5), and the pin placer orders the pins within their range by the
-placed logic. The sample and record pins lie at the same heights in both
-levels, the record pins on the level's own east edge, while the south pins
-of ``rfix16`` lie 38 to 85 um further east than those of ``rfix``, and the
+placed logic. The sample pins lie at the same heights in both levels. The
+record pins lie on the level's own east edge, from 170.94 um up to
+400.26 um in ``rfix`` and up to 404.46 um in ``rfix16``. The south pins of
+``rfix16`` lie 38 to 85 um further east than those of ``rfix``, and the
 order of the bits differs. The top must be routed to the pins of the level
 that it places.
 
@@ -416,49 +415,49 @@ from the lower left corner of the outline.
    =================  =====  ======  =======  ======  =========  =====================
    Pin                Side   Layer   x (um)   y (um)  Direction  Clock
    =================  =====  ======  =======  ======  =========  =====================
-   s_axis_tuser[10]   west   Metal3  0.36     365.82  input      clk
-   s_axis_tuser[11]   west   Metal3  0.36     366.66  input      clk
-   s_axis_tuser[12]   west   Metal3  0.36     367.50  input      clk
+   s_axis_tuser[14]   west   Metal3  0.36     365.82  input      clk
+   s_axis_tuser[10]   west   Metal3  0.36     366.66  input      clk
+   s_axis_tuser[11]   west   Metal3  0.36     367.50  input      clk
    s_axis_tuser[2]    west   Metal3  0.36     368.34  input      clk
-   s_axis_tuser[13]   west   Metal3  0.36     369.18  input      clk
-   s_axis_tuser[14]   west   Metal3  0.36     370.02  input      clk
+   s_axis_tuser[12]   west   Metal3  0.36     369.18  input      clk
+   s_axis_tuser[13]   west   Metal3  0.36     370.02  input      clk
    s_axis_tuser[15]   west   Metal3  0.36     370.86  input      clk
    s_axis_tuser[1]    west   Metal3  0.36     371.70  input      clk
-   s_axis_tuser[0]    west   Metal3  0.36     372.54  input      clk
-   s_axis_tuser[3]    west   Metal3  0.36     373.38  input      clk
-   s_axis_tdata[24]   west   Metal3  0.36     374.22  input      clk
-   s_axis_tdata[3]    west   Metal3  0.36     375.06  input      clk
-   s_axis_tdata[21]   west   Metal3  0.36     375.90  input      clk
-   s_axis_tdata[4]    west   Metal3  0.36     376.74  input      clk
-   s_axis_tdata[16]   west   Metal3  0.36     377.58  input      clk
-   s_axis_tdata[30]   west   Metal3  0.36     378.42  input      clk
-   s_axis_tvalid      west   Metal3  0.36     379.26  input      clk
-   s_axis_tdata[14]   west   Metal3  0.36     380.10  input      clk
-   s_axis_tlast       west   Metal3  0.36     380.94  input      clk
-   s_axis_tdata[7]    west   Metal3  0.36     381.78  input      clk
-   s_axis_tdata[23]   west   Metal3  0.36     382.62  input      clk
-   s_axis_tdata[1]    west   Metal3  0.36     383.46  input      clk
-   s_axis_tdata[12]   west   Metal3  0.36     384.30  input      clk
-   s_axis_tdata[15]   west   Metal3  0.36     385.14  input      clk
-   s_axis_tready      west   Metal3  0.36     385.98  output     clk
-   s_axis_tdata[2]    west   Metal3  0.36     386.82  input      clk
-   s_axis_tdata[19]   west   Metal3  0.36     387.66  input      clk
-   s_axis_tdata[18]   west   Metal3  0.36     388.50  input      clk
-   s_axis_tdata[5]    west   Metal3  0.36     389.34  input      clk
-   s_axis_tdata[22]   west   Metal3  0.36     390.18  input      clk
-   s_axis_tdata[8]    west   Metal3  0.36     391.02  input      clk
-   s_axis_tdata[27]   west   Metal3  0.36     391.86  input      clk
-   s_axis_tdata[25]   west   Metal3  0.36     392.70  input      clk
-   s_axis_tdata[13]   west   Metal3  0.36     393.54  input      clk
-   s_axis_tdata[28]   west   Metal3  0.36     394.38  input      clk
-   s_axis_tdata[20]   west   Metal3  0.36     395.22  input      clk
-   s_axis_tdata[9]    west   Metal3  0.36     396.06  input      clk
-   s_axis_tdata[11]   west   Metal3  0.36     396.90  input      clk
-   s_axis_tdata[10]   west   Metal3  0.36     397.74  input      clk
-   s_axis_tdata[6]    west   Metal3  0.36     398.58  input      clk
-   s_axis_tdata[26]   west   Metal3  0.36     399.42  input      clk
-   s_axis_tdata[17]   west   Metal3  0.36     400.26  input      clk
-   s_axis_tdata[29]   west   Metal3  0.36     401.10  input      clk
+   s_axis_tuser[3]    west   Metal3  0.36     372.54  input      clk
+   s_axis_tuser[0]    west   Metal3  0.36     373.38  input      clk
+   s_axis_tdata[27]   west   Metal3  0.36     374.22  input      clk
+   s_axis_tdata[9]    west   Metal3  0.36     375.06  input      clk
+   s_axis_tdata[12]   west   Metal3  0.36     375.90  input      clk
+   s_axis_tdata[7]    west   Metal3  0.36     376.74  input      clk
+   s_axis_tdata[26]   west   Metal3  0.36     377.58  input      clk
+   s_axis_tdata[17]   west   Metal3  0.36     378.42  input      clk
+   s_axis_tlast       west   Metal3  0.36     379.26  input      clk
+   s_axis_tdata[30]   west   Metal3  0.36     380.10  input      clk
+   s_axis_tdata[2]    west   Metal3  0.36     380.94  input      clk
+   s_axis_tdata[4]    west   Metal3  0.36     381.78  input      clk
+   s_axis_tdata[22]   west   Metal3  0.36     382.62  input      clk
+   s_axis_tdata[15]   west   Metal3  0.36     383.46  input      clk
+   s_axis_tdata[13]   west   Metal3  0.36     384.30  input      clk
+   s_axis_tdata[16]   west   Metal3  0.36     385.14  input      clk
+   s_axis_tdata[18]   west   Metal3  0.36     385.98  input      clk
+   s_axis_tdata[8]    west   Metal3  0.36     386.82  input      clk
+   s_axis_tdata[20]   west   Metal3  0.36     387.66  input      clk
+   s_axis_tdata[6]    west   Metal3  0.36     388.50  input      clk
+   s_axis_tdata[10]   west   Metal3  0.36     389.34  input      clk
+   s_axis_tvalid      west   Metal3  0.36     390.18  input      clk
+   s_axis_tdata[24]   west   Metal3  0.36     391.02  input      clk
+   s_axis_tdata[11]   west   Metal3  0.36     391.86  input      clk
+   s_axis_tready      west   Metal3  0.36     392.70  output     clk
+   s_axis_tdata[19]   west   Metal3  0.36     393.54  input      clk
+   s_axis_tdata[3]    west   Metal3  0.36     394.38  input      clk
+   s_axis_tdata[5]    west   Metal3  0.36     395.22  input      clk
+   s_axis_tdata[21]   west   Metal3  0.36     396.06  input      clk
+   s_axis_tdata[25]   west   Metal3  0.36     396.90  input      clk
+   s_axis_tdata[29]   west   Metal3  0.36     397.74  input      clk
+   s_axis_tdata[23]   west   Metal3  0.36     398.58  input      clk
+   s_axis_tdata[14]   west   Metal3  0.36     399.42  input      clk
+   s_axis_tdata[28]   west   Metal3  0.36     400.26  input      clk
+   s_axis_tdata[1]    west   Metal3  0.36     401.10  input      clk
    s_axis_tdata[31]   west   Metal3  0.36     401.94  input      clk
    s_axis_tuser[4]    west   Metal3  0.36     402.78  input      clk
    s_axis_tuser[5]    west   Metal3  0.36     403.62  input      clk
@@ -493,136 +492,136 @@ from the lower left corner of the outline.
    ring_din           south  Metal2  773.28   0.36    input      ring_clk
    clk                south  Metal2  822.24   0.36    input      clock
    rst_n              south  Metal2  953.76   0.36    input      asynchronous
-   m_axis_tdata[11]   east   Metal3  1887.96  170.94  output     clk
-   m_axis_tdata[46]   east   Metal3  1887.96  171.78  output     clk
-   m_axis_tdata[1]    east   Metal3  1887.96  172.62  output     clk
-   m_axis_tdata[82]   east   Metal3  1887.96  173.46  output     clk
-   m_axis_tdata[24]   east   Metal3  1887.96  174.30  output     clk
-   m_axis_tdata[76]   east   Metal3  1887.96  175.14  output     clk
-   m_axis_tdata[71]   east   Metal3  1887.96  175.98  output     clk
-   m_axis_tdata[78]   east   Metal3  1887.96  176.82  output     clk
-   m_axis_tdata[14]   east   Metal3  1887.96  177.66  output     clk
-   m_axis_tdata[57]   east   Metal3  1887.96  178.50  output     clk
-   m_axis_tdata[60]   east   Metal3  1887.96  179.34  output     clk
-   m_axis_tdata[13]   east   Metal3  1887.96  180.18  output     clk
-   m_axis_tdata[8]    east   Metal3  1887.96  181.02  output     clk
-   m_axis_tdata[29]   east   Metal3  1887.96  181.86  output     clk
-   m_axis_tdata[40]   east   Metal3  1887.96  182.70  output     clk
-   m_axis_tdata[37]   east   Metal3  1887.96  183.54  output     clk
-   m_axis_tdata[2]    east   Metal3  1887.96  184.38  output     clk
-   m_axis_tdata[43]   east   Metal3  1887.96  185.22  output     clk
-   m_axis_tdata[49]   east   Metal3  1887.96  186.06  output     clk
-   m_axis_tdata[47]   east   Metal3  1887.96  186.90  output     clk
-   m_axis_tdata[23]   east   Metal3  1887.96  187.74  output     clk
-   m_axis_tdata[36]   east   Metal3  1887.96  188.58  output     clk
-   m_axis_tdata[58]   east   Metal3  1887.96  189.42  output     clk
-   m_axis_tdata[55]   east   Metal3  1887.96  190.26  output     clk
-   m_axis_tdata[10]   east   Metal3  1887.96  191.10  output     clk
-   m_axis_tdata[65]   east   Metal3  1887.96  191.94  output     clk
-   m_axis_tdata[5]    east   Metal3  1887.96  192.78  output     clk
-   m_axis_tdata[6]    east   Metal3  1887.96  193.62  output     clk
-   m_axis_tdata[31]   east   Metal3  1887.96  194.46  output     clk
-   m_axis_tdata[75]   east   Metal3  1887.96  195.30  output     clk
-   m_axis_tdata[25]   east   Metal3  1887.96  196.14  output     clk
-   m_axis_tdata[64]   east   Metal3  1887.96  196.98  output     clk
-   m_axis_tdata[80]   east   Metal3  1887.96  197.82  output     clk
-   m_axis_tdata[68]   east   Metal3  1887.96  198.66  output     clk
-   m_axis_tdata[83]   east   Metal3  1887.96  199.50  output     clk
-   m_axis_tdata[52]   east   Metal3  1887.96  200.34  output     clk
-   m_axis_tdata[89]   east   Metal3  1887.96  201.18  output     clk
-   m_axis_tdata[79]   east   Metal3  1887.96  202.02  output     clk
-   m_axis_tdata[95]   east   Metal3  1887.96  202.86  output     clk
-   m_axis_tdata[88]   east   Metal3  1887.96  203.70  output     clk
-   m_axis_tdata[42]   east   Metal3  1887.96  204.54  output     clk
-   m_axis_tdata[12]   east   Metal3  1887.96  205.38  output     clk
-   m_axis_tdata[92]   east   Metal3  1887.96  206.22  output     clk
-   m_axis_tdata[18]   east   Metal3  1887.96  207.06  output     clk
-   m_axis_tdata[22]   east   Metal3  1887.96  207.90  output     clk
-   m_axis_tdata[90]   east   Metal3  1887.96  208.74  output     clk
-   m_axis_tdata[74]   east   Metal3  1887.96  209.58  output     clk
-   m_axis_tdata[28]   east   Metal3  1887.96  210.42  output     clk
-   m_axis_tdata[30]   east   Metal3  1887.96  211.26  output     clk
-   m_axis_tdata[15]   east   Metal3  1887.96  212.10  output     clk
-   m_axis_tdata[87]   east   Metal3  1887.96  212.94  output     clk
-   m_axis_tdata[73]   east   Metal3  1887.96  213.78  output     clk
-   m_axis_tdata[9]    east   Metal3  1887.96  214.62  output     clk
-   m_axis_tdata[44]   east   Metal3  1887.96  215.46  output     clk
-   m_axis_tdata[48]   east   Metal3  1887.96  216.30  output     clk
-   m_axis_tdata[50]   east   Metal3  1887.96  217.14  output     clk
-   m_axis_tdata[53]   east   Metal3  1887.96  217.98  output     clk
-   m_axis_tdata[59]   east   Metal3  1887.96  218.82  output     clk
-   m_axis_tdata[7]    east   Metal3  1887.96  219.66  output     clk
-   m_axis_tdata[63]   east   Metal3  1887.96  220.50  output     clk
-   m_axis_tdata[69]   east   Metal3  1887.96  221.34  output     clk
-   m_axis_tdata[72]   east   Metal3  1887.96  222.18  output     clk
-   m_axis_tdata[77]   east   Metal3  1887.96  223.02  output     clk
-   m_axis_tdata[33]   east   Metal3  1887.96  223.86  output     clk
-   m_axis_tdata[81]   east   Metal3  1887.96  224.70  output     clk
-   m_axis_tdata[61]   east   Metal3  1887.96  225.54  output     clk
-   m_axis_tdata[84]   east   Metal3  1887.96  226.38  output     clk
+   m_axis_tdata[15]   east   Metal3  1887.96  170.94  output     clk
+   m_axis_tdata[42]   east   Metal3  1887.96  171.78  output     clk
+   m_axis_tdata[8]    east   Metal3  1887.96  172.62  output     clk
+   m_axis_tdata[16]   east   Metal3  1887.96  173.46  output     clk
+   m_axis_tdata[56]   east   Metal3  1887.96  174.30  output     clk
+   m_axis_tdata[69]   east   Metal3  1887.96  175.14  output     clk
+   m_axis_tdata[66]   east   Metal3  1887.96  175.98  output     clk
+   m_axis_tdata[9]    east   Metal3  1887.96  176.82  output     clk
+   m_axis_tdata[83]   east   Metal3  1887.96  177.66  output     clk
+   m_axis_tdata[28]   east   Metal3  1887.96  178.50  output     clk
+   m_axis_tdata[5]    east   Metal3  1887.96  179.34  output     clk
+   m_axis_tdata[71]   east   Metal3  1887.96  180.18  output     clk
+   m_axis_tdata[81]   east   Metal3  1887.96  181.02  output     clk
+   m_axis_tdata[13]   east   Metal3  1887.96  181.86  output     clk
+   m_axis_tdata[37]   east   Metal3  1887.96  182.70  output     clk
+   m_axis_tdata[26]   east   Metal3  1887.96  183.54  output     clk
+   m_axis_tdata[22]   east   Metal3  1887.96  184.38  output     clk
+   m_axis_tdata[49]   east   Metal3  1887.96  185.22  output     clk
+   m_axis_tdata[51]   east   Metal3  1887.96  186.06  output     clk
+   m_axis_tdata[1]    east   Metal3  1887.96  186.90  output     clk
+   m_axis_tdata[19]   east   Metal3  1887.96  187.74  output     clk
+   m_axis_tdata[12]   east   Metal3  1887.96  188.58  output     clk
+   m_axis_tdata[45]   east   Metal3  1887.96  189.42  output     clk
+   m_axis_tdata[7]    east   Metal3  1887.96  190.26  output     clk
+   m_axis_tdata[70]   east   Metal3  1887.96  191.10  output     clk
+   m_axis_tdata[47]   east   Metal3  1887.96  191.94  output     clk
+   m_axis_tdata[75]   east   Metal3  1887.96  192.78  output     clk
+   m_axis_tdata[31]   east   Metal3  1887.96  193.62  output     clk
+   m_axis_tdata[76]   east   Metal3  1887.96  194.46  output     clk
+   m_axis_tdata[40]   east   Metal3  1887.96  195.30  output     clk
+   m_axis_tdata[82]   east   Metal3  1887.96  196.14  output     clk
+   m_axis_tdata[84]   east   Metal3  1887.96  196.98  output     clk
+   m_axis_tdata[58]   east   Metal3  1887.96  197.82  output     clk
+   m_axis_tdata[90]   east   Metal3  1887.96  198.66  output     clk
+   m_axis_tdata[74]   east   Metal3  1887.96  199.50  output     clk
+   m_axis_tdata[11]   east   Metal3  1887.96  200.34  output     clk
+   m_axis_tdata[93]   east   Metal3  1887.96  201.18  output     clk
+   m_axis_tdata[50]   east   Metal3  1887.96  202.02  output     clk
+   m_axis_tdata[20]   east   Metal3  1887.96  202.86  output     clk
+   m_axis_tdata[24]   east   Metal3  1887.96  203.70  output     clk
+   m_axis_tdata[59]   east   Metal3  1887.96  204.54  output     clk
+   m_axis_tdata[29]   east   Metal3  1887.96  205.38  output     clk
+   m_axis_tdata[35]   east   Metal3  1887.96  206.22  output     clk
+   m_axis_tdata[27]   east   Metal3  1887.96  207.06  output     clk
+   m_axis_tdata[43]   east   Metal3  1887.96  207.90  output     clk
+   m_axis_tdata[46]   east   Metal3  1887.96  208.74  output     clk
+   m_axis_tdata[91]   east   Metal3  1887.96  209.58  output     clk
+   m_axis_tdata[52]   east   Metal3  1887.96  210.42  output     clk
+   m_axis_tdata[57]   east   Metal3  1887.96  211.26  output     clk
+   m_axis_tdata[86]   east   Metal3  1887.96  212.10  output     clk
+   m_axis_tdata[39]   east   Metal3  1887.96  212.94  output     clk
+   m_axis_tdata[6]    east   Metal3  1887.96  213.78  output     clk
+   m_axis_tdata[72]   east   Metal3  1887.96  214.62  output     clk
+   m_axis_tdata[77]   east   Metal3  1887.96  215.46  output     clk
+   m_axis_tdata[80]   east   Metal3  1887.96  216.30  output     clk
+   m_axis_tdata[61]   east   Metal3  1887.96  217.14  output     clk
+   m_axis_tdata[78]   east   Metal3  1887.96  217.98  output     clk
+   m_axis_tdata[89]   east   Metal3  1887.96  218.82  output     clk
+   m_axis_tdata[113]  east   Metal3  1887.96  219.66  output     clk
+   m_axis_tdata[95]   east   Metal3  1887.96  220.50  output     clk
+   m_axis_tdata[21]   east   Metal3  1887.96  221.34  output     clk
+   m_axis_tdata[14]   east   Metal3  1887.96  222.18  output     clk
+   m_axis_tdata[119]  east   Metal3  1887.96  223.02  output     clk
+   m_axis_tdata[23]   east   Metal3  1887.96  223.86  output     clk
+   m_axis_tdata[34]   east   Metal3  1887.96  224.70  output     clk
+   m_axis_tdata[55]   east   Metal3  1887.96  225.54  output     clk
+   m_axis_tdata[18]   east   Metal3  1887.96  226.38  output     clk
    m_axis_tdata[85]   east   Metal3  1887.96  227.22  output     clk
-   m_axis_tdata[112]  east   Metal3  1887.96  228.06  output     clk
-   m_axis_tdata[91]   east   Metal3  1887.96  228.90  output     clk
-   m_axis_tdata[94]   east   Metal3  1887.96  229.74  output     clk
-   m_axis_tdata[119]  east   Metal3  1887.96  230.58  output     clk
-   m_axis_tdata[16]   east   Metal3  1887.96  231.42  output     clk
-   m_axis_tdata[20]   east   Metal3  1887.96  232.26  output     clk
-   m_axis_tdata[17]   east   Metal3  1887.96  233.10  output     clk
-   m_axis_tdata[93]   east   Metal3  1887.96  233.94  output     clk
-   m_axis_tdata[32]   east   Metal3  1887.96  234.78  output     clk
-   m_axis_tdata[41]   east   Metal3  1887.96  235.62  output     clk
-   m_axis_tdata[45]   east   Metal3  1887.96  236.46  output     clk
-   m_axis_tdata[4]    east   Metal3  1887.96  237.30  output     clk
-   m_axis_tdata[56]   east   Metal3  1887.96  238.14  output     clk
-   m_axis_tdata[113]  east   Metal3  1887.96  238.98  output     clk
-   m_axis_tdata[117]  east   Metal3  1887.96  239.82  output     clk
-   m_axis_tdata[27]   east   Metal3  1887.96  240.66  output     clk
-   m_axis_tdata[67]   east   Metal3  1887.96  241.50  output     clk
-   m_axis_tdata[39]   east   Metal3  1887.96  242.34  output     clk
-   m_axis_tdata[51]   east   Metal3  1887.96  243.18  output     clk
-   m_axis_tdata[19]   east   Metal3  1887.96  244.02  output     clk
-   m_axis_tdata[62]   east   Metal3  1887.96  244.86  output     clk
-   m_axis_tdata[101]  east   Metal3  1887.96  245.70  output     clk
-   m_axis_tdata[0]    east   Metal3  1887.96  246.54  output     clk
-   m_axis_tdata[21]   east   Metal3  1887.96  254.10  output     clk
-   m_axis_tdata[35]   east   Metal3  1887.96  256.62  output     clk
-   m_axis_tdata[3]    east   Metal3  1887.96  261.66  output     clk
-   m_axis_tdata[99]   east   Metal3  1887.96  265.02  output     clk
-   m_axis_tdata[102]  east   Metal3  1887.96  266.70  output     clk
-   m_axis_tdata[54]   east   Metal3  1887.96  269.22  output     clk
-   m_axis_tdata[38]   east   Metal3  1887.96  273.42  output     clk
-   m_axis_tdata[118]  east   Metal3  1887.96  283.50  output     clk
-   m_axis_tdata[121]  east   Metal3  1887.96  284.34  output     clk
-   m_axis_tdata[66]   east   Metal3  1887.96  285.18  output     clk
-   m_axis_tdata[26]   east   Metal3  1887.96  291.06  output     clk
-   m_axis_tdata[125]  east   Metal3  1887.96  291.90  output     clk
-   m_axis_tdata[122]  east   Metal3  1887.96  292.74  output     clk
-   m_axis_tdata[86]   east   Metal3  1887.96  293.58  output     clk
-   m_axis_tdata[104]  east   Metal3  1887.96  299.46  output     clk
-   m_axis_tdata[97]   east   Metal3  1887.96  307.86  output     clk
-   m_axis_tdata[120]  east   Metal3  1887.96  314.58  output     clk
+   m_axis_tdata[44]   east   Metal3  1887.96  228.06  output     clk
+   m_axis_tdata[63]   east   Metal3  1887.96  228.90  output     clk
+   m_axis_tdata[79]   east   Metal3  1887.96  229.74  output     clk
+   m_axis_tdata[88]   east   Metal3  1887.96  230.58  output     clk
+   m_axis_tdata[117]  east   Metal3  1887.96  231.42  output     clk
+   m_axis_tdata[17]   east   Metal3  1887.96  232.26  output     clk
+   m_axis_tdata[38]   east   Metal3  1887.96  233.10  output     clk
+   m_axis_tdata[54]   east   Metal3  1887.96  233.94  output     clk
+   m_axis_tdata[67]   east   Metal3  1887.96  234.78  output     clk
+   m_axis_tdata[48]   east   Metal3  1887.96  235.62  output     clk
+   m_axis_tdata[30]   east   Metal3  1887.96  236.46  output     clk
+   m_axis_tdata[10]   east   Metal3  1887.96  237.30  output     clk
+   m_axis_tdata[97]   east   Metal3  1887.96  238.14  output     clk
+   m_axis_tdata[100]  east   Metal3  1887.96  238.98  output     clk
+   m_axis_tdata[87]   east   Metal3  1887.96  242.34  output     clk
+   m_axis_tdata[2]    east   Metal3  1887.96  243.18  output     clk
+   m_axis_tdata[62]   east   Metal3  1887.96  246.54  output     clk
+   m_axis_tdata[60]   east   Metal3  1887.96  253.26  output     clk
+   m_axis_tdata[98]   east   Metal3  1887.96  254.94  output     clk
+   m_axis_tdata[101]  east   Metal3  1887.96  255.78  output     clk
+   m_axis_tdata[25]   east   Metal3  1887.96  259.98  output     clk
+   m_axis_tdata[102]  east   Metal3  1887.96  262.50  output     clk
+   m_axis_tdata[32]   east   Metal3  1887.96  263.34  output     clk
+   m_axis_tdata[4]    east   Metal3  1887.96  268.38  output     clk
+   m_axis_tdata[122]  east   Metal3  1887.96  269.22  output     clk
+   m_axis_tdata[106]  east   Metal3  1887.96  271.74  output     clk
+   m_axis_tdata[3]    east   Metal3  1887.96  275.10  output     clk
+   m_axis_tdata[112]  east   Metal3  1887.96  275.94  output     clk
+   m_axis_tdata[96]   east   Metal3  1887.96  277.62  output     clk
+   m_axis_tdata[121]  east   Metal3  1887.96  278.46  output     clk
+   m_axis_tdata[125]  east   Metal3  1887.96  279.30  output     clk
+   m_axis_tdata[118]  east   Metal3  1887.96  286.86  output     clk
+   m_axis_tdata[68]   east   Metal3  1887.96  287.70  output     clk
+   m_axis_tdata[36]   east   Metal3  1887.96  291.06  output     clk
+   m_axis_tdata[0]    east   Metal3  1887.96  291.90  output     clk
+   m_axis_tdata[103]  east   Metal3  1887.96  305.34  output     clk
+   m_axis_tdata[73]   east   Metal3  1887.96  307.02  output     clk
    m_axis_tdata[115]  east   Metal3  1887.96  320.46  output     clk
-   m_axis_tdata[96]   east   Metal3  1887.96  322.14  output     clk
-   m_axis_tdata[116]  east   Metal3  1887.96  322.98  output     clk
-   m_axis_tdata[114]  east   Metal3  1887.96  331.38  output     clk
-   m_axis_tdata[126]  east   Metal3  1887.96  349.86  output     clk
-   m_axis_tdata[103]  east   Metal3  1887.96  350.70  output     clk
-   m_axis_tdata[34]   east   Metal3  1887.96  355.74  output     clk
-   m_axis_tdata[70]   east   Metal3  1887.96  366.66  output     clk
-   m_axis_tdata[100]  east   Metal3  1887.96  369.18  output     clk
-   m_axis_tdata[106]  east   Metal3  1887.96  375.06  output     clk
-   m_axis_tvalid      east   Metal3  1887.96  379.26  output     clk
-   m_axis_tdata[109]  east   Metal3  1887.96  384.30  output     clk
-   m_axis_tready      east   Metal3  1887.96  385.98  input      clk
-   m_axis_tdata[98]   east   Metal3  1887.96  386.82  output     clk
-   m_axis_tdata[105]  east   Metal3  1887.96  387.66  output     clk
-   m_axis_tdata[108]  east   Metal3  1887.96  388.50  output     clk
-   m_axis_tdata[127]  east   Metal3  1887.96  391.02  output     clk
-   m_axis_tdata[107]  east   Metal3  1887.96  393.54  output     clk
-   m_axis_tdata[124]  east   Metal3  1887.96  396.90  output     clk
-   m_axis_tdata[110]  east   Metal3  1887.96  397.74  output     clk
-   m_axis_tdata[111]  east   Metal3  1887.96  399.42  output     clk
-   m_axis_tdata[123]  east   Metal3  1887.96  400.26  output     clk
+   m_axis_tdata[116]  east   Metal3  1887.96  323.82  output     clk
+   m_axis_tdata[33]   east   Metal3  1887.96  328.86  output     clk
+   m_axis_tdata[94]   east   Metal3  1887.96  333.06  output     clk
+   m_axis_tdata[99]   east   Metal3  1887.96  333.90  output     clk
+   m_axis_tdata[114]  east   Metal3  1887.96  338.94  output     clk
+   m_axis_tdata[64]   east   Metal3  1887.96  350.70  output     clk
+   m_axis_tdata[92]   east   Metal3  1887.96  353.22  output     clk
+   m_axis_tdata[120]  east   Metal3  1887.96  358.26  output     clk
+   m_axis_tdata[53]   east   Metal3  1887.96  362.46  output     clk
+   m_axis_tdata[65]   east   Metal3  1887.96  363.30  output     clk
+   m_axis_tdata[105]  east   Metal3  1887.96  375.90  output     clk
+   m_axis_tdata[104]  east   Metal3  1887.96  383.46  output     clk
+   m_axis_tdata[126]  east   Metal3  1887.96  384.30  output     clk
+   m_axis_tvalid      east   Metal3  1887.96  386.82  output     clk
+   m_axis_tready      east   Metal3  1887.96  389.34  input      clk
+   m_axis_tdata[108]  east   Metal3  1887.96  390.18  output     clk
+   m_axis_tdata[109]  east   Metal3  1887.96  392.70  output     clk
+   m_axis_tdata[41]   east   Metal3  1887.96  393.54  output     clk
+   m_axis_tdata[107]  east   Metal3  1887.96  394.38  output     clk
+   m_axis_tdata[111]  east   Metal3  1887.96  396.90  output     clk
+   m_axis_tdata[127]  east   Metal3  1887.96  398.58  output     clk
+   m_axis_tdata[110]  east   Metal3  1887.96  402.78  output     clk
+   m_axis_tdata[124]  east   Metal3  1887.96  403.62  output     clk
+   m_axis_tdata[123]  east   Metal3  1887.96  404.46  output     clk
    =================  =====  ======  =======  ======  =========  =====================
 
 The supply straps run from the south edge to the north edge, except
@@ -680,10 +679,13 @@ Sign-off measured a skew of 0.464 ns on ``clk`` at the slow corner, against
 sinks into one array, and the tree was not tuned again on that placement.
 The detector's registers are the earliest sinks and the tile buffer's
 registers beside the keep-out the latest. The skew at the port registers of
-``clk`` is 0.134 ns. In rfix16-route-6 sign-off measured a skew of 0.541 ns
-on ``clk`` at the slow corner, 0.128 ns at the port registers and a mean
-arrival of 1.818 ns at the registers. The insertion delays of ``rfix16``'s
-views were not tabulated.
+``clk`` is 0.134 ns. In rfix16-route-7 sign-off measured a skew of 0.332 ns
+on ``clk`` at the slow corner, 0.071 ns at the port registers and a mean
+arrival of 1.542 ns at the registers, against 0.541, 0.128 and 1.818 ns in
+rfix16-route-6. The tree of rfix16-route-7 was balanced on a clock wire
+estimate fitted to the routed extraction of rfix16-route-5 (run record
+rfix16 clock tree, Section 2). The insertion delays of ``rfix16``'s views
+were not tabulated.
 
 The port budgets count from the mean clock arrival at the block's registers,
 so the top's tree must allow for this latency at the registers that talk to
@@ -865,13 +867,13 @@ leaves out the drop along the straps that the top's feed causes.
 .. table:: Static IR drop of the block
 
    ======  ====================  ====================
-   Rail    ``rfix``, route-9     ``rfix16``, route-6
+   Rail    ``rfix``, route-9     ``rfix16``, route-7
    ======  ====================  ====================
-   VDD     0.048%, 0.580 mV      0.055%, 0.658 mV
-   VSS     0.045%, 0.535 mV      0.044%, 0.523 mV
+   VDD     0.048%, 0.580 mV      0.056%, 0.668 mV
+   VSS     0.045%, 0.535 mV      0.066%, 0.787 mV
    ======  ====================  ====================
 
-The top therefore has at least 2.94% of the supply on each rail for its own
+The top therefore has at least 2.93% of the supply on each rail for its own
 grid, bumps or pads and the block's straps, whichever level it places.
 
 The power on the workload (the sustained run of the top-level testbench, in
@@ -882,17 +884,17 @@ measured.
 .. table:: Power on the workload, typical corner, func
 
    ==============================  ====================  ====================
-   Part                            ``rfix``, route-9     ``rfix16``, route-6
+   Part                            ``rfix``, route-9     ``rfix16``, route-7
    ==============================  ====================  ====================
-   Internal                        39.67 mW              45.85 mW
-   Switching                       14.84 mW              16.52 mW
+   Internal                        39.67 mW              45.67 mW
+   Switching                       14.84 mW              16.58 mW
    Leakage                         0.012 mW              0.013 mW
-   Total                           54.52 mW              62.39 mW
+   Total                           54.52 mW              62.26 mW
    ==============================  ====================  ====================
 
 The workload is the same test of the testbench at both levels. ``rfix16``
 sends a record every 256 cycles and finishes it in 112,966 ns against
-164,666 ns for ``rfix``, spending 7,048 nJ on it against 8,978 nJ.
+164,666 ns for ``rfix``, spending 7,033 nJ on it against 8,978 nJ.
 
 12 Density fill
 ===============
@@ -951,12 +953,12 @@ the chip's test controller in normal use.
 ``scan_en`` is timed in the shift mode against both shift clocks with the
 22 ns budget of Section 7, and the functional mode holds it low by case
 analysis. Sign-off's worst shift setup path, from ``scan_en`` to a register
-file entry, has 21.35 ns of slack at the slow corner (20.67 ns in
-rfix16-route-6, into a detector register).
+file entry, has 21.35 ns of slack at the slow corner (20.42 ns in
+rfix16-route-7, into the first flop of the ring reset synchronizer).
 
 The shift simulation of route-9's final netlist passed through every chain
-(4,937 scan flops, no bit in error), and so did that of rfix16-route-6
-(5,287 scan flops). The chain order is held only in the netlist, no scan
+(4,937 scan flops, no bit in error), and so did that of rfix16-route-7
+(5,284 scan flops). The chain order is held only in the netlist, no scan
 definition file is written, and no test patterns have been generated.
 
 14 SRAMs
@@ -991,16 +993,16 @@ and 128 samples per dwell that carries about 39 MS/s, so 13 of the 16
 channels (3 MS/s each) fit.
 
 With ``LANES = 2`` (level ``rfix16``) the passes take 192 cycles, and the
-workload run of rfix16-route-6 measures 256.00 cycles per record, the
+workload run of rfix16-route-7 measures 256.00 cycles per record, the
 specification's two-lane figure, so all 16 channels fit with a record every
 256 cycles against the 320 that they need. The level has its own outline,
-since its 54,471 synthesized cells in route-6 and their repair do not fit
-``rfix``'s at 53%.
+since its 54,003 synthesized cells in rfix16-route-7 and their repair do
+not fit ``rfix``'s at 53%.
 
 16 What was checked
 ===================
 
-``make views-check`` passed on route-9's views, and on rfix16-route-6's
+``make views-check`` passed on route-9's views, and on rfix16-route-7's
 views in that run's own checks. It reads every view back and compares it
 with the RTL ports: each pin in the abstract on its side and layer, every
 port in both Liberty models with setup, hold or clock-to-output arcs against
