@@ -20,24 +20,33 @@ keep-out, and the median networks. For each, the design against it, the
 figures of both levels and what stays open are given, and the size by unit
 is compared with the plan.
 
-Every figure of ``rfix`` belongs to run route-9, the ``make signoff`` from a
-fresh clone in an empty build folder, unless a figure names route-7, the
-last run before the closure. Route-9 reproduced route-8's database figure
-for figure, so the project's scripts below were run on route-8's build
-folder (``build/flow5``) and sign-off's figures are those of its run on the
-same database (``build/signoff/flow5``). The database is the ECO variant,
-which sign-off reads. In route-8 the ECO stage tried one round, gained
-nothing and kept the routed database. Timing is at the slow corner (1.08 V,
-125 C) in the functional mode on the extraction made as sign-off makes it
-(``*C_UNIT 1.12 PF``), with 5% derates and 0.25 ns setup uncertainty, unless
-a figure says otherwise.
+Every figure of ``rfix`` belongs to run route-11, the ``rfix`` half of the
+release run of 1.1 described below, unless a figure names route-7, the last
+run before the closure, or route-9. Release 1.0 gave the figures of
+route-9, and route-11 rebuilt ``rfix`` for release 1.1 after the accumulator
+change for two lanes (run record rfix16 register differences from RTL,
+Section 4), with its synthesized netlist proved equivalent to release 1.0's
+by ``make rfix-unchanged``. That netlist is structurally different (50,049
+synthesized cells against 49,951), so placement and routing moved and every
+layout figure of ``rfix`` below is new. The project's scripts were run on
+the release run's own build folder (``build/flow``), read only, and
+sign-off's figures are those of the same run (``build/signoff/rfix``). The
+database is the ECO variant, which sign-off reads. The ECO stage tried one
+round, which added 13 cells and left setup at +0.396 ns against +0.404 ns
+before it, so the round gained nothing and the routed database was kept.
+Timing is at the slow corner (1.08 V, 125 C) in the functional mode on the
+extraction made as sign-off makes it (``*C_UNIT 1.12 PF``), with 5% derates
+and 0.25 ns setup uncertainty, unless a figure says otherwise.
 
-Sign-off's figures of route-9 meet every limit of the specification: setup
-+0.079 ns and hold +0.034 ns (fast corner), no slew, capacitance or fanout
-pin over its limit, no DRC marker, LVS clean and 384 cycles per record.
-Route-7 had missed setup by 0.604 ns on 19 endpoints, with 16 slew and 7
-capacitance pins over. The changes between the two runs are described in the
-run record Closure runs of the block, Section 1.
+Sign-off's verdict on route-11 was SIGNOFF PASS with 29 checks passed and
+none failed. Setup had +0.404 ns at the slow corner and hold +0.0096 ns at
+the fast corner in both modes. No slew, capacitance or fanout pin was over
+its limit, DRC found no marker, LVS was clean, the ``rtl`` check found no
+difference and the workload ran at 384 cycles per record. In route-9 setup
+had +0.079 ns and hold +0.034 ns. Route-7 had missed setup by 0.604 ns on 19
+endpoints, with 16 slew and 7 capacitance pins over. The changes between
+route-7 and route-9 are described in the run record Closure runs of the
+block, Section 1.
 
 Every figure of ``rfix16`` belongs to run rfix16-route-7, the ``rfix16``
 half of the release run of 1.1, a ``make signoff LEVEL_CORES=7
@@ -71,30 +80,36 @@ same files under ``build/flow16`` and ``build/signoff/rfix16``.
    ================================================  ==================================================================
    Source                                            Content
    ================================================  ==================================================================
-   ``build/signoff/flow5/report.json``               sign-off's checks, slack at every corner, electrical checks
-   ``build/signoff/flow5/timing/func/*/``            sign-off's timing reports (``setup.rpt``, ``hold.rpt``)
+   ``build/signoff/rfix/report.json``                sign-off's checks, slack at every corner, electrical checks
+   ``build/signoff/rfix/timing/func/*/``             sign-off's timing reports (``setup.rpt``, ``hold.rpt``)
    ``flow/regfile_report.tcl``                       register file box, read and write slack, masters
    ``flow/risk_paths.tcl``                           slack through each risk, unit placement, register file masters
    ``flow/size_by_unit.py``                          cells and area by unit at synthesis and after routing
    ``tb/nostall/run.sh``                             FFT no-stall simulation on the RTL and both netlists
-   ``build/flow5/logs/.../base/5_1_grt.log``         global routing resources, congestion and overflow
+   ``build/flow/logs/.../base/5_1_grt.log``          global routing resources, congestion and overflow
    ``flow/region_report.tcl``                        cell density of the placement regions (``make region-report``)
-   ``build/flow16/floorplan/floorplan.json``         floorplan record of ``rfix16``: macros, keep-out, regions
+   ``build/flow/floorplan/floorplan.json``           floorplan record: macros, keep-out, regions
    ================================================  ==================================================================
 
-The scripts were run as follows, in 25 s, 25 s and 4 s on one thread.
+The scripts were run on ``rfix``'s build folder as follows, in 21 s, 20 s,
+3 s and 2 s on one thread. ``RFIX_DATA_TRANSITION`` stays unset, as in
+``rfix``'s sign-off modes.
 
 .. code-block:: text
 
-   ECO=build/flow5/results/ihp-sg13g2/rfix/eco
+   export RFIX_LANES=1 RFIX_DESIGN=design.json
+   ECO=build/flow/results/ihp-sg13g2/rfix/eco
    REGFILE_ODB=$ECO/6_final.odb REGFILE_SPEF=$ECO/6_final_slow.spef \
      openroad -exit -no_init -threads 1 flow/regfile_report.tcl
 
    RISK_ODB=$ECO/6_final.odb RISK_SPEF=$ECO/6_final_slow.spef \
      openroad -exit -no_init -threads 1 flow/risk_paths.tcl
 
-   python3 flow/size_by_unit.py build/flow5/results/ihp-sg13g2/rfix/base \
-     --database $ECO/6_final.odb --run route-9
+   python3 flow/size_by_unit.py build/flow/results/ihp-sg13g2/rfix/base \
+     --database $ECO/6_final.odb --run route-11
+
+   REGION_ODB=$ECO/6_final.odb REGION_FLOORPLAN=build/flow/floorplan/floorplan.json \
+     openroad -exit -no_init -threads 1 flow/region_report.tcl
 
 The scripts were run on ``rfix16``'s build folder as follows, in 23 s,
 23 s, 4 s and 3 s on one thread, with the level's settings in the
@@ -120,7 +135,7 @@ runs.
 ``risk_paths.tcl`` reads the routed database, the slow-corner Liberty of the
 cells and SRAMs, ``flow/rfix_func.sdc`` and the slow-corner SPEF, and
 reproduces sign-off's worst setup path of ``rfix`` with the same start and
-end points (+0.079 ns in route-9). It stops with ``RISK FAIL`` when an input
+end points (+0.404 ns in route-11). It stops with ``RISK FAIL`` when an input
 is missing or a path it asks for is not timed. The port budgets of its
 session count from the ideal clock edge, where sign-off's count from the
 clock pin of a register at the mean arrival (``-reference_pin``), so its
@@ -158,7 +173,7 @@ built for short paths and placed as an array against the butterfly:
   placement as an array whose 32 entries are columns and whose 36 bits are
   rows, with the operand registers at the west end, the drain register at
   the east end and each read gate above its flop (run record Register file
-  placement, Section 2). In route-9 the array spans 510.24, 430.92 to
+  placement, Section 2). In route-11 the array spans 510.24, 430.92 to
   1081.44, 1009.26 um, east of the butterfly. ``rfix16`` has the same
   register file and plan, and its region lies at the same place on its
   outline.
@@ -174,70 +189,70 @@ with the slow-corner extraction:
 
 .. code-block:: text
 
-   REGFILE register box 499.20 430.92 1100.16 1009.26 um, 601.0 x 578.3 um
-   REGFILE cell area 232472 um2, 0.669 of the register box
-   REGFILE masters of all 15856 cells are sg13g2 standard cells, none a latch (sg13g2_dlh*, sg13g2_dll*), macro or memory
+   REGFILE register box 505.92 430.92 1100.16 1005.48 um, 594.2 x 574.6 um
+   REGFILE cell area 231472 um2, 0.678 of the register box
+   REGFILE masters of all 15785 cells are sg13g2 standard cells, none a latch (sg13g2_dlh*, sg13g2_dll*), macro or memory
    REGFILE parasitics 6_final_slow.spef, *C_UNIT 1.12 PF
-   REGFILE read slack 1.795 ns, u_regfile.read1_select_q[16]$_DFF_PN0_/Q to u_regfile.read1_data[29]$_DFF_P_/D
-   REGFILE write slack 0.807 ns, u_window.g_component[1].sum_q[15]$_DFF_P_/Q to u_regfile.g_entry[4].value[28]$_DFF_P_/D
+   REGFILE read slack 1.833 ns, u_regfile.read1_select_q[16]$_DFF_PN0_/Q to u_regfile.read1_data[32]$_DFF_P_/D
+   REGFILE write slack 0.960 ns, u_window.g_component[1].sum_q[5]$_DFF_P_/Q to u_regfile.g_entry[13].value[27]$_DFF_P_/D
    REGFILE PASS
 
-The figures of route-7 and route-9 of ``rfix`` and of rfix16-route-7 are
+The figures of route-7 and route-11 of ``rfix`` and of rfix16-route-7 are
 compared below. The box is taken over the flop outlines, the centre over
 cell origins, and the middle 90% leaves out the farthest 5% of the cells on
 each side in each direction. Slack is from ``risk_paths.tcl`` on sign-off's
 kind of extraction in every run.
 
-.. table:: Register file, runs route-7, route-9 and rfix16-route-7
+.. table:: Register file, runs route-7, route-11 and rfix16-route-7
 
    ================================================  ===========================================  ===========================================  ===========================================
-   Figure                                            route-7                                      route-9                                      rfix16-route-7
+   Figure                                            route-7                                      route-11                                     rfix16-route-7
    ================================================  ===========================================  ===========================================  ===========================================
-   Routed cells, ties and repair included            15,426                                       15,856                                       15,933
-   Box of the flops (um)                             10.08, 408.24 to 1044.48, 979.02             499.20, 430.92 to 1100.16, 1009.26           392.64, 453.60 to 985.44, 1035.72
-   Size of the box (um)                              1034.4 x 570.8                               601.0 x 578.3                                592.8 x 582.1
-   Middle 90% of all cells (um)                      134, 416 to 1023, 854                        530, 442 to 1065, 987                        430, 461 to 930, 1021
-   Centre of the register file (um)                  640, 647                                     794, 715                                     678, 740
-   Centre of the butterfly (um)                      339, 989                                     297, 904                                     279, 992
-   Read slack, R0 and R1, select to operand          +0.571 ns                                    +1.795 ns                                    +4.181 ns
-   Read slack, entry to operand                      +4.728 ns                                    +4.809 ns                                    +5.345 ns
-   Drain slack, R2                                   +1.424 ns                                    +2.170 ns                                    +3.427 ns
-   Write slack, worst                                -0.604 ns, from ``select2_q``                +0.807 ns, from the window (W2)              +1.752 ns, from the window (W2)
+   Routed cells, ties and repair included            15,426                                       15,785                                       15,933
+   Box of the flops (um)                             10.08, 408.24 to 1044.48, 979.02             505.92, 430.92 to 1100.16, 1005.48           392.64, 453.60 to 985.44, 1035.72
+   Size of the box (um)                              1034.4 x 570.8                               594.2 x 574.6                                592.8 x 582.1
+   Middle 90% of all cells (um)                      134, 416 to 1023, 854                        535, 442 to 1065, 987                        430, 461 to 930, 1021
+   Centre of the register file (um)                  640, 647                                     795, 714                                     678, 740
+   Centre of the butterfly (um)                      339, 989                                     294, 901                                     279, 992
+   Read slack, R0 and R1, select to operand          +0.571 ns                                    +1.833 ns                                    +4.181 ns
+   Read slack, entry to operand                      +4.728 ns                                    +4.816 ns                                    +5.345 ns
+   Drain slack, R2                                   +1.424 ns                                    +2.082 ns                                    +3.427 ns
+   Write slack, worst                                -0.604 ns, from ``select2_q``                +0.960 ns, from the window (W2)              +1.752 ns, from the window (W2)
    Write endpoints failing                           11                                           0                                            0
-   Write select to entry                             -0.604 ns                                    +4.549 ns                                    +5.578 ns
-   Write data, W0 and W1 from the butterfly          +1.832 ns                                    +2.233 ns                                    +4.400 ns
-   Write data, W2 from the window                    +0.029 ns                                    +0.807 ns                                    +1.752 ns
-   Write decode to selects                           +5.090 ns                                    +2.540 ns                                    +3.348 ns
-   Entry clock gate enable                           +5.988 ns                                    +6.610 ns                                    +6.864 ns
+   Write select to entry                             -0.604 ns                                    +4.277 ns                                    +5.578 ns
+   Write data, W0 and W1 from the butterfly          +1.832 ns                                    +2.895 ns                                    +4.400 ns
+   Write data, W2 from the window                    +0.029 ns                                    +0.960 ns                                    +1.752 ns
+   Write decode to selects                           +5.090 ns                                    +3.157 ns                                    +3.348 ns
+   Entry clock gate enable                           +5.988 ns                                    +6.600 ns                                    +6.864 ns
    Flops                                             1,452                                        1,644                                        1,644
    Clock gates                                       32                                           32                                           32
    AND-OR gates                                      10,598                                       10,598                                       10,598
-   Buffers and inverters                             2,031                                        2,066                                        2,143
+   Buffers and inverters                             2,031                                        1,995                                        2,143
    Tie cells                                         1,324                                        1,516                                        1,516
    ================================================  ===========================================  ===========================================  ===========================================
 
 The 192 added flops are the write select copies. Their worst path has
-4.549 ns left, so the write selects no longer limit the register file. The
+4.277 ns left, so the write selects no longer limit the register file. The
 worst write path is now the window's W2 data, whose rounding output reaches
 all 32 entries of a bit through one inverter and two buffers:
 
 .. code-block:: text
 
-     1    0.081    0.665    5.470 v u_window._3696_/Y (sg13g2_xnor2_1)
-     8    0.181    0.843    6.313 ^ u_regfile._15824_/Y (sg13g2_inv_2)
-     7    0.224    0.862    7.175 ^ u_regfile/place12354/X (sg13g2_buf_2)
-     5    0.200    1.172    8.346 ^ u_regfile/place12352/X (sg13g2_buf_1)
-     1    0.004    0.472    8.819 v u_regfile._17565_/Y (sg13g2_a22oi_1)
-                            0.807   slack (MET)
+     1    0.041    0.566    5.344 v u_window._3726_/Y (sg13g2_xnor2_1)
+     6    0.207    0.696    6.040 ^ u_regfile._15831_/Y (sg13g2_inv_2)
+     6    0.215    1.317    7.356 ^ u_regfile/place12503/X (sg13g2_buf_1)
+     7    0.212    0.891    8.247 ^ u_regfile/place12502/X (sg13g2_buf_2)
+     1    0.005    0.416    8.663 v u_regfile._16145_/Y (sg13g2_a22oi_1)
+                            0.960   slack (MET)
 
 The worst read path starts at ``read1_select_q[16]``, which reaches its 36
 read gates through three ``buf_1`` cells, each on about 0.2 pF, and then
 passes six levels of the AND-OR tree.
 
 In rfix16-route-7 the register file report gave the lines below. The
-array is as dense as in route-9 (0.672 of the flop box against 0.669). The
-worst write path has 1.752 ns left, 0.945 ns more than in route-9, and the
-worst read path 4.181 ns, 2.386 ns more. The worst write path is again the
+array is about as dense as in route-11 (0.672 of the flop box against
+0.678). The worst write path has 1.752 ns left, 0.792 ns more than in
+route-11, and the worst read path 4.181 ns, 2.348 ns more. The worst write path is again the
 window's W2 data, into ``g_entry[8].value[30]``.
 
 .. code-block:: text
@@ -253,10 +268,11 @@ The masters were checked in the routed database by name twice.
 ``regfile_report.tcl`` refuses any ``u_regfile`` cell that is not an
 ``sg13g2`` standard cell or that is a latch, a macro or a memory, and
 ``risk_paths.tcl`` also refuses tristate cells (``sg13g2_einv*``,
-``sg13g2_ebuf*``). Neither refused an instance in route-9. The damaged
+``sg13g2_ebuf*``). Neither refused an instance in route-11. The damaged
 case of ``tests/cases/regfile`` adds one ``sg13g2_dlhq_1`` under
-``u_regfile`` to a copy of route-9's database, and both scripts stopped on
-it:
+``u_regfile`` to a copy of route-11's database (the copy that ``make
+regfile-report-damaged`` writes in the run's own checks, read again by
+``risk_paths.tcl``), and both scripts stopped on it:
 
 .. code-block:: text
 
@@ -271,13 +287,14 @@ Neither script refused an instance of rfix16-route-7's own database.
 2.3 Open
 --------
 
-The register file has 0.807 ns left on writes and 1.795 ns on reads. The
-block's worst path (+0.079 ns) ends at a read address register and is
+The register file has 0.960 ns left on writes and 1.833 ns on reads. The
+block's worst path (+0.404 ns) ends at a read address register and is
 listed with the FFT pipeline in Section 3.2. The array raised the cell
-density around the register file (0.669 of its flop box against 0.366 in
-route-7), and the clock tree was not tuned again for it, so the clock skew
-at the slow corner rose from 0.380 to 0.464 ns (run record Closure runs of
-the block, Section 3). Timing passes with it.
+density around the register file (0.678 of its flop box against 0.366 in
+route-7), and the clock tree was not tuned again for it. Sign-off measured
+a clock skew of 0.396 ns at the slow corner in route-11, against 0.464 ns
+in route-9 and 0.380 ns in route-7 (run record Closure runs of the block,
+Section 3). Timing passes with it.
 
 In rfix16-route-7 the register file has 1.752 ns left on writes and
 4.181 ns on reads, and its hold at the fast corner is met in both modes.
@@ -319,10 +336,10 @@ tree level (``g_component[c].g_level[4].g_reduce.g_adder[g].x``, ``y`` and
 -----------
 
 The FFT no-stall simulation (``tb/nostall/run.sh``) ran 48 dwells of the
-workload case on the RTL and on route-9's synthesized and final netlists.
-Its figures are listed below.
+workload case on the RTL and on route-11's synthesized and final netlists
+in that run's own checks. Its figures are listed below.
 
-.. table:: No-stall simulation, run route-9
+.. table:: No-stall simulation, run route-11
 
    ==============================================  ========  ===========  ========  ==========
    Figure                                          RTL       Synthesized  Final     Required
@@ -332,7 +349,7 @@ Its figures are listed below.
    Read to write-back, butterfly (cycles)          6         6            6         at most 6
    Read to write-back, sample load (cycles)        3         3            3         3
    Records checked against the model               48 of 48  48 of 48     48 of 48  all
-   Simulation time                                 19 s      153 s        216 s
+   Simulation time                                 18 s      117 s        163 s
    ==============================================  ========  ===========  ========  ==========
 
 The netlist runs watch the second result stage under the names that
@@ -362,40 +379,47 @@ The damaged sequencer counted 866 wait cycles at two lanes and ended in
 
 The slack of each stage of the FFT pipeline is listed below.
 
-.. table:: FFT pipeline slack, runs route-7, route-9 and rfix16-route-7
+.. table:: FFT pipeline slack, runs route-7, route-11 and rfix16-route-7
 
    ==============================================  ===========  ===========  ==================================================  ==============
-   Stage                                           route-7      route-9      Worst endpoint in route-9                           rfix16-route-7
+   Stage                                           route-7      route-11     Worst endpoint in route-11                          rfix16-route-7
    ==============================================  ===========  ===========  ==================================================  ==============
-   Sequencer to read address registers             +1.765 ns    +0.079 ns    ``u_regfile.read2_select_q[14]``                    +0.901 ns
-   Read select to operand register                 +0.571 ns    +1.795 ns    ``u_regfile.read1_data[29]``                        +4.181 ns
-   Operand to product tree (``split_q``)           +0.572 ns    +1.639 ns    ``u_butterfly.g_component[1]...g_adder[0].z[18]``   +2.651 ns
-   Twiddle code to product tree (``split_q``)      -0.192 ns    +0.777 ns    ``u_butterfly.g_component[1]...g_adder[0].z[13]``   +2.912 ns
-   Carry-save rows                                 +3.908 ns    +4.915 ns    ``u_butterfly.product_sum_q``                       +5.033 ns
-   Result registers                                +0.787 ns    +3.759 ns    ``u_butterfly.result_top_q``                        +3.819 ns
-   Results to entries (W0, W1)                     +1.832 ns    +2.233 ns    ``u_regfile.g_entry[6].value[26]``                  +4.400 ns
-   Window to entries (W2)                          +0.029 ns    +0.807 ns    ``u_regfile.g_entry[4].value[28]``                  +1.752 ns
+   Sequencer to read address registers             +1.765 ns    +0.404 ns    ``u_regfile.read1_select_q[24]``                    +0.901 ns
+   Read select to operand register                 +0.571 ns    +1.833 ns    ``u_regfile.read1_data[32]``                        +4.181 ns
+   Operand to product tree (``split_q``)           +0.572 ns    +1.447 ns    ``u_butterfly.g_component[1]...g_adder[0].z[21]``   +2.651 ns
+   Twiddle code to product tree (``split_q``)      -0.192 ns    +1.725 ns    ``u_butterfly.g_component[1]...g_adder[1].x[19]``   +2.912 ns
+   Carry-save rows                                 +3.908 ns    +5.024 ns    ``u_butterfly.product_sum_q``                       +5.033 ns
+   Result registers                                +0.787 ns    +3.920 ns    ``u_butterfly.result_bottom_q``                     +3.819 ns
+   Results to entries (W0, W1)                     +1.832 ns    +2.895 ns    ``u_regfile.g_entry[13].value[29]``                 +4.400 ns
+   Window to entries (W2)                          +0.029 ns    +0.960 ns    ``u_regfile.g_entry[13].value[27]``                 +1.752 ns
    ==============================================  ===========  ===========  ==================================================  ==============
 
-The butterfly occupies 72, 631 to 559, 1126 um (middle 90%), north-west of
+The butterfly occupies 71, 631 to 549, 1123 um (middle 90%), north-west of
 the register file. The twiddle code stage, which missed in route-7 on a
-``nor2_1`` Booth decode driving 214 fF, now passes with 0.777 ns, and no pin
-of the butterfly is over its slew limit.
+``nor2_1`` Booth decode driving 214 fF, now passes with 1.725 ns from
+``cosine_code_q[22]``, and no pin of the butterfly is over its slew limit.
 
-The worst path of ``rfix`` is the sequencer's slot register into the
-decoded read select of R2, at +0.079 ns as sign-off reports it:
+The worst path of ``rfix`` is the sequencer's slot register
+``u_fft_sequencer.slot[2]`` into the decoded read select of R1, at
++0.404 ns as sign-off reports it:
 
 .. code-block:: text
 
-     1  182.2408    1.1774    0.9481    4.6531 ^ u_fft_sequencer._275_/Y (sg13g2_nor2_2)
-     6  173.5253    0.5577    0.8668    5.5200 ^ place13141/X (sg13g2_buf_2)
-     6   81.7985    0.5223    0.6218    6.1418 ^ place13140/X (sg13g2_buf_1)
-     3  154.3848    2.0882    1.9150    8.0568 v u_regfile._15617_/Y (sg13g2_nand3_1)
-     2   60.4651    0.3285    0.6812    8.7380 v u_regfile/place12878/X (sg13g2_buf_1)
-     1   31.1137    0.6641    0.6789    9.4169 ^ u_regfile._15633_/Y (sg13g2_nor3_1)
+     6   90.2372    1.1896    0.9370    5.0639 ^ u_fft_sequencer._440_/Y (sg13g2_a22oi_1)
+     2  126.5892    0.1603    0.4851    5.5491 ^ wire17019/X (sg13g2_buf_8)
+     8  184.5639    1.1630    1.0065    6.5555 ^ place12722/X (sg13g2_buf_1)
+     1   73.6005    1.3795    1.5958    8.1513 v u_regfile._15689_/Y (sg13g2_nand4_1)
+     2   70.7411    0.3736    0.6511    8.8024 v u_regfile/place12615/X (sg13g2_buf_1)
+     1   19.7248    0.3303    0.4046    9.2070 ^ u_regfile._15702_/Y (sg13g2_nor2_1)
+                                        0.4041   slack (MET)
 
-The sequencer's decode reaches the register file through two buffers, and
-a ``nand3_1`` of the select decode there drives 154 fF with a 2.09 ns slew.
+An ``a22oi_1`` of the sequencer's decode drives 90 fF with a 1.19 ns slew.
+The decode then reaches the register file through a wire buffer and a
+``buf_1`` placement buffer on 185 fF, and a ``nand4_1`` of the select
+decode there drives 74 fF with a 1.38 ns slew. The capture clock arrives
+0.088 ns ahead of the launch clock (1.893 against 1.981 ns). In route-9 the
+same stage had +0.079 ns into ``read2_select_q[14]``, where a ``nand3_1``
+drove 154 fF with a 2.09 ns slew.
 
 In rfix16-route-7 the same stage keeps +0.901 ns, from
 ``u_fft_sequencer.slot[2]`` into ``u_regfile.read1_select_q[31]``, 0.858 ns
@@ -413,11 +437,12 @@ code's is ``u_butterfly.g_component[0]...g_adder[0].x[17]``, from
 3.3 Open
 --------
 
-The sequencer to read address stage keeps 0.079 ns in ``rfix``, the
-smallest margin of the block. Sizing the ``nand3_1`` of the decode is the
-first remedy, since the stage cannot be split without a new schedule. The
-flow settings of ``rfix16`` that gave that stage +0.901 ns have not been
-tried on ``rfix``, whose release must stay unchanged. The latencies
+The sequencer to read address stage keeps 0.404 ns in ``rfix``, the
+smallest margin of the block in setup. Sizing the ``a22oi_1`` and the
+``nand4_1`` of the decode is the first remedy, since the stage cannot be
+split without a new schedule. The flow settings of ``rfix16`` that gave
+that stage +0.901 ns have not been tried on ``rfix``, whose flow settings
+stay those of release 1.0. The latencies
 themselves are met and shown by simulation on the RTL and both netlists of
 each level.
 
@@ -440,8 +465,9 @@ Against the crowding the flow
   where route-1 and route-3 overflowed,
 - reserves global routing capacity by layer (Metal2 0.55, Metal3 0.4,
   Metal4 and Metal5 0.1),
-- taps each SRAM clock early from the tree (0.27 to 0.49 ns lead at the slow
-  corner by the flow's tree step), for the hold of the SRAM inputs.
+- taps each SRAM clock early from the tree (0.34 to 0.50 ns lead at the slow
+  corner by the flow's tree step in route-11), for the hold of the SRAM
+  inputs.
 
 The keep-out holds a hard placement blockage, obstructions on every metal
 layer and no rows (Section 9.3). The record output lies at the east edge
@@ -479,27 +505,29 @@ from the keep-out.
 4.2 Figures
 -----------
 
-The SRAM paths of route-9 are listed below. Hold is at the slow corner, and
+The SRAM paths of route-11 are listed below. Hold is at the slow corner, and
 the distance is the farthest read data register from the macro's outline.
 
-.. table:: SRAM paths, run route-9
+.. table:: SRAM paths, run route-11
 
    =================================  ===========  ===========  ===========  ==============
    SRAM                               Read (ns)    Input setup  Input hold   Read registers
    =================================  ===========  ===========  ===========  ==============
-   ``u_input_buffer.u_input_sram``    +0.973       +4.323       +0.211       5.2 um
-   ``u_tile_buffer.u_tile_sram_a0``   +1.996       +3.467       +0.111       55.1 um
-   ``u_tile_buffer.u_tile_sram_a1``   +2.468       +4.300       +0.120       43.8 um
-   ``u_tile_buffer.u_tile_sram_b0``   +2.547       +4.219       +0.416       9.7 um
-   ``u_tile_buffer.u_tile_sram_b1``   +2.625       +4.788       +0.766       9.7 um
+   ``u_input_buffer.u_input_sram``    +1.036       +4.202       +0.154       5.2 um
+   ``u_tile_buffer.u_tile_sram_a0``   +2.032       +3.764       +0.148       47.5 um
+   ``u_tile_buffer.u_tile_sram_a1``   +2.291       +4.492       +0.098       43.8 um
+   ``u_tile_buffer.u_tile_sram_b0``   +2.542       +4.609       +0.395       9.7 um
+   ``u_tile_buffer.u_tile_sram_b1``   +2.635       +4.738       +0.744       9.7 um
    =================================  ===========  ===========  ===========  ==============
 
-The tile traffic reached +4.080 ns from the power stage into the SRAM
-inputs and +0.632 ns from the tile read registers into the detector. Hold
-was met at every corner, worst +0.034 ns at the fast corner from the power
-stage's data into tile SRAM a0 (``A_DIN[12]``). The record outputs had
-+2.410 ns to the port budget, and the worst path into ``u_record_out`` had
-+2.769 ns, from ``m_axis_tready``.
+The tile traffic reached +4.337 ns from the power stage into the SRAM
+inputs and +0.626 ns from the tile read registers into the detector. Hold
+was met at every corner. Its worst is +0.0096 ns at the fast corner in both
+modes, from the power stage's ``power_data[26]`` into tile SRAM a1
+(``A_DIN[26]``), and it is sign-off's worst hold of the level. In route-9
+it was +0.034 ns into a0's ``A_DIN[12]``. The record outputs had +2.454 ns
+to the port budget, and the worst path into ``u_record_out`` had
++2.912 ns, from ``m_axis_tready``.
 
 The SRAM paths of rfix16-route-7 are listed below in the same way, with
 the hold of the SRAM inputs at the fast corner added from sign-off's timing
@@ -518,7 +546,7 @@ table (``timing/func/fast_1p32V_m40C/sta.tsv``).
    =================================  ===========  ===========  ===========  ===========  ==============
 
 Pair A's read registers lie as close to their macros as pair B's (at most
-17.3 um, against 55.1 um in route-9), since the band below pair A's pin
+17.3 um, against 47.5 um in route-11), since the band below pair A's pin
 edge keeps its rows in ``rfix16`` (run record of the rfix16 flow trials,
 Section 2.5). The tile traffic of rfix16-route-7 had +4.577 ns from the
 power stage into the SRAM inputs and +0.972 ns from the tile read registers
@@ -562,8 +590,24 @@ passes four buffers of the ``m_axis_tready`` fanout into the load logic of
 the output register.
 The record outputs had +1.790 ns to their port budget.
 
-The cell density of the placement regions on the final layout of
-rfix16-route-7 (``flow/region_report.tcl``) is listed below. Members are
+The cell density of the placement regions on the final layout
+(``flow/region_report.tcl``) is listed below for route-11, whose only region
+is the FFT region of the register file, butterfly, sequencer and window.
+
+.. table:: Region density, run route-11
+
+   ====================  ==========  =======  ========  ===================================================
+   Region                Area (um2)  Members  All       Largest units, share of the area
+   ====================  ==========  =======  ========  ===================================================
+   FFT region, west box  467,974     46.2%    50.4%     butterfly 27.8%, window 9.1%, register file 8.4%
+   FFT region, east box  293,396     61.2%    73.3%     register file 60.3%, top and tree 9.0%
+   ====================  ==========  =======  ========  ===================================================
+
+The west box spans 10.1, 408.2 to 608.2, 1190.7 um and the east box 608.2,
+408.2 to 1081.4, 1028.2 um. The east box holds most of the register file's
+array and is the densest region of either level.
+
+The same report on rfix16-route-7 is listed below. Members are
 the cells of the units that the region holds (the four FFT units, or the
 lane's detector registers), and all cells include every other cell whose
 centre lies in the region.
@@ -582,26 +626,29 @@ centre lies in the region.
 The lane's own registers fill an eighth of each lane region, and all cells
 inside under a fifth, against about a quarter in rfix16-route-6. The east
 box of the FFT region, which holds most of the register file's array, is
-the densest of the regions.
+the densest of that level's regions.
 
-Global routing ended with no overflow after four extra iterations. Its
-final report is listed below.
+Global routing of route-11 ended with no overflow after five extra
+iterations. Its final report is listed below.
 
-.. table:: Global routing, run route-9
+.. table:: Global routing, run route-11
 
    ========  ==============  ==============  =========  ========
    Layer     Resources       Demand          Usage      Overflow
    ========  ==============  ==============  =========  ========
-   Metal2    178,844         89,615          50.11%     0
-   Metal3    337,151         155,868         46.23%     0
-   Metal4    388,527         65,775          16.93%     0
-   Metal5    435,200         86,304          19.83%     0
+   Metal2    178,844         88,266          49.35%     0
+   Metal3    337,151         155,041         45.99%     0
+   Metal4    388,527         67,714          17.43%     0
+   Metal5    435,200         83,821          19.26%     0
    ========  ==============  ==============  =========  ========
 
 The capacity reserved by layer, the macros and the blockages cut the
 Metal2 resources by 60.8% and Metal3 by 42.4%. Global routing wirelength
-fell from route-7's 4,130,114 um to 3,808,800 um, as the register file plan
-had done in its trial (run record Register file placement, Section 4).
+fell from route-7's 4,130,114 um to 3,788,431 um, as the register file plan
+had done in its trial (run record Register file placement, Section 4). The
+congestion report written at the fifth extra iteration lists one gcell of
+the register file (770.4, 885.6 to 777.6, 892.8 um) with one track of
+horizontal overflow, which the final report no longer shows.
 Detailed routing ended with no violation, and sign-off found no DRC marker
 and no antenna violation. The layout check found no cell, macro, wire or
 pin in the keep-out.
@@ -621,8 +668,8 @@ iterations. Its final report is listed below.
    ========  ==============  ==============  =========  ========
 
 The reductions of Metal2 and Metal3 (60.9% and 42.4%) are those of ``rfix``,
-and the wirelength was 4,350,204 um. Metal2 and Metal3 use 5.7 and 7.0
-points more of their resources than in route-9. Global routing writes a
+and the wirelength was 4,350,204 um. Metal2 and Metal3 use 6.4 and 7.2
+points more of their resources than in route-11. Global routing writes a
 congestion report at every fifth extra iteration, so this run wrote none.
 Detailed routing ended with no violation, and sign-off found no antenna
 violation and no DRC marker. In rfix16-route-6 sign-off's DRC had found two
@@ -639,10 +686,11 @@ TopMetal2 shape in the GDS.
 4.3 Open
 --------
 
-Congestion was read only as the per-layer totals of global routing. Global
-routing wrote no congestion report file, as it ended without overflow, so
-the channels and the band below pair A were not measured on their own.
-Pair A's read registers lie up to 55 um from their macro, against 10 um for
+Congestion was read only as the per-layer totals of global routing and the
+one gcell of the report at the fifth extra iteration. Global routing writes
+no map of a region without overflow, so the channels and the band below
+pair A were not measured on their own. Pair A's read registers lie up to
+48 um from their macro, against 10 um for
 pair B, and the cause was not examined. The SRAM figures rest on the kit's
 slow-corner Liberty models.
 
@@ -682,22 +730,25 @@ measured.
 5.2 Figures
 -----------
 
-The detector paths of route-7 and route-9 are listed below.
+The detector paths of route-7 and route-11 are listed below. In route-11 the
+worst path into the flag register starts at the pair select
+``u_tile_buffer.data_pair[1]``, and in route-9 it started at a tile read
+register.
 
-.. table:: Detector paths, runs route-7 and route-9
+.. table:: Detector paths, runs route-7 and route-11
 
    ==============================================  ===========  ===========  ==============================================
-   Path                                            route-7      route-9      Worst endpoint in route-9
+   Path                                            route-7      route-11     Worst endpoint in route-11
    ==============================================  ===========  ===========  ==============================================
-   Tile read register to sorted registers          +0.473 ns    +0.632 ns    ``u_detector.g_lane[0].sorted[1][16]``
-   Sorted to sorted registers                      +2.498 ns    +3.232 ns    ``u_detector.g_lane[0].sorted[2][0]``
-   Threshold multiply                              +1.241 ns    +1.502 ns    ``u_detector.g_lane[0].threshold[29]``
-   Tile read register to flag register             +0.062 ns    +0.939 ns    ``u_detector.flags[25]``
-   All detector endpoints                          +0.062 ns    +0.632 ns    456 endpoints, none failing
+   Tile read register to sorted registers          +0.473 ns    +0.626 ns    ``u_detector.g_lane[0].sorted[2][2]``
+   Sorted to sorted registers                      +2.498 ns    +3.435 ns    ``u_detector.g_lane[0].sorted[2][7]``
+   Threshold multiply                              +1.241 ns    +1.774 ns    ``u_detector.g_lane[0].product[26]``
+   Into the flag register                          +0.062 ns    +0.679 ns    ``u_detector.flags[85]``
+   All detector endpoints                          +0.062 ns    +0.626 ns    456 endpoints, none failing
    ==============================================  ===========  ===========  ==============================================
 
-The detector lies between the tile pairs, at 750, 174 to 1394, 522 um
-(middle 90%) with its centre at 1120, 361 um.
+The detector lies between the tile pairs, at 755, 166 to 1354, 548 um
+(middle 90%) with its centre at 1117, 368 um.
 
 The detector paths of rfix16-route-7 are listed below by lane. The row of
 all paths into the sorted registers takes every start point, and its worst
@@ -752,7 +803,7 @@ at the record input. If that margin must grow, the fanout of
 
 The plan estimated about 31,000 placed cells, including 3,000 for the clock
 tree and repair. The table below is the output of ``flow/size_by_unit.py``
-on route-9. Synthesis counts every cell of the netlist of ``make synth``
+on route-11. Synthesis counts every cell of the netlist of ``make synth``
 with units kept as modules, buffers included, which the floorplan removes.
 The routed count includes the tie and repair cells that carry the unit's
 name. Clock tree, antenna diodes, taps and fill are counted apart, and the
@@ -760,46 +811,46 @@ kit has no tap cells. Areas are Liberty areas at synthesis and cell
 outlines after routing.
 
 ..
-   Generated by python3 flow/size_by_unit.py build/flow5/results/ihp-sg13g2/rfix/base --database build/flow5/results/ihp-sg13g2/rfix/eco/6_final.odb --run route-9
+   Generated by python3 flow/size_by_unit.py build/flow/results/ihp-sg13g2/rfix/base --database build/flow/results/ihp-sg13g2/rfix/eco/6_final.odb --run route-11
 
-.. table:: Cells by unit, run route-9
+.. table:: Cells by unit, run route-11
 
    ===================  ======  =========  =======  ==========  ======  =====  ======  ==========
    Unit                 Plan    Synthesis  Buffers  Area (um2)  Routed  Ties   Repair  Area (um2)
    ===================  ======  =========  =======  ==========  ======  =====  ======  ==========
-   ``u_input_buffer``   900     1,290      83       23,880      1,754   353    196     31,737
-   ``u_window``         1,600   3,715      243      42,632      3,812   162    180     43,789
-   ``u_regfile``        5,200   13,757     1,355    212,923     15,856  1,516  1,939   232,472
-   ``u_butterfly``      5,500   9,509      740      124,659     10,073  858    448     137,571
-   ``u_fft_sequencer``  700     292        13       4,699       327     31     18      5,790
-   ``u_power``          1,800   3,909      141      44,462      4,073   189    117     46,977
-   ``u_tile_buffer``    600     703        43       12,098      1,480   580    242     20,356
-   ``u_detector``       3,800   4,572      311      56,980      5,034   385    389     66,226
-   ``u_cluster``        2,300   1,460      18       12,197      1,463   0      21      12,215
-   ``u_accumulator``    4,300   8,352      649      98,451      8,964   600    664     110,415
-   ``u_record_out``     800     1,947      116      33,737      2,440   389    224     41,058
-   ``u_config_ring``    500     416        20       8,392       474     31     48      10,418
-   top-level logic              29         1        445         681     2      652     5,487
-   clock tree           3,000                                   1,555                  61,348
-   antenna diodes                                               62                     337
+   ``u_input_buffer``   900     1,290      83       23,880      1,757   353    199     31,716
+   ``u_window``         1,600   3,715      243      42,632      3,807   162    175     43,754
+   ``u_regfile``        5,200   13,757     1,355    212,923     15,784  1,516  1,867   231,427
+   ``u_butterfly``      5,500   9,509      740      124,659     10,078  858    453     137,624
+   ``u_fft_sequencer``  700     292        13       4,699       322     31     13      5,726
+   ``u_power``          1,800   3,909      141      44,462      4,067   189    111     46,949
+   ``u_tile_buffer``    600     703        43       12,098      1,502   580    264     20,695
+   ``u_detector``       3,800   4,572      311      56,980      5,029   385    384     66,091
+   ``u_cluster``        2,300   1,460      18       12,197      1,462   0      20      12,207
+   ``u_accumulator``    4,300   8,450      650      99,663      8,847   600    451     108,459
+   ``u_record_out``     800     1,947      116      33,737      2,436   389    220     41,038
+   ``u_config_ring``    500     416        20       8,392       475     31     49      10,469
+   top-level logic              29         1        445         704     2      675     5,866
+   clock tree           3,000                                   1,563                  61,318
+   antenna diodes                                               83                     452
    tap cells                                                    0                      0
-   total, fill aside    31,000  49,951     3,733    675,555     58,048  5,096  5,138   826,196
-   fill                                                         92,873                 895,033
+   total, fill aside    31,000  50,049     3,734    676,767     57,916  5,096  4,881   823,792
+   fill                                                         92,765                 897,437
    SRAM macros          5       5                   277,674     5                      277,674
    ===================  ======  =========  =======  ==========  ======  =====  ======  ==========
 
-The totals agree with sign-off's figures for route-9 (49,951 synthesized
-cells, 58,048 placed cells and 826,196 um2 of cells). The estimate was low
+The totals agree with sign-off's figures for route-11 (50,049 synthesized
+cells, 57,916 placed cells and 823,792 um2 of cells). The estimate was low
 in four places:
 
 - The register file came out at 3.0 times its estimate. Its 1,644 flops
   alone are nearly a third of the 5,200 cells, and the three 32-way read
   selects of 36 bits and the write priority take 10,598 AND-OR gates.
-- The datapath units with wide registers grew by a factor of 1.8 to 3.1:
+- The datapath units with wide registers grew by a factor of 1.8 to 3.0:
   the butterfly (324 ``split_q`` bits and the carry-save rows), the window,
   the power stage, the accumulator and the record output.
-- The plan's 3,000 cells for the tree and repair had to cover 1,555 clock
-  tree cells, 5,138 repair buffers and 5,096 tie cells. The flow gives every
+- The plan's 3,000 cells for the tree and repair had to cover 1,563 clock
+  tree cells, 4,881 repair buffers and 5,096 tie cells. The flow gives every
   tied pin its own tie cell, and 4,524 of them hold the reset input of a
   scan flop whose register has no reset. The plan had no ties at all.
 - The detector estimate was made for two lanes and was still low at one.
@@ -808,12 +859,15 @@ The cluster logic, the sequencer and the configuration ring came out below
 their estimates.
 
 The corrected planned size is therefore about 58,000 placed cells (fill
-aside) at ``LANES = 1``, with 826,000 um2 of cells and 277,674 um2 of
-SRAMs, as measured in route-9. Against route-7 (57,618 cells, 806,169 um2)
-the write select copies added 192 flops and their ties. Nothing was added
-to or removed from the design to meet a size. The frozen outline was sized
-from route-4's routed area and holds this design at 52.5% utilization by
-sign-off's count.
+aside) at ``LANES = 1``, with 824,000 um2 of cells and 277,674 um2 of
+SRAMs, as measured in route-11. The 98 synthesized cells that route-11 has
+beyond route-9 (58,048 placed cells, 826,196 um2) all lie in the
+accumulator (8,450 against 8,352), whose kept bin input was rewritten for
+two lanes. Against route-7 (57,618 cells, 806,169 um2) the write select
+copies added 192 flops and their ties. Nothing was added to or removed from
+the design to meet a size. The frozen outline was sized from route-4's
+routed area and holds this design at 52.4% utilization by sign-off's count,
+or 53.7% of the core less the keep-out by the layout check's.
 
 The same table for rfix16-route-7 is listed below. Its plan column is the
 plan of ``rfix``, whose detector estimate was made for two lanes.
@@ -848,13 +902,13 @@ plan of ``rfix``, whose detector estimate was made for two lanes.
    ===================  ======  =========  =======  ==========  =======  =====  ======  ==========
 
 At two lanes, for which its estimate was made, the detector synthesized to
-7,752 cells, 2.0 times the plan. Against route-9, the second lane added
-4,714 routed cells to the detector (9,748 against 5,034) and 1,275 to the
-accumulator, and repair buffers rose from 5,138 to 7,714, 1,881 of them in
+7,752 cells, 2.0 times the plan. Against route-11, the second lane added
+4,719 routed cells to the detector (9,748 against 5,029) and 1,392 to the
+accumulator, and repair buffers rose from 4,881 to 7,714, 1,881 of them in
 the detector. The register file, butterfly and window synthesize to the
-same cell counts as in ``rfix`` and came out within 1% of route-9's routed
+same cell counts as in ``rfix`` and came out within 1% of route-11's routed
 counts. In all, ``rfix16`` has 64,618 routed cells (fill aside) and
-899,757 um2 of cells, 11% more cells and 9% more cell area than ``rfix``.
+899,757 um2 of cells, 12% more cells and 9% more cell area than ``rfix``.
 The frozen outline holds rfix16-route-7 at 52.3% of the core less the
 keep-out by the layout check's count, or 51.0% of the whole core by
 sign-off's. The accumulator change that followed rfix16-route-6 (run record
@@ -872,9 +926,6 @@ The following was not run for this report:
   mode, for which only sign-off's worst figures and the fast-corner hold of
   the SRAM inputs are quoted,
 - a congestion map of global routing around the SRAMs, which neither
-  route-9 nor rfix16-route-7 wrote,
-- the scripts on route-9's own build folder, since route-8's folder holds
-  a database with the same figures,
-- the region density report on ``rfix``,
+  route-11 nor rfix16-route-7 wrote,
 - the port paths of ``risk_paths.tcl`` with sign-off's reference pins,
   whose figures are taken from sign-off instead.

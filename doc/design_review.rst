@@ -119,8 +119,9 @@ covers it.
                                                                                                                           9.10.1 of the specification)
    D4   minor     Pair A sits about 275 um west of pair B, so each    Lane regions are found by query from the placed     placed picture of rfix16-place-2; detector lane paths
                   lane's SRAMs overlap by about 140 um, not 280.      macros over each lane's x overlap (141 um).         in its timing report (-0.15 and -0.12 ns)
-   D5   minor     The skew budget of about 0.4 ns was already         The budget stays, and the tree is fixed at its      clock report of rfix16-route-5 at the slow corner:
-                  missed by ``rfix`` (0.464 ns).                      cause: repeaters every 400 um, a skew floor and     0.438 ns (0.412 ns by sign-off), against 0.490 ns
-                                                                      clock nets split to the fanout limit.               for rfix's route-10; the miss stands and is listed
-                                                                                                                          in the README
+   D5   minor     The skew budget of about 0.4 ns was already         The budget stays, and the tree is fixed at its      clock report of rfix16-route-7 at the slow corner:
+                  missed by ``rfix`` (0.464 ns).                      cause: repeaters every 400 um, clock nets split     0.359 ns (0.332 ns by sign-off), against 0.574 ns
+                                                                      to the fanout limit, a clock wire estimate fitted   in rfix16-route-6 before the fitted wire (run
+                                                                      to the routed extraction, a skew floor of 0.32 ns   record rfix16 clock tree); rfix's route-11 keeps
+                                                                      and measured SRAM taps.                             0.418 ns, listed in the README
    ===  ========  ==================================================  ==================================================  =====================================================

@@ -20,7 +20,7 @@ block contains five SRAMs and one supply pair (``VDD``, ``VSS``), and it uses
 no layer above TopMetal1.
 
 The block is built as two levels from one RTL and one flow: ``rfix`` (one
-lane, release 1.0) and ``rfix16`` (two lanes). Both have the cell name
+lane) and ``rfix16`` (two lanes). Both have the cell name
 ``rfix``, the same ports on the same sides, the same clocks, modes and port
 budgets, and the same keep-out rule, layers and grid, so their views are
 alternatives for one slot. The top instantiates one of them. The levels
@@ -32,7 +32,7 @@ below.
    ==========  ==================  ==================  =============  ===============  ========
    Level       Outline (um)        Keep-out (um)       Records        Channels served  Power
    ==========  ==================  ==================  =============  ===============  ========
-   ``rfix``    1802.88 x 1202.04   240.48 x 241.92     one per 384    13 of 16         54.5 mW
+   ``rfix``    1802.88 x 1202.04   240.48 x 241.92     one per 384    13 of 16         54.4 mW
                                                        cycles
    ``rfix16``  1888.32 x 1258.74   252.00 x 253.26     one per 256    16 of 16         62.3 mW
                                                        cycles
@@ -42,16 +42,21 @@ Power is sign-off's figure on the workload at the typical corner
 (Section 11). Where a section gives no figure for ``rfix16``, its text and
 figures hold for ``rfix`` alone.
 
-Sign-off's verdict on ``rfix16`` in run rfix16-route-7 was SIGNOFF PASS,
-with 29 checks passed, none failed and five not applicable.
+Sign-off's verdict on ``rfix`` in run route-11 and on ``rfix16`` in run
+rfix16-route-7 was SIGNOFF PASS, with 29 checks passed, none failed and five
+not applicable at each level.
 
-The figures of ``rfix`` come from run route-9, the ``make signoff`` of the
-closure, unless another run is named. The views were built from the ECO
-variant of route-8's build folder, whose database route-9 reproduced figure
-for figure. Sign-off's figures meet every limit of the specification: setup
-slack +0.079 ns at the slow corner and hold slack +0.034 ns at the fast
-corner in the functional mode, no slew, capacitance or fanout pin over its
-limit, and every port budget met.
+The figures of ``rfix`` come from run route-11, the ``rfix`` half of the
+release run of 1.1 described below, unless another run is named, and its
+views were built in that run. Release 1.0 gave the figures of route-9, and
+route-11 rebuilt ``rfix`` for release 1.1 after the accumulator change for
+two lanes, with its synthesized netlist proved equivalent to release 1.0's
+by ``make rfix-unchanged``. The netlist is structurally different, so the
+layout, the pin order and the timing of the views moved. Sign-off's figures
+meet every limit of the specification: setup slack +0.404 ns at the slow
+corner and hold slack +0.0096 ns at the fast corner in both modes, no slew,
+capacitance or fanout pin over its limit, no DRC marker, LVS clean and
+every port budget met.
 
 The figures of ``rfix16`` come from run rfix16-route-7, the ``rfix16``
 half of the release run of 1.1 (``make signoff LEVEL_CORES=7
@@ -157,7 +162,7 @@ the macros and the keep-out of the level's own outline (specification,
 Section 9.5), and the pin placer orders the pins within their range by the
 placed logic. The sample pins lie at the same heights in both levels. The
 record pins lie on the level's own east edge, from 170.94 um up to
-400.26 um in ``rfix`` and up to 404.46 um in ``rfix16``. The south pins of
+416.22 um in ``rfix`` and up to 404.46 um in ``rfix16``. The south pins of
 ``rfix16`` lie 38 to 85 um further east than those of ``rfix``, and the
 order of the bits differs. The top must be routed to the pins of the level
 that it places.
@@ -177,46 +182,46 @@ left corner of the outline.
    =================  =====  ======  =======  ======  =========  =====================
    Pin                Side   Layer   x (um)   y (um)  Direction  Clock
    =================  =====  ======  =======  ======  =========  =====================
-   s_axis_tuser[10]   west   Metal3  0.36     365.82  input      clk
-   s_axis_tready      west   Metal3  0.36     366.66  output     clk
-   s_axis_tuser[14]   west   Metal3  0.36     367.50  input      clk
-   s_axis_tuser[0]    west   Metal3  0.36     368.34  input      clk
-   s_axis_tuser[11]   west   Metal3  0.36     369.18  input      clk
-   s_axis_tuser[12]   west   Metal3  0.36     370.02  input      clk
-   s_axis_tuser[13]   west   Metal3  0.36     370.86  input      clk
+   s_axis_tuser[12]   west   Metal3  0.36     365.82  input      clk
+   s_axis_tuser[0]    west   Metal3  0.36     366.66  input      clk
+   s_axis_tready      west   Metal3  0.36     367.50  output     clk
+   s_axis_tuser[13]   west   Metal3  0.36     368.34  input      clk
+   s_axis_tuser[10]   west   Metal3  0.36     369.18  input      clk
+   s_axis_tuser[11]   west   Metal3  0.36     370.02  input      clk
+   s_axis_tuser[14]   west   Metal3  0.36     370.86  input      clk
    s_axis_tuser[15]   west   Metal3  0.36     371.70  input      clk
    s_axis_tuser[1]    west   Metal3  0.36     372.54  input      clk
-   s_axis_tdata[31]   west   Metal3  0.36     373.38  input      clk
+   s_axis_tdata[28]   west   Metal3  0.36     373.38  input      clk
    s_axis_tdata[30]   west   Metal3  0.36     374.22  input      clk
-   s_axis_tdata[21]   west   Metal3  0.36     375.06  input      clk
-   s_axis_tdata[5]    west   Metal3  0.36     375.90  input      clk
-   s_axis_tdata[8]    west   Metal3  0.36     376.74  input      clk
-   s_axis_tdata[18]   west   Metal3  0.36     377.58  input      clk
+   s_axis_tdata[8]    west   Metal3  0.36     375.06  input      clk
+   s_axis_tdata[3]    west   Metal3  0.36     375.90  input      clk
+   s_axis_tdata[17]   west   Metal3  0.36     376.74  input      clk
+   s_axis_tdata[5]    west   Metal3  0.36     377.58  input      clk
    s_axis_tdata[19]   west   Metal3  0.36     378.42  input      clk
-   s_axis_tdata[26]   west   Metal3  0.36     379.26  input      clk
-   s_axis_tdata[3]    west   Metal3  0.36     380.10  input      clk
+   s_axis_tdata[27]   west   Metal3  0.36     379.26  input      clk
+   s_axis_tdata[29]   west   Metal3  0.36     380.10  input      clk
    s_axis_tdata[24]   west   Metal3  0.36     380.94  input      clk
-   s_axis_tdata[28]   west   Metal3  0.36     381.78  input      clk
-   s_axis_tdata[9]    west   Metal3  0.36     382.62  input      clk
-   s_axis_tdata[4]    west   Metal3  0.36     383.46  input      clk
-   s_axis_tdata[2]    west   Metal3  0.36     384.30  input      clk
-   s_axis_tdata[20]   west   Metal3  0.36     385.14  input      clk
-   s_axis_tdata[6]    west   Metal3  0.36     385.98  input      clk
-   s_axis_tdata[14]   west   Metal3  0.36     386.82  input      clk
-   s_axis_tdata[17]   west   Metal3  0.36     387.66  input      clk
-   s_axis_tdata[1]    west   Metal3  0.36     388.50  input      clk
-   s_axis_tdata[13]   west   Metal3  0.36     389.34  input      clk
-   s_axis_tdata[22]   west   Metal3  0.36     390.18  input      clk
-   s_axis_tdata[16]   west   Metal3  0.36     391.02  input      clk
-   s_axis_tdata[11]   west   Metal3  0.36     391.86  input      clk
-   s_axis_tdata[12]   west   Metal3  0.36     392.70  input      clk
-   s_axis_tdata[23]   west   Metal3  0.36     393.54  input      clk
-   s_axis_tdata[7]    west   Metal3  0.36     394.38  input      clk
-   s_axis_tdata[15]   west   Metal3  0.36     395.22  input      clk
-   s_axis_tdata[29]   west   Metal3  0.36     396.06  input      clk
-   s_axis_tdata[27]   west   Metal3  0.36     396.90  input      clk
-   s_axis_tdata[10]   west   Metal3  0.36     397.74  input      clk
-   s_axis_tdata[25]   west   Metal3  0.36     398.58  input      clk
+   s_axis_tdata[6]    west   Metal3  0.36     381.78  input      clk
+   s_axis_tdata[4]    west   Metal3  0.36     382.62  input      clk
+   s_axis_tdata[2]    west   Metal3  0.36     383.46  input      clk
+   s_axis_tdata[9]    west   Metal3  0.36     384.30  input      clk
+   s_axis_tdata[14]   west   Metal3  0.36     385.14  input      clk
+   s_axis_tdata[20]   west   Metal3  0.36     385.98  input      clk
+   s_axis_tdata[1]    west   Metal3  0.36     386.82  input      clk
+   s_axis_tdata[18]   west   Metal3  0.36     387.66  input      clk
+   s_axis_tdata[13]   west   Metal3  0.36     388.50  input      clk
+   s_axis_tdata[22]   west   Metal3  0.36     389.34  input      clk
+   s_axis_tdata[25]   west   Metal3  0.36     390.18  input      clk
+   s_axis_tdata[12]   west   Metal3  0.36     391.02  input      clk
+   s_axis_tdata[7]    west   Metal3  0.36     391.86  input      clk
+   s_axis_tdata[16]   west   Metal3  0.36     392.70  input      clk
+   s_axis_tdata[21]   west   Metal3  0.36     393.54  input      clk
+   s_axis_tdata[11]   west   Metal3  0.36     394.38  input      clk
+   s_axis_tdata[10]   west   Metal3  0.36     395.22  input      clk
+   s_axis_tdata[15]   west   Metal3  0.36     396.06  input      clk
+   s_axis_tdata[23]   west   Metal3  0.36     396.90  input      clk
+   s_axis_tdata[26]   west   Metal3  0.36     397.74  input      clk
+   s_axis_tdata[31]   west   Metal3  0.36     398.58  input      clk
    s_axis_tlast       west   Metal3  0.36     399.42  input      clk
    s_axis_tuser[2]    west   Metal3  0.36     400.26  input      clk
    s_axis_tuser[3]    west   Metal3  0.36     401.10  input      clk
@@ -228,7 +233,7 @@ left corner of the outline.
    s_axis_tuser[9]    west   Metal3  0.36     406.14  input      clk
    s_axis_tvalid      west   Metal3  0.36     406.98  input      clk
    s_axis_tdata[0]    west   Metal3  0.36     407.82  input      clk
-   scan_en            south  Metal2  366.24   0.36    input      clk, ring_clk (shift)
+   scan_en            south  Metal2  336.48   0.36    input      clk, ring_clk (shift)
    scan_in[0]         south  Metal2  385.44   0.36    input      clk (shift)
    scan_out[7]        south  Metal2  386.40   0.36    output     ring_clk (shift)
    scan_out[6]        south  Metal2  387.36   0.36    output     clk (shift)
@@ -254,136 +259,136 @@ left corner of the outline.
    ring_din           south  Metal2  705.12   0.36    input      ring_clk
    clk                south  Metal2  749.28   0.36    input      clock
    rst_n              south  Metal2  868.32   0.36    input      asynchronous
-   m_axis_tdata[86]   east   Metal3  1802.52  170.94  output     clk
-   m_axis_tdata[54]   east   Metal3  1802.52  171.78  output     clk
-   m_axis_tdata[10]   east   Metal3  1802.52  172.62  output     clk
-   m_axis_tdata[117]  east   Metal3  1802.52  173.46  output     clk
-   m_axis_tdata[72]   east   Metal3  1802.52  174.30  output     clk
-   m_axis_tdata[69]   east   Metal3  1802.52  175.14  output     clk
-   m_axis_tdata[68]   east   Metal3  1802.52  175.98  output     clk
-   m_axis_tdata[11]   east   Metal3  1802.52  176.82  output     clk
-   m_axis_tdata[38]   east   Metal3  1802.52  177.66  output     clk
-   m_axis_tdata[2]    east   Metal3  1802.52  178.50  output     clk
-   m_axis_tdata[20]   east   Metal3  1802.52  179.34  output     clk
-   m_axis_tdata[13]   east   Metal3  1802.52  180.18  output     clk
-   m_axis_tdata[78]   east   Metal3  1802.52  181.02  output     clk
-   m_axis_tdata[14]   east   Metal3  1802.52  181.86  output     clk
-   m_axis_tdata[40]   east   Metal3  1802.52  182.70  output     clk
-   m_axis_tdata[18]   east   Metal3  1802.52  183.54  output     clk
-   m_axis_tdata[23]   east   Metal3  1802.52  184.38  output     clk
-   m_axis_tdata[50]   east   Metal3  1802.52  185.22  output     clk
-   m_axis_tdata[46]   east   Metal3  1802.52  186.06  output     clk
-   m_axis_tdata[74]   east   Metal3  1802.52  186.90  output     clk
-   m_axis_tdata[5]    east   Metal3  1802.52  187.74  output     clk
-   m_axis_tdata[16]   east   Metal3  1802.52  188.58  output     clk
-   m_axis_tdata[12]   east   Metal3  1802.52  189.42  output     clk
-   m_axis_tdata[22]   east   Metal3  1802.52  190.26  output     clk
-   m_axis_tdata[17]   east   Metal3  1802.52  191.10  output     clk
-   m_axis_tdata[82]   east   Metal3  1802.52  191.94  output     clk
-   m_axis_tdata[76]   east   Metal3  1802.52  192.78  output     clk
-   m_axis_tdata[29]   east   Metal3  1802.52  193.62  output     clk
-   m_axis_tdata[85]   east   Metal3  1802.52  194.46  output     clk
-   m_axis_tdata[87]   east   Metal3  1802.52  195.30  output     clk
-   m_axis_tdata[9]    east   Metal3  1802.52  196.14  output     clk
-   m_axis_tdata[112]  east   Metal3  1802.52  196.98  output     clk
-   m_axis_tdata[119]  east   Metal3  1802.52  197.82  output     clk
-   m_axis_tdata[37]   east   Metal3  1802.52  198.66  output     clk
-   m_axis_tdata[70]   east   Metal3  1802.52  199.50  output     clk
-   m_axis_tdata[118]  east   Metal3  1802.52  200.34  output     clk
-   m_axis_tdata[77]   east   Metal3  1802.52  201.18  output     clk
-   m_axis_tdata[65]   east   Metal3  1802.52  202.02  output     clk
-   m_axis_tdata[71]   east   Metal3  1802.52  202.86  output     clk
-   m_axis_tdata[28]   east   Metal3  1802.52  203.70  output     clk
-   m_axis_tdata[33]   east   Metal3  1802.52  204.54  output     clk
-   m_axis_tdata[19]   east   Metal3  1802.52  205.38  output     clk
-   m_axis_tdata[43]   east   Metal3  1802.52  206.22  output     clk
-   m_axis_tdata[39]   east   Metal3  1802.52  207.06  output     clk
-   m_axis_tdata[44]   east   Metal3  1802.52  207.90  output     clk
-   m_axis_tdata[42]   east   Metal3  1802.52  208.74  output     clk
-   m_axis_tdata[45]   east   Metal3  1802.52  209.58  output     clk
-   m_axis_tdata[53]   east   Metal3  1802.52  210.42  output     clk
-   m_axis_tdata[3]    east   Metal3  1802.52  211.26  output     clk
-   m_axis_tdata[6]    east   Metal3  1802.52  212.10  output     clk
-   m_axis_tdata[73]   east   Metal3  1802.52  212.94  output     clk
-   m_axis_tdata[7]    east   Metal3  1802.52  213.78  output     clk
-   m_axis_tdata[8]    east   Metal3  1802.52  214.62  output     clk
-   m_axis_tdata[113]  east   Metal3  1802.52  215.46  output     clk
-   m_axis_tdata[75]   east   Metal3  1802.52  216.30  output     clk
-   m_axis_tdata[121]  east   Metal3  1802.52  217.14  output     clk
-   m_axis_tdata[15]   east   Metal3  1802.52  217.98  output     clk
-   m_axis_tdata[1]    east   Metal3  1802.52  218.82  output     clk
-   m_axis_tdata[27]   east   Metal3  1802.52  219.66  output     clk
-   m_axis_tdata[34]   east   Metal3  1802.52  220.50  output     clk
-   m_axis_tdata[35]   east   Metal3  1802.52  221.34  output     clk
-   m_axis_tdata[36]   east   Metal3  1802.52  222.18  output     clk
-   m_axis_tdata[66]   east   Metal3  1802.52  223.02  output     clk
-   m_axis_tdata[25]   east   Metal3  1802.52  223.86  output     clk
-   m_axis_tdata[48]   east   Metal3  1802.52  224.70  output     clk
-   m_axis_tdata[21]   east   Metal3  1802.52  225.54  output     clk
-   m_axis_tdata[125]  east   Metal3  1802.52  226.38  output     clk
-   m_axis_tdata[122]  east   Metal3  1802.52  227.22  output     clk
-   m_axis_tdata[24]   east   Metal3  1802.52  228.06  output     clk
-   m_axis_tdata[41]   east   Metal3  1802.52  228.90  output     clk
-   m_axis_tdata[4]    east   Metal3  1802.52  229.74  output     clk
-   m_axis_tdata[47]   east   Metal3  1802.52  230.58  output     clk
-   m_axis_tdata[0]    east   Metal3  1802.52  231.42  output     clk
-   m_axis_tdata[80]   east   Metal3  1802.52  235.62  output     clk
-   m_axis_tdata[67]   east   Metal3  1802.52  238.14  output     clk
-   m_axis_tdata[116]  east   Metal3  1802.52  240.66  output     clk
-   m_axis_tdata[79]   east   Metal3  1802.52  241.50  output     clk
-   m_axis_tdata[81]   east   Metal3  1802.52  248.22  output     clk
-   m_axis_tdata[55]   east   Metal3  1802.52  250.74  output     clk
-   m_axis_tdata[31]   east   Metal3  1802.52  252.42  output     clk
-   m_axis_tdata[115]  east   Metal3  1802.52  258.30  output     clk
-   m_axis_tdata[49]   east   Metal3  1802.52  267.54  output     clk
-   m_axis_tdata[52]   east   Metal3  1802.52  268.38  output     clk
-   m_axis_tdata[26]   east   Metal3  1802.52  269.22  output     clk
-   m_axis_tdata[120]  east   Metal3  1802.52  270.06  output     clk
+   m_axis_tdata[33]   east   Metal3  1802.52  170.94  output     clk
+   m_axis_tdata[50]   east   Metal3  1802.52  171.78  output     clk
+   m_axis_tdata[15]   east   Metal3  1802.52  172.62  output     clk
+   m_axis_tdata[11]   east   Metal3  1802.52  173.46  output     clk
+   m_axis_tdata[9]    east   Metal3  1802.52  174.30  output     clk
+   m_axis_tdata[72]   east   Metal3  1802.52  175.14  output     clk
+   m_axis_tdata[79]   east   Metal3  1802.52  175.98  output     clk
+   m_axis_tdata[47]   east   Metal3  1802.52  176.82  output     clk
+   m_axis_tdata[69]   east   Metal3  1802.52  177.66  output     clk
+   m_axis_tdata[82]   east   Metal3  1802.52  178.50  output     clk
+   m_axis_tdata[27]   east   Metal3  1802.52  179.34  output     clk
+   m_axis_tdata[121]  east   Metal3  1802.52  180.18  output     clk
+   m_axis_tdata[40]   east   Metal3  1802.52  181.02  output     clk
+   m_axis_tdata[37]   east   Metal3  1802.52  181.86  output     clk
+   m_axis_tdata[35]   east   Metal3  1802.52  182.70  output     clk
+   m_axis_tdata[39]   east   Metal3  1802.52  183.54  output     clk
+   m_axis_tdata[2]    east   Metal3  1802.52  184.38  output     clk
+   m_axis_tdata[24]   east   Metal3  1802.52  185.22  output     clk
+   m_axis_tdata[76]   east   Metal3  1802.52  186.06  output     clk
+   m_axis_tdata[81]   east   Metal3  1802.52  186.90  output     clk
+   m_axis_tdata[21]   east   Metal3  1802.52  187.74  output     clk
+   m_axis_tdata[10]   east   Metal3  1802.52  188.58  output     clk
+   m_axis_tdata[65]   east   Metal3  1802.52  189.42  output     clk
+   m_axis_tdata[66]   east   Metal3  1802.52  190.26  output     clk
+   m_axis_tdata[85]   east   Metal3  1802.52  191.10  output     clk
+   m_axis_tdata[71]   east   Metal3  1802.52  191.94  output     clk
+   m_axis_tdata[20]   east   Metal3  1802.52  192.78  output     clk
+   m_axis_tdata[43]   east   Metal3  1802.52  193.62  output     clk
+   m_axis_tdata[13]   east   Metal3  1802.52  194.46  output     clk
+   m_axis_tdata[6]    east   Metal3  1802.52  195.30  output     clk
+   m_axis_tdata[48]   east   Metal3  1802.52  196.14  output     clk
+   m_axis_tdata[117]  east   Metal3  1802.52  196.98  output     clk
+   m_axis_tdata[18]   east   Metal3  1802.52  197.82  output     clk
+   m_axis_tdata[8]    east   Metal3  1802.52  198.66  output     clk
+   m_axis_tdata[80]   east   Metal3  1802.52  199.50  output     clk
+   m_axis_tdata[112]  east   Metal3  1802.52  200.34  output     clk
+   m_axis_tdata[29]   east   Metal3  1802.52  201.18  output     clk
+   m_axis_tdata[4]    east   Metal3  1802.52  202.02  output     clk
+   m_axis_tdata[75]   east   Metal3  1802.52  202.86  output     clk
+   m_axis_tdata[122]  east   Metal3  1802.52  203.70  output     clk
+   m_axis_tdata[32]   east   Metal3  1802.52  204.54  output     clk
+   m_axis_tdata[14]   east   Metal3  1802.52  205.38  output     clk
+   m_axis_tdata[17]   east   Metal3  1802.52  206.22  output     clk
+   m_axis_tdata[74]   east   Metal3  1802.52  207.06  output     clk
+   m_axis_tdata[22]   east   Metal3  1802.52  207.90  output     clk
+   m_axis_tdata[25]   east   Metal3  1802.52  208.74  output     clk
+   m_axis_tdata[70]   east   Metal3  1802.52  209.58  output     clk
+   m_axis_tdata[49]   east   Metal3  1802.52  210.42  output     clk
+   m_axis_tdata[30]   east   Metal3  1802.52  211.26  output     clk
+   m_axis_tdata[34]   east   Metal3  1802.52  212.10  output     clk
+   m_axis_tdata[3]    east   Metal3  1802.52  212.94  output     clk
+   m_axis_tdata[44]   east   Metal3  1802.52  213.78  output     clk
+   m_axis_tdata[53]   east   Metal3  1802.52  214.62  output     clk
+   m_axis_tdata[67]   east   Metal3  1802.52  215.46  output     clk
+   m_axis_tdata[73]   east   Metal3  1802.52  216.30  output     clk
+   m_axis_tdata[7]    east   Metal3  1802.52  217.14  output     clk
+   m_axis_tdata[84]   east   Metal3  1802.52  217.98  output     clk
+   m_axis_tdata[55]   east   Metal3  1802.52  218.82  output     clk
+   m_axis_tdata[115]  east   Metal3  1802.52  219.66  output     clk
+   m_axis_tdata[119]  east   Metal3  1802.52  220.50  output     clk
+   m_axis_tdata[12]   east   Metal3  1802.52  221.34  output     clk
+   m_axis_tdata[16]   east   Metal3  1802.52  222.18  output     clk
+   m_axis_tdata[87]   east   Metal3  1802.52  223.02  output     clk
+   m_axis_tdata[31]   east   Metal3  1802.52  223.86  output     clk
+   m_axis_tdata[23]   east   Metal3  1802.52  224.70  output     clk
+   m_axis_tdata[1]    east   Metal3  1802.52  225.54  output     clk
+   m_axis_tdata[36]   east   Metal3  1802.52  226.38  output     clk
+   m_axis_tdata[42]   east   Metal3  1802.52  227.22  output     clk
+   m_axis_tdata[125]  east   Metal3  1802.52  228.06  output     clk
+   m_axis_tdata[38]   east   Metal3  1802.52  228.90  output     clk
+   m_axis_tdata[5]    east   Metal3  1802.52  229.74  output     clk
+   m_axis_tdata[113]  east   Metal3  1802.52  230.58  output     clk
+   m_axis_tdata[19]   east   Metal3  1802.52  231.42  output     clk
+   m_axis_tdata[95]   east   Metal3  1802.52  232.26  output     clk
+   m_axis_tdata[28]   east   Metal3  1802.52  233.10  output     clk
+   m_axis_tdata[41]   east   Metal3  1802.52  233.94  output     clk
+   m_axis_tdata[26]   east   Metal3  1802.52  234.78  output     clk
+   m_axis_tdata[59]   east   Metal3  1802.52  235.62  output     clk
+   m_axis_tdata[64]   east   Metal3  1802.52  236.46  output     clk
+   m_axis_tdata[0]    east   Metal3  1802.52  237.30  output     clk
+   m_axis_tdata[46]   east   Metal3  1802.52  244.86  output     clk
+   m_axis_tdata[118]  east   Metal3  1802.52  246.54  output     clk
+   m_axis_tdata[61]   east   Metal3  1802.52  247.38  output     clk
+   m_axis_tdata[63]   east   Metal3  1802.52  254.94  output     clk
+   m_axis_tdata[68]   east   Metal3  1802.52  260.82  output     clk
+   m_axis_tdata[56]   east   Metal3  1802.52  261.66  output     clk
+   m_axis_tdata[126]  east   Metal3  1802.52  265.02  output     clk
+   m_axis_tdata[52]   east   Metal3  1802.52  267.54  output     clk
    m_axis_tdata[51]   east   Metal3  1802.52  271.74  output     clk
-   m_axis_tdata[61]   east   Metal3  1802.52  273.42  output     clk
-   m_axis_tdata[93]   east   Metal3  1802.52  282.66  output     clk
-   m_axis_tdata[30]   east   Metal3  1802.52  283.50  output     clk
-   m_axis_tdata[63]   east   Metal3  1802.52  284.34  output     clk
-   m_axis_tdata[114]  east   Metal3  1802.52  291.90  output     clk
-   m_axis_tdata[64]   east   Metal3  1802.52  293.58  output     clk
-   m_axis_tdata[32]   east   Metal3  1802.52  296.94  output     clk
-   m_axis_tdata[84]   east   Metal3  1802.52  300.30  output     clk
-   m_axis_tdata[83]   east   Metal3  1802.52  301.14  output     clk
-   m_axis_tdata[90]   east   Metal3  1802.52  301.98  output     clk
-   m_axis_tdata[56]   east   Metal3  1802.52  309.54  output     clk
-   m_axis_tdata[60]   east   Metal3  1802.52  319.62  output     clk
-   m_axis_tdata[58]   east   Metal3  1802.52  320.46  output     clk
-   m_axis_tdata[95]   east   Metal3  1802.52  322.14  output     clk
-   m_axis_tdata[88]   east   Metal3  1802.52  324.66  output     clk
-   m_axis_tdata[57]   east   Metal3  1802.52  328.02  output     clk
-   m_axis_tdata[59]   east   Metal3  1802.52  328.86  output     clk
-   m_axis_tdata[91]   east   Metal3  1802.52  329.70  output     clk
-   m_axis_tdata[102]  east   Metal3  1802.52  336.42  output     clk
-   m_axis_tdata[92]   east   Metal3  1802.52  337.26  output     clk
-   m_axis_tdata[62]   east   Metal3  1802.52  338.94  output     clk
-   m_axis_tdata[126]  east   Metal3  1802.52  339.78  output     clk
-   m_axis_tdata[124]  east   Metal3  1802.52  342.30  output     clk
-   m_axis_tdata[127]  east   Metal3  1802.52  343.14  output     clk
-   m_axis_tdata[103]  east   Metal3  1802.52  346.50  output     clk
-   m_axis_tdata[106]  east   Metal3  1802.52  348.18  output     clk
-   m_axis_tdata[94]   east   Metal3  1802.52  350.70  output     clk
-   m_axis_tdata[89]   east   Metal3  1802.52  351.54  output     clk
-   m_axis_tdata[105]  east   Metal3  1802.52  352.38  output     clk
-   m_axis_tdata[104]  east   Metal3  1802.52  353.22  output     clk
-   m_axis_tvalid      east   Metal3  1802.52  355.74  output     clk
-   m_axis_tdata[123]  east   Metal3  1802.52  356.58  output     clk
-   m_axis_tdata[99]   east   Metal3  1802.52  358.26  output     clk
-   m_axis_tready      east   Metal3  1802.52  359.10  input      clk
-   m_axis_tdata[111]  east   Metal3  1802.52  364.98  output     clk
-   m_axis_tdata[101]  east   Metal3  1802.52  373.38  output     clk
-   m_axis_tdata[107]  east   Metal3  1802.52  374.22  output     clk
-   m_axis_tdata[108]  east   Metal3  1802.52  380.10  output     clk
-   m_axis_tdata[109]  east   Metal3  1802.52  381.78  output     clk
-   m_axis_tdata[100]  east   Metal3  1802.52  384.30  output     clk
-   m_axis_tdata[98]   east   Metal3  1802.52  393.54  output     clk
-   m_axis_tdata[97]   east   Metal3  1802.52  394.38  output     clk
-   m_axis_tdata[96]   east   Metal3  1802.52  397.74  output     clk
-   m_axis_tdata[110]  east   Metal3  1802.52  400.26  output     clk
+   m_axis_tdata[91]   east   Metal3  1802.52  277.62  output     clk
+   m_axis_tdata[114]  east   Metal3  1802.52  281.82  output     clk
+   m_axis_tdata[78]   east   Metal3  1802.52  282.66  output     clk
+   m_axis_tdata[77]   east   Metal3  1802.52  285.18  output     clk
+   m_axis_tdata[120]  east   Metal3  1802.52  291.06  output     clk
+   m_axis_tdata[88]   east   Metal3  1802.52  294.42  output     clk
+   m_axis_tdata[45]   east   Metal3  1802.52  301.14  output     clk
+   m_axis_tdata[93]   east   Metal3  1802.52  302.82  output     clk
+   m_axis_tdata[83]   east   Metal3  1802.52  303.66  output     clk
+   m_axis_tdata[116]  east   Metal3  1802.52  305.34  output     clk
+   m_axis_tdata[58]   east   Metal3  1802.52  306.18  output     clk
+   m_axis_tdata[54]   east   Metal3  1802.52  310.38  output     clk
+   m_axis_tdata[60]   east   Metal3  1802.52  323.82  output     clk
+   m_axis_tdata[86]   east   Metal3  1802.52  324.66  output     clk
+   m_axis_tdata[90]   east   Metal3  1802.52  334.74  output     clk
+   m_axis_tdata[62]   east   Metal3  1802.52  336.42  output     clk
+   m_axis_tdata[57]   east   Metal3  1802.52  337.26  output     clk
+   m_axis_tdata[89]   east   Metal3  1802.52  338.10  output     clk
+   m_axis_tdata[94]   east   Metal3  1802.52  338.94  output     clk
+   m_axis_tdata[92]   east   Metal3  1802.52  339.78  output     clk
+   m_axis_tdata[106]  east   Metal3  1802.52  340.62  output     clk
+   m_axis_tdata[100]  east   Metal3  1802.52  341.46  output     clk
+   m_axis_tdata[108]  east   Metal3  1802.52  342.30  output     clk
+   m_axis_tdata[101]  east   Metal3  1802.52  347.34  output     clk
+   m_axis_tdata[107]  east   Metal3  1802.52  348.18  output     clk
+   m_axis_tdata[124]  east   Metal3  1802.52  350.70  output     clk
+   m_axis_tdata[127]  east   Metal3  1802.52  354.90  output     clk
+   m_axis_tdata[105]  east   Metal3  1802.52  358.26  output     clk
+   m_axis_tdata[103]  east   Metal3  1802.52  361.62  output     clk
+   m_axis_tdata[123]  east   Metal3  1802.52  365.82  output     clk
+   m_axis_tdata[104]  east   Metal3  1802.52  366.66  output     clk
+   m_axis_tvalid      east   Metal3  1802.52  372.54  output     clk
+   m_axis_tready      east   Metal3  1802.52  375.90  input      clk
+   m_axis_tdata[97]   east   Metal3  1802.52  382.62  output     clk
+   m_axis_tdata[111]  east   Metal3  1802.52  388.50  output     clk
+   m_axis_tdata[102]  east   Metal3  1802.52  396.90  output     clk
+   m_axis_tdata[99]   east   Metal3  1802.52  403.62  output     clk
+   m_axis_tdata[96]   east   Metal3  1802.52  404.46  output     clk
+   m_axis_tdata[98]   east   Metal3  1802.52  405.30  output     clk
+   m_axis_tdata[109]  east   Metal3  1802.52  411.18  output     clk
+   m_axis_tdata[110]  east   Metal3  1802.52  416.22  output     clk
    =================  =====  ======  =======  ======  =========  =====================
 
 The supply straps run from the south edge to the north edge, except
@@ -665,21 +670,22 @@ The clock insertion delays of the views are listed below for a rising edge,
 from the clock pin to the earliest and the latest clock pin inside, with the
 5% early and late derates of the constraints.
 
-.. table:: Clock insertion delay in the views (route-9)
+.. table:: Clock insertion delay in the views (route-11)
 
    ============  ===================  ===================
    Clock         slow_1p08V_125C      fast_1p32V_m40C
    ============  ===================  ===================
-   ``clk``       1.20 to 1.95 ns      0.57 to 0.88 ns
-   ``ring_clk``  0.35 to 0.37 ns      0.16 to 0.18 ns
+   ``clk``       1.21 to 1.93 ns      0.57 to 0.88 ns
+   ``ring_clk``  0.35 to 0.37 ns      0.16 to 0.17 ns
    ============  ===================  ===================
 
-Sign-off measured a skew of 0.464 ns on ``clk`` at the slow corner, against
-0.380 ns in route-7. The register file's placement plan gathered its densest
-sinks into one array, and the tree was not tuned again on that placement.
-The detector's registers are the earliest sinks and the tile buffer's
-registers beside the keep-out the latest. The skew at the port registers of
-``clk`` is 0.134 ns. In rfix16-route-7 sign-off measured a skew of 0.332 ns
+Sign-off measured a skew of 0.396 ns on ``clk`` at the slow corner in
+route-11, 0.038 ns at the port registers and a mean arrival of 1.938 ns at
+the registers, against 0.464 and 0.134 ns in route-9 and a skew of 0.380 ns
+in route-7. The register file's placement plan gathered its densest sinks
+into one array, and the tree was not tuned again on that placement. The
+detector's registers are the earliest sinks and the gated entries of the
+register file the latest. In rfix16-route-7 sign-off measured a skew of 0.332 ns
 on ``clk`` at the slow corner, 0.071 ns at the port registers and a mean
 arrival of 1.542 ns at the registers, against 0.541, 0.128 and 1.818 ns in
 rfix16-route-6. The tree of rfix16-route-7 was balanced on a clock wire
@@ -780,20 +786,20 @@ against a rising edge at the block's clock pin. Setup and hold are the
 largest constraint over the pins, and clock to output is the range over the
 pins and both data edges at the load of Section 7.
 
-.. table:: Port arcs of the views (route-9)
+.. table:: Port arcs of the views (route-11)
 
    ======================================  ================  ================  ================
    Ports                                   Arc               slow_1p08V_125C   fast_1p32V_m40C
    ======================================  ================  ================  ================
-   ``s_axis_*`` inputs                     setup             0.76 ns           0.14 ns
-   ``s_axis_*`` inputs                     hold              1.22 ns           0.58 ns
-   ``s_axis_tready``                       clock to output   2.79 to 2.89 ns   1.18 to 1.21 ns
-   ``m_axis_tready``                       setup             0.69 ns           0.15 ns
-   ``m_axis_tready``                       hold              1.04 ns           0.54 ns
-   ``m_axis_tdata``, ``m_axis_tvalid``     clock to output   2.30 to 2.79 ns   1.02 to 1.19 ns
-   ``ring_din``, ``_shift``, ``_update``   setup             2.12 ns           0.78 ns
-   ``ring_din``, ``_shift``, ``_update``   hold              -0.29 ns          -0.09 ns
-   ``ring_dout``                           clock to output   1.10 to 1.14 ns   0.46 to 0.47 ns
+   ``s_axis_*`` inputs                     setup             1.14 ns           0.24 ns
+   ``s_axis_*`` inputs                     hold              1.26 ns           0.60 ns
+   ``s_axis_tready``                       clock to output   2.72 to 2.81 ns   1.17 to 1.20 ns
+   ``m_axis_tready``                       setup             0.56 ns           0.09 ns
+   ``m_axis_tready``                       hold              0.99 ns           0.50 ns
+   ``m_axis_tdata``, ``m_axis_tvalid``     clock to output   2.33 to 2.62 ns   1.05 to 1.16 ns
+   ``ring_din``, ``_shift``, ``_update``   setup             1.92 ns           0.71 ns
+   ``ring_din``, ``_shift``, ``_update``   hold              -0.33 ns          -0.10 ns
+   ``ring_dout``                           clock to output   0.94 to 0.96 ns   0.40 to 0.41 ns
    ======================================  ================  ================  ================
 
 The input hold figures are close to the insertion delay of ``clk``, because
@@ -867,10 +873,10 @@ leaves out the drop along the straps that the top's feed causes.
 .. table:: Static IR drop of the block
 
    ======  ====================  ====================
-   Rail    ``rfix``, route-9     ``rfix16``, route-7
+   Rail    ``rfix``, route-11    ``rfix16``, route-7
    ======  ====================  ====================
-   VDD     0.048%, 0.580 mV      0.056%, 0.668 mV
-   VSS     0.045%, 0.535 mV      0.066%, 0.787 mV
+   VDD     0.042%, 0.501 mV      0.056%, 0.668 mV
+   VSS     0.055%, 0.662 mV      0.066%, 0.787 mV
    ======  ====================  ====================
 
 The top therefore has at least 2.93% of the supply on each rail for its own
@@ -884,17 +890,17 @@ measured.
 .. table:: Power on the workload, typical corner, func
 
    ==============================  ====================  ====================
-   Part                            ``rfix``, route-9     ``rfix16``, route-7
+   Part                            ``rfix``, route-11    ``rfix16``, route-7
    ==============================  ====================  ====================
-   Internal                        39.67 mW              45.67 mW
-   Switching                       14.84 mW              16.58 mW
+   Internal                        39.64 mW              45.67 mW
+   Switching                       14.77 mW              16.58 mW
    Leakage                         0.012 mW              0.013 mW
-   Total                           54.52 mW              62.26 mW
+   Total                           54.43 mW              62.26 mW
    ==============================  ====================  ====================
 
 The workload is the same test of the testbench at both levels. ``rfix16``
 sends a record every 256 cycles and finishes it in 112,966 ns against
-164,666 ns for ``rfix``, spending 7,033 nJ on it against 8,978 nJ.
+164,666 ns for ``rfix``, spending 7,033 nJ on it against 8,962 nJ.
 
 12 Density fill
 ===============
@@ -902,7 +908,8 @@ sends a record every 256 cycles and finishes it in 112,966 ns against
 The layout contains filler cells in every free site of the rows, which the
 flow places after detailed routing, and no decap cells. The flow adds no
 metal or active fill. The kit's density deck, run on the route-9 layout alone,
-reports the densities below against the kit's global minimum.
+reports the densities below against the kit's global minimum. It was not run
+again on the layout of route-11.
 
 .. table:: Global density of the block without fill (route-9)
 
@@ -953,10 +960,10 @@ the chip's test controller in normal use.
 ``scan_en`` is timed in the shift mode against both shift clocks with the
 22 ns budget of Section 7, and the functional mode holds it low by case
 analysis. Sign-off's worst shift setup path, from ``scan_en`` to a register
-file entry, has 21.35 ns of slack at the slow corner (20.42 ns in
+file entry, has 20.82 ns of slack at the slow corner (20.42 ns in
 rfix16-route-7, into the first flop of the ring reset synchronizer).
 
-The shift simulation of route-9's final netlist passed through every chain
+The shift simulation of route-11's final netlist passed through every chain
 (4,937 scan flops, no bit in error), and so did that of rfix16-route-7
 (5,284 scan flops). The chain order is held only in the netlist, no scan
 definition file is written, and no test patterns have been generated.
@@ -1002,17 +1009,18 @@ not fit ``rfix``'s at 53%.
 16 What was checked
 ===================
 
-``make views-check`` passed on route-9's views, and on rfix16-route-7's
-views in that run's own checks. It reads every view back and compares it
+``make views-check`` passed on the views of route-11 and of
+rfix16-route-7, each in its run's own checks. It reads every view back and compares it
 with the RTL ports: each pin in the abstract on its side and layer, every
 port in both Liberty models with setup, hold or clock-to-output arcs against
 its clock wherever the functional constraints time it, both netlists, every
 net of the netlist in both SPEF files with their capacitance scales, and
 every port label in the GDS. ``make views-check-damaged`` showed on the
 views of both levels that the check fails on a pin moved to the wrong side,
-a missing setup arc and a missing SPEF net. The density deck and the shift
-simulation of Sections 12 and 13 ran on the layout and netlist of the same
-build. The density deck has not been run on ``rfix16``.
+a missing setup arc and a missing SPEF net. The shift simulation of
+Section 13 ran on the netlist of the same build, and the density deck of
+Section 12 on route-9's layout only. The density deck has not been run on
+``rfix16``.
 
 The views have not been read by a chip-level flow, so the abstract's pin
 access, the TopMetal2 connection and the models' agreement with flat timing

@@ -38,6 +38,8 @@ Liberty models carry the kit's characterization, which is not silicon data.
    route-8     GDS, ECO, sign-off    +0.079       0.00         +0.034         0         0      1802.88 x 1202.04 um, 52.5%        closure_pass
    route-9     GDS, make signoff     +0.079       0.00         +0.034         0         0      1802.88 x 1202.04 um, 52.5%        closure_pass, release
    route-10    GDS, make signoff     +0.079       0.00         +0.034         0         0      1802.88 x 1202.04 um, 52.5%        rfix_unchanged
+   route-11    GDS, make signoff,    +0.404       0.00         +0.010         0         0      1802.88 x 1202.04 um, 52.4%        release
+               release 1.1
    ==========  ====================  ===========  ===========  =============  ========  =====  =================================  ========================
 
 Overflow and DRC count belong to global and detailed routing, which the trial
@@ -89,6 +91,8 @@ trials stop at placement or global routing and give the flow's figures.
    rfix16-route-6  GDS, make signoff     +0.481       0.00         -0.009         0         2      1888.32 x 1258.74 um, 52.8%        rfix16_frozen_pass
    rfix16-cts-4    GDS, base variant     +0.60        0.00         not timed      0         not    1888.32 x 1258.74 um               rfix16_clock
                                          (flow)                                             run
+   rfix16-route-7  GDS, make signoff,    +0.537       0.00         +0.019         0         0      1888.32 x 1258.74 um, 52.3%        release
+                   release 1.1
    ==============  ====================  ===========  ===========  =============  ========  =====  =================================  ===================
 
 Route-1 and route-3 give the flow's figures after repair at global routing.
