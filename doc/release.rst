@@ -1,15 +1,120 @@
 ..
    ----------------------------------------------------------------------------
    release.rst
-   Release note of rfix 1.0
+   Release notes of rfix and rfix16
    ----------------------------------------------------------------------------
 
-======================
-rfix 1.0 release note
-======================
+===========================
+rfix release notes
+===========================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+1.1 Release
+-----------
+
+Release 1.1 holds both levels of the block, signed off from one commit:
+``rfix`` at one lane (13 of 16 channels, one record per 384 cycles) at its
+frozen outline of 1802.88 x 1202.04 um, and ``rfix16`` at two lanes (16 of
+16 channels, one record per 256 cycles) at its frozen outline of 1888.32 x
+1258.74 um. Both views carry the cell name ``rfix`` and are alternatives for
+one slot (integration notes, Section 1).
+
+The release commit is the commit whose message begins "Release 1.1". The
+flow inputs of the release are those of commit 4b87b9b, which the release
+run built. Later commits up to the release commit change documents, run
+records and ``runs/signoff.csv`` only, and none of them is an input of the
+flow. The release run's clone was not edited while it ran.
+
+.. table:: Runs of release 1.1
+
+   ====================================  ==========================================  ==============
+   Run                                   Command                                     Duration
+   ====================================  ==========================================  ==============
+   route-11 and rfix16-route-7           ``make signoff LEVEL_CORES=7                1 h 43 min
+                                         SIGNOFF_FLAGS=--record``, both levels side
+                                         by side, seven threads each
+   release bars of both levels           ``signoff run signoff/LEVEL.toml            10 min
+                                         --release -j 7``, side by side
+   ====================================  ==========================================  ==============
+
+The release bars ran side by side on the same build folder after ``make
+signoff``. Every run gave SIGNOFF PASS, and every one of the project's own
+checks passed at both levels (``runs/release.rst``).
+
+1.2 Changes since 1.0
+---------------------
+
+The changes since release 1.0 are listed below. Each came from a failing
+check or a report, and the run records give its figures.
+
+.. table:: Changes since release 1.0
+
+   ==========================================  ===============================================  =============================
+   Change                                      Reason                                           Record
+   ==========================================  ===============================================  =============================
+   Level ``rfix16`` with its own design JSON,  the two-lane derivative for all 16 channels      rfix16 trial, rfix16 flow,
+   sign-off configuration, limits and level                                                     rfix16 first full pass
+   settings; ``LANES`` by the define
+   ``RFIX_LANES``, 1 by default
+   Accumulator ties bin bit 0 low at two       three flip-flops held a constant and the         rfix16 register differences
+   lanes                                       ``rtl`` check's random runs failed               from RTL
+   ECO stage keeps a round that gains hold     it discarded its own hold repair, and            rfix16 hold at the fast
+   slack while hold misses                     rfix16 missed hold by 13 ps                      corner
+   Rows cut beneath an SRAM pin edge for       two NW.b1 markers under pair A at rfix16's       rfix16 pass at the frozen
+   well spacing                                frozen outline                                   outline
+   rfix16's tree on a fitted clock wire,       skew of 0.574 ns and SRAM leads of 0.24 ns       rfix16 clock tree
+   skew floor at 0.32 ns, measured SRAM taps   at the frozen outline
+   ``make views`` for both levels, region      hand-off of both levels, closing report
+   density report                              figures
+   ==========================================  ===============================================  =============================
+
+The accumulator change leaves ``rfix``'s synthesized netlist equivalent to
+release 1.0's, which ``make rfix-unchanged`` proves in CI, but not equal in
+structure (50,049 cells against 49,951). ``rfix`` was therefore built and
+signed off again in route-11, with setup slack +0.404 ns and hold slack
++0.010 ns against route-9's +0.079 ns and +0.034 ns. The other changes are
+held to ``rfix16`` by its level settings or leave ``rfix``'s flow unchanged.
+
+1.3 Figures
+-----------
+
+The figures of both levels are given in the README's table of targets and
+in ``runs/signoff.csv``, which sign-off wrote with ``--record`` in the
+release run.
+
+1.4 Open items
+--------------
+
+Nothing is listed as pending. The points that stay open without a failing
+check are listed in the README's status section: ``rfix``'s skew of 0.418 ns
+against the plan's 0.4 ns, SRAM leads below 0.5 ns by up to 0.09 ns, one
+compare point of ``rtl`` on random cycles, the surviving mutants, no metal
+or active fill, the kit's extra DRC rules not run, and views not yet read
+by a chip-level flow.
+
+1.5 Rebuilding the views
+------------------------
+
+Every view of both levels is rebuilt from a clone at the release commit with
+the IHP SG13G2 kit and the tools that the README names:
+
+.. code-block:: sh
+
+   git clone REPOSITORY rfix && cd rfix && git checkout RELEASE_COMMIT
+   make signoff          # both levels: flow to GDS, ECO stage, views, sign-off, own checks
+
+The views are then in ``build/flow/views/`` for ``rfix`` and
+``build/flow16/views/`` for ``rfix16``, with the same file names. A
+finished build gives the views of both levels alone, read back, with
+``make views``.
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 of ``rfix`` is the block hardened flat on IHP SG13G2 at
 120 MHz, with ``LANES = 1``, at the frozen outline of 1802.88 x 1202.04 um.
@@ -32,8 +137,8 @@ passing, in 2 hours 22 minutes on six threads. ``signoff run
 signoff/rfix.toml --release`` on its build folder then gave SIGNOFF PASS
 (30 checks passed, 824 s), with the same figures (``runs/release.rst``).
 
-2 Contents
-==========
+2.2 Contents
+------------
 
 The release contains the items listed in the table below. The views are
 built, never committed.
@@ -59,8 +164,8 @@ built, never committed.
                                      netlists, SPEF at both corners, SDC of each mode
    ================================  ===============================================================
 
-3 Figures
-=========
+2.3 Figures
+-----------
 
 The figures of route-9 are given in the README's table of targets and in
 ``runs/signoff.csv``, which sign-off wrote with ``--record``. The main ones
@@ -69,8 +174,8 @@ fast corner, no slew, capacitance or fanout pin over its limit, 0 DRC
 markers, LVS clean, 0.048% static IR drop, 54.5 mW on the workload at the
 typical corner, and 384.00 cycles per record.
 
-4 Open items
-============
+2.4 Open items
+--------------
 
 Nothing is listed as pending. The points below stay open without a failing
 check:
@@ -85,8 +190,8 @@ check:
 - The two-lane build (16 channels) was not hardened. The release serves 13
   of the 16 channels at 384 cycles per record.
 
-5 Rebuilding the views
-======================
+2.5 Rebuilding the views
+------------------------
 
 Every view is rebuilt from a clone at the release commit with the IHP
 SG13G2 kit and the tools that the README names:

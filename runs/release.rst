@@ -1,15 +1,109 @@
 ..
    ----------------------------------------------------------------------------
    release.rst
-   Release run of rfix 1.0
+   Release runs of rfix 1.0 and 1.1
    ----------------------------------------------------------------------------
 
-====================
-Release run of 1.0
-====================
+============
+Release runs
+============
 
-1 Runs
-======
+1 Release 1.1
+=============
+
+1.1 Runs
+--------
+
+Release 1.1 rests on three runs in one fresh clone of commit 4b87b9b with
+an empty build folder (``build`` linked to a new folder outside the clone).
+The clone was not edited while they ran, and sign-off's ``--record`` wrote
+``runs/signoff.csv`` in it, which was then committed.
+
+.. table:: Runs of release 1.1
+
+   ==============================  ==============================================  ==============  ==========
+   Run                             Command                                         Time            Threads
+   ==============================  ==============================================  ==============  ==========
+   route-11 and rfix16-route-7     ``make signoff LEVEL_CORES=7                    22:39 to 00:22  7 a level
+                                   SIGNOFF_FLAGS=--record``                        (1 h 43 min)
+   release bars, both levels       ``signoff run signoff/rfix.toml --release -j 7  00:22 to 00:33  7 a level
+                                   --out build/signoff/release_rfix`` and the      (10 min)
+                                   same for ``signoff/rfix16.toml``, side by side
+   ==============================  ==============================================  ==============  ==========
+
+1.2 Verdicts
+------------
+
+``make signoff`` ended with SIGNOFF PASS at both levels, 29 checks passed
+each, and no own check failed. Its summary read:
+
+.. code-block:: text
+
+   == signoff-level rfix
+   SIGNOFF PASS rfix: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   == signoff-level rfix16
+   SIGNOFF PASS rfix16: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   make signoff exit 0 after 6171 s
+
+The release bars then passed at both levels:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 534 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 605 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rfix16: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  drc          3 of 3 items passed, 488 s
+   PASS  mutants      2 of 2 items passed, 590 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rfix: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+1.3 Figures
+-----------
+
+The main figures of both halves are listed below, as sign-off and the
+project's own checks gave them. The README's table of targets takes its
+figures from the same runs.
+
+.. table:: Figures of the release run of 1.1
+
+   =======================================  ===================  ====================
+   Figure                                   route-11 (``rfix``)  rfix16-route-7
+   =======================================  ===================  ====================
+   Setup slack, slow, func                  +0.404 ns            +0.537 ns
+   Hold slack, fast                         +0.0096 ns           +0.0190 ns
+   Hold slack, slow                         +0.098 ns            +0.130 ns
+   Synthesized cells                        50,049               54,003
+   Placed cells, fill aside                 57,916               64,618
+   Utilization, sign-off / layout check     52.4% / 53.7%        51.0% / 52.3%
+   Wire length                              2.89 m               3.33 m
+   Power, workload at typical               54.43 mW             62.26 mW
+   Static IR drop, worst rail               0.055%               0.066%
+   DRC markers                              0                    0
+   Skew at slow, sign-off / clock report    0.396 / 0.418 ns     0.332 / 0.359 ns
+   Least SRAM lead at slow                  0.406 ns             0.460 ns
+   Cycles per record                        384                  256
+   =======================================  ===================  ====================
+
+``rfix``'s figures differ from release 1.0's route-9, because the
+accumulator change for two lanes altered the one-lane netlist's structure
+(50,049 synthesized cells against 49,951) while ``make rfix-unchanged``
+proved it equivalent. Both ECO stages tried one round, gained nothing and
+kept the routed database.
+
+1.4 Not run
+-----------
+
+The kit's extra DRC rules and the density rules were not run, as for 1.0.
+No chip-level flow has read the hand-off views of either level.
+
+2 Release 1.0
+=============
+
+2.1 Runs
+--------
 
 Release 1.0 rests on two runs in one fresh clone with an empty build folder
 (``build`` linked to a new folder outside the clone):
@@ -21,8 +115,8 @@ Release 1.0 rests on two runs in one fresh clone with an empty build folder
 - ``signoff run signoff/rfix.toml --release -j 8 --out
   build/signoff/release`` on route-9's build folder, which took 824 s.
 
-2 Verdicts
-==========
+2.2 Verdicts
+------------
 
 Both runs ended in SIGNOFF PASS. The release run's last lines were:
 
@@ -36,8 +130,8 @@ Both runs ended in SIGNOFF PASS. The release run's last lines were:
    figures: bench_cycles_per_record=384 synth_cells=49951 die_area_um2=2.1671e+06 core_area_um2=2.1025e+06 cell_area_um2=8.262e+05 wire_length_um=2.9103e+06 power_mw=54.524 period_ns=8.333 setup_slack_ns=0.079311 hold_slack_ns=0.034497 timed_endpoints=26279 exceptions=13 excepted_endpoints=10972 max_delays_ns=58.333
    SIGNOFF PASS rfix: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-3 Comparison with the README
-============================
+2.3 Comparison with the README
+------------------------------
 
 Every figure of the release run equals route-9's, apart from the RTL
 simulation time (3.7 s against 5.5 s), which the README does not quote.
@@ -60,8 +154,8 @@ figures that the README rounds are given in the table below.
    Utilization                      52.5%              52.50%
    ===============================  =================  ================
 
-4 Not run
-=========
+2.4 Not run
+-----------
 
 The kit's extra DRC rules were not run, as the release run's note says. The
 density rules were not checked, since the block carries no fill. No
