@@ -102,5 +102,6 @@ netlist equivalent to release 1.0's, and its damaged case failed. The
 function run of ``rfix16`` (``make LEVEL=rfix16 function``) passed the bench
 at 256 cycles per record, with coverage of 99.0% of lines and 98.4% of
 branches, and 86.7% of mutants caught (90.0% in control), the six survivors
-being those listed before. The ``rtl`` check on a routed netlist of the new
-RTL comes from the next full pass, and is not yet run.
+being those listed before. On the routed netlist of the release run,
+rfix16-route-7, the ``rtl`` check passed all 7 items, with only the
+window's compare point resting on random cycles.
