@@ -628,6 +628,19 @@ inside under a fifth, against about a quarter in rfix16-route-6. The east
 box of the FFT region, which holds most of the register file's array, is
 the densest of that level's regions.
 
+The lane regions are kept as they are, neither narrowed to the pin edges
+nor filled. Each is a column over the x overlap of its lane's two SRAMs,
+and it only holds the lane's detector registers to that column. The lane's
+whole median network is already a member (``u_detector.g_lane[l]``: the
+sorted registers and their compare-exchanges, the threshold multiply and
+the flag compare), so there is nothing of it left to fill the region with.
+The members lie in the middle 600 um of the 979 um band (y from 200 to
+800 um on rfix16-route-6's placement), between the read registers at the
+two pin edges, because each lane reads pair A and pair B in turn. A region
+narrowed to one pin edge would lengthen the paths from the other pair. The
+detector's worst internal path keeps +0.552 ns in rfix16-route-7 and global
+routing of the band has no overflow, so the low density costs nothing.
+
 Global routing of route-11 ended with no overflow after five extra
 iterations. Its final report is listed below.
 
