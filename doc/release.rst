@@ -102,7 +102,8 @@ the IHP SG13G2 kit and the tools that the README names:
 
 .. code-block:: sh
 
-   git clone REPOSITORY rfix && cd rfix && git checkout RELEASE_COMMIT
+   git clone REPOSITORY rfix && cd rfix
+   git checkout $(git log --format=%H --grep='^Release 1.1' -1)
    make signoff          # both levels: flow to GDS, ECO stage, views, sign-off, own checks
 
 The views are then in ``build/flow/views/`` for ``rfix`` and
