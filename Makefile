@@ -63,6 +63,8 @@ function:
 include flow/flow.mk
 include flow/eco.mk
 include flow/views.mk
+include eco/eco1/eco1.mk
+include eco/eco1/layout.mk
 
 # ------------------------------------------------------------------------------
 # Levels
@@ -96,10 +98,10 @@ endef
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-LEVEL_TESTS   := reset-x function ci-flow ci-flow-damaged early floorplan-check floorplan-check-damaged
+LEVEL_TESTS   := reset-x function ci-flow ci-flow-damaged early floorplan-check floorplan-check-damaged eco1-function eco1-early
 RELEASE_TESTS := rfix-unchanged rfix-unchanged-damaged
 
-test: model-check schedule-check vectors-check fft-bench unit-benches
+test: model-check schedule-check vectors-check fft-bench unit-benches eco1-src eco1-src-damaged eco1-vectors-check
 	$(call both_levels,test-level,'^SIGNOFF |^CI CHECKS |^RESET X |^FLOORPLAN |^make.*Error')
 	$(MAKE) --no-print-directory $(RELEASE_TESTS)
 
@@ -199,21 +201,50 @@ OWN_CHECKS := reset-x scan-sim scan-sim-damaged nostall nostall-damaged clock-re
               layout-check layout-check-damaged regfile-report regfile-report-damaged \
               views-check views-check-damaged triage triage-damaged
 
-signoff:
-	$(call both_levels,signoff-level,'^SIGNOFF |^own check ')
+# Each lane holds a base level and its ECO level. The patched copy is made
+# once, ahead of both lanes, since each lane reads it.
+signoff: eco1-src
+	$(call both_levels,signoff-lane,'^SIGNOFF |^own check ')
 
-# Hand-off views of both levels, each read back
-views:
-	$(call both_levels,views-level,'^VIEWS |^FAIL |^make.*Error')
+# Hand-off views of all four levels, each read back
+views: eco1-src
+	$(call both_levels,views-lane,'^VIEWS |^ECO1 LEF |^FAIL |^make.*Error')
+
+views-lane: views-level eco1-lef-check
+	@echo "views-lane done"
+
+# One base level to GDS and its ECO, then the sign-off of both levels side
+# by side, each with its own checks
+LANE_LOGS  = build/logs/lane_$(LEVEL)
+BASE_JOBS ?= 4
+ECO1_JOBS ?= 3
+
+signoff-lane: eco $(VIEWS_FILES)
+	$(MAKE) --no-print-directory eco1-prepare
+	mkdir -p $(LANE_LOGS)
+	status=0; \
+	$(MAKE) --no-print-directory JOBS=$(BASE_JOBS) signoff-checks > $(LANE_LOGS)/$(LEVEL).log 2>&1 & \
+	$(MAKE) --no-print-directory JOBS=$(ECO1_JOBS) eco1-signoff-level > $(LANE_LOGS)/$(LEVEL)_eco1.log 2>&1 & \
+	wait -n || status=1; \
+	wait -n || status=1; \
+	for log in $(LANE_LOGS)/$(LEVEL).log $(LANE_LOGS)/$(LEVEL)_eco1.log; do \
+	  tail -n 1 $$log | grep -q ' done$$' || cat $$log; \
+	  grep -E '^SIGNOFF |^own check ' $$log || echo "nothing matched in $$log"; \
+	done; \
+	echo "signoff-lane done"; \
+	exit $$status
 
 # One level: every stage to GDS, its sign-off and its own checks
 signoff-level: eco $(VIEWS_FILES)
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/$(LEVEL) -D build=$(FLOW_BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $(LEVEL) $$check failed"; status=1; }; \
 	done; \
-	echo "signoff-level done"; \
+	echo "signoff-checks done"; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -125,3 +125,31 @@ covers it.
                                                                       to the routed extraction, a skew floor of 0.32 ns   record rfix16 clock tree); rfix's route-11 keeps
                                                                       and measured SRAM taps.                             0.418 ns, listed in the README
    ===  ========  ==================================================  ==================================================  =====================================================
+
+5 ECO 1
+=======
+
+ECO 1 (specification, Section 10) was reviewed with the requirements, the
+plan, the released project and the sign-off tool's documentation. The table
+gives each finding with its fix and the test or run that covers it.
+
+.. table:: Findings of the review of ECO 1
+
+   ===  ========  ==================================================  ==================================================  =====================================================
+   Id   Severity  Failing case                                        Fix                                                 Covered by
+   ===  ========  ==================================================  ==================================================  =====================================================
+   E1   serious   A design JSON inside the patched copy still names   A committed design JSON per ECO level under         ``signoff run --only
+                  the released RTL and bench, because sign-off        ``eco/eco1/`` names the copy's RTL, bench, vectors  lock,design,bench,coverage,mutants`` on each ECO
+                  resolves paths from the project's root. ``rtl``     and model.                                          level in CI; the patched bench run once on release
+                  then fails on ``pending[12]``, and the workload                                                         1.1's netlist, which fails (run record of the ECO 1
+                  run fails against the model.                                                                            bench)
+   E2   serious   The bound on rerouted nets cannot equal the         The trial run (153 nets moved at ``rfix16``, an     run record of ECO 1; sign-off's frozen, antenna and
+                  reconnected nets, because the router moves the      antenna violation on a moved net at ``rfix``) led   slack checks at both ECO levels
+                  wires of neighbouring nets and antenna repair adds  to routing the changed nets with every other net
+                  diodes. Hold lost on a moved net has no cell to     held, antennas fixed by layers only, and a
+                  repair it, and ``rfix`` has +0.010 ns of hold at    functional fallback stated. The bound comes from
+                  the fast corner (route-11).                         the trial.
+   E3   minor     The documents would keep the old default, and a     The specification (Sections 4 and 10) and the       a reading of those sections, and of the reset table
+                  host written from the interface notes would expect  interface notes (Section 4) give the default of     of the integration notes, against ``DEFAULT_CONFIG``
+                  excision after reset on an ECO level.               each revision.                                      of the patched model (0x60A0)
+   ===  ========  ==================================================  ==================================================  =====================================================

@@ -108,6 +108,36 @@ so the fast model uses the SRAMs' -55 C view. The parasitics are one OpenRCX
 extraction with the kit's rules and the technology LEF's cut resistances,
 scaled to each corner's capacitance as sign-off scales it.
 
+1.2 Levels of ECO 1
+-------------------
+
+Release 1.2 adds two levels made by a metal-only ECO on the release
+databases, ``rfix_eco1`` on ``rfix`` and ``rfix16_eco1`` on ``rfix16``. They
+differ from their base levels only in the configuration that the core reset
+restores, which is ``0x60A0`` with excision off in place of ``0x70A0``
+(specification, Section 10). Their views are the ones to take for the new
+default. Each is an alternative for the same slot as its base level, with the
+same outline, keep-out, pins, clock tree and throughput.
+
+The abstract of an ECO level equals its base level's, because no pin or
+obstruction changes, and make checks this. The Liberty models, both
+netlists, the SPEF files and the GDS are new and must be taken together. The
+views keep the file names of Section 1.1 and are built by the targets below.
+
+.. table:: Targets of the ECO 1 views
+
+   ==================================  ==========================================================
+   Target                              Result
+   ==================================  ==========================================================
+   ``make views``                      views of all four levels, each read back
+   ``make eco1-views LEVEL=rfix``      views of ``rfix_eco1`` in ``build/flow/views_eco1``
+   ``make eco1-views LEVEL=rfix16``    views of ``rfix16_eco1`` in ``build/flow16/views_eco1``
+   ``make eco1-lef-check LEVEL=...``   the ECO level's abstract compared with its base level's
+   ==================================  ==========================================================
+
+The figures in the later sections are those of the base levels. No figure of
+the ECO levels has been recorded in these notes.
+
 2 Outline and layers
 ====================
 
@@ -710,8 +740,10 @@ synchronizers of both handshakes. The resets are listed below.
    Reset             Minimum length     Effect of this reset alone
    ================  =================  ===========================================================
    ``rst_n``         4 ``clk`` cycles   clears the ``clk`` domain and restores the default
-                                        configuration, ``s_axis_tready`` and ``m_axis_tvalid``
-                                        low, a ring request still pending at release is captured
+                                        configuration (``0x70A0`` at ``rfix`` and ``rfix16``,
+                                        ``0x60A0`` at ``rfix_eco1`` and ``rfix16_eco1``),
+                                        ``s_axis_tready`` and ``m_axis_tvalid`` low, a ring
+                                        request still pending at release is captured
    ``ring_rst_n``    4 ``ring_clk``     clears the ring register and its request, ``ring_dout``
                      cycles             low, shift and update ignored, never causes a capture
    ================  =================  ===========================================================

@@ -94,7 +94,7 @@ specification. The table below gives its bit map once more for the host.
    Bits     Field            Access  Description
    =======  ===============  ======  ==================================================
    11:0     ``k``            RW      threshold multiple ``K``, U8.4, default 0x0A0
-   12       ``excise``       RW      excision enable, default 1
+   12       ``excise``       RW      excision enable, default 1, or 0 at ECO 1 levels
    13       ``neighbour``    RW      neighbour masking enable, default 1
    14       ``frame``        RW      frame masking enable, default 1
    15       ``clear``        RW      clear the sticky status bits at capture, default 0
@@ -104,6 +104,15 @@ specification. The table below gives its bit map once more for the host.
    30       ``flagged``      RO      a flagged cell was seen (sticky)
    31       ``busy``         RO      the update that loaded this word was refused
    =======  ===============  ======  ==================================================
+
+The core reset restores the configuration word ``0x70A0`` at ``rfix`` and
+``rfix16`` and ``0x60A0`` at ``rfix_eco1`` and ``rfix16_eco1``. The ECO 1
+levels reset ``excise`` to 0 because the default ``K`` is not calibrated to a
+receiver's noise, and they keep every cell until the host writes a
+configuration. A host that relies on excision therefore writes one after
+every core reset, and the record of the first tile computed with it has
+``new_config`` set. The ring reset leaves the configuration in the ``clk``
+domain as it is at every level.
 
 The read-only bits are loaded into the ring at every update, so a host reads
 them by shifting after an update. A host writes a configuration as follows.

@@ -92,6 +92,10 @@ and flow settings give, and is 1 where the define is absent.
 synthesized far above its planned size (the run record of the trial
 synthesis gives the counts). ``rfix16`` serves all 16 channels.
 
+Release 1.2 adds an ECO level on each of them, ``rfix_eco1`` and
+``rfix16_eco1``, which differ from their base levels only in the
+configuration that the core reset restores (Section 10).
+
 2 Numeric formats
 =================
 
@@ -283,28 +287,31 @@ Channel and gate are taken from the first sample of a dwell.
 The ring is a 32-bit shift register clocked by ``ring_clk``. At each rising
 edge with ``ring_shift`` high it shifts right, taking ``ring_din`` into bit 31,
 and ``ring_dout`` is bit 0. A host therefore shifts a word in bit 0 first and
-reads the previous contents bit 0 first.
+reads the previous contents bit 0 first. The bit map is listed below with
+the defaults of the base levels and of the ECO 1 levels.
 
 .. table:: Ring register bit map
 
-   =======  ===============  =======================================================  =========
-   Bits     Name             Meaning                                                  Default
-   =======  ===============  =======================================================  =========
-   11:0     ``k``            threshold multiple ``K``, U8.4                           0x0A0
-   12       ``excise``       excision enable                                          1
-   13       ``neighbour``    neighbour masking enable                                 1
-   14       ``frame``        frame masking enable                                     1
-   15       ``clear``        clear the sticky status bits at capture                  0
-   27:16    ``records``      records sent, modulo 4096 (status)                       ``-``
-   28       ``malformed``    a short or long dwell was seen (status, sticky)          ``-``
-   29       ``saturated``    a saturation flag was sent (status, sticky)              ``-``
-   30       ``flagged``      a flagged cell was seen (status, sticky)                 ``-``
-   31       ``busy``         the last ``ring_update`` was refused (status)            ``-``
-   =======  ===============  =======================================================  =========
+   =======  ===============  =======================================================  =======  =======
+   Bits     Name             Meaning                                                  Base     ECO 1
+   =======  ===============  =======================================================  =======  =======
+   11:0     ``k``            threshold multiple ``K``, U8.4                           0x0A0    0x0A0
+   12       ``excise``       excision enable                                          1        0
+   13       ``neighbour``    neighbour masking enable                                 1        1
+   14       ``frame``        frame masking enable                                     1        1
+   15       ``clear``        clear the sticky status bits at capture                  0        0
+   27:16    ``records``      records sent, modulo 4096 (status)                       ``-``    ``-``
+   28       ``malformed``    a short or long dwell was seen (status, sticky)          ``-``    ``-``
+   29       ``saturated``    a saturation flag was sent (status, sticky)              ``-``    ``-``
+   30       ``flagged``      a flagged cell was seen (status, sticky)                 ``-``    ``-``
+   31       ``busy``         the last ``ring_update`` was refused (status)            ``-``    ``-``
+   =======  ===============  =======================================================  =======  =======
 
-The default configuration (``0x70A0``) is the one that the ``clk`` domain holds
-after its reset. Bits 31:16 are written by the block at every ``ring_update``
-and read back by shifting.
+The default configuration is the one that the ``clk`` domain holds after its
+reset. It is ``0x70A0`` at the base levels ``rfix`` and ``rfix16`` and
+``0x60A0`` at the ECO levels ``rfix_eco1`` and ``rfix16_eco1``, which keep
+every cell until the host writes a configuration (Section 10). Bits 31:16 are
+written by the block at every ``ring_update`` and read back by shifting.
 
 4.1 Update and crossing
 -----------------------
@@ -526,3 +533,130 @@ the functional mode. With ``scan_mode`` and ``scan_en`` high, each
 ``scan_in`` directly.
 
 .. include:: floorplan.rst
+
+10 Revisions and ECO 1
+======================
+
+ECO 1 turns excision off after the core reset. The pending configuration
+that ``rst_n`` restores is ``0x60A0`` in place of ``0x70A0``, so ``excise``
+(bit 12) is 0, every cell is kept, and every record passes unexcised until
+the host writes a configuration. ``K`` (0x0A0), ``neighbour`` and ``frame``
+keep their defaults, and flagged cells are still counted into the record
+status and the sticky ``flagged`` bit. The first tile computed after a
+capture has ``new_config`` set and uses the written ``excise``
+(Section 4.2). The ring reset (``ring_rst_n``) leaves the pending
+configuration alone, as before.
+
+The change is made because the default ``K`` of 10.0 is not calibrated to a
+receiver's noise, and the block should remove nothing before the host has
+set it. Ports, timing, the ring protocol, the record layout and the
+throughput do not change.
+
+10.1 Defaults by revision
+-------------------------
+
+The configuration default of each level is listed below.
+
+.. table:: Configuration default by level
+
+   ===============  ==========  =============  ==========  ==========
+   Level            Built from  First release  Default     ``excise``
+   ===============  ==========  =============  ==========  ==========
+   ``rfix``         RTL         1.0            ``0x70A0``  1
+   ``rfix16``       RTL         1.1            ``0x70A0``  1
+   ``rfix_eco1``    ``rfix``    1.2            ``0x60A0``  0
+   ``rfix16_eco1``  ``rfix16``  1.2            ``0x60A0``  0
+   ===============  ==========  =============  ==========  ==========
+
+10.2 Method
+-----------
+
+The frozen RTL, flow and scripts of ``rfix`` and ``rfix16`` stay as they
+are, so make rebuilds the release databases of both levels, and the ECO is a
+script on each of those routed databases. The changes to the RTL, the model,
+the testbench and the vectors are one patch, ``eco/eco1/eco1.patch``.
+``make eco1-src`` applies it without fuzz to a copy of the checkout in
+``build/eco1/src`` and fails if it does not apply.
+
+Sign-off resolves every path from the project's root, so each ECO level has
+its own design JSON under ``eco/eco1/``, which names the copy's RTL, bench,
+vectors and model. ``make eco1-synth`` synthesizes the copy with the frozen
+settings, and equivalence compares the ECO's netlist with that netlist.
+
+10.3 Reconnection
+-----------------
+
+ECO 1 is metal-only. No cell is added, removed, moved or resized, and only
+existing pins are reconnected. At both levels synthesis built
+``u_config_ring.pending[12]`` as inverted storage on a ``sg13g2_sdfrbpq_1``,
+the kit's scan flop with an active-low reset to 0 and a Q output only. An
+inverter on Q (``u_config_ring._304_``) drives net ``config_excise``, whose
+one load is the excise input of a NAND2 in ``u_detector``. The flop's D
+comes from an OR-AND-invert gate (``u_config_ring._559_``, o21ai) and a NAND2
+(``u_config_ring._558_``), which give ``D = select ? Q : !shadow[12]``.
+
+The pins are reconnected as listed below, where ``_304_`` and ``_559_`` are
+cells of ``u_config_ring``. The shadow bit net is the net of ``shadow[12]``,
+and at ``rfix16`` it is the output of a repair buffer after that register.
+
+.. table:: Pins reconnected by ECO 1
+
+   ===========================================  =================  =====================================
+   Pin                                          Before             After
+   ===========================================  =================  =====================================
+   excise input of the NAND2 in ``u_detector``  ``config_excise``  Q net of the flop
+   input of the inverter ``_304_``              Q net of the flop  shadow bit net
+   output of the inverter ``_304_``             ``config_excise``  ``u_config_ring.shadow_inverted[12]``
+   A1 of the o21ai ``_559_``                    shadow bit net     ``u_config_ring.shadow_inverted[12]``
+   ===========================================  =================  =====================================
+
+The flop then stores ``pending[12]`` itself, so its reset gives ``excise``
+0, and ``D = select ? Q : shadow[12]``. The net ``config_excise`` is left
+without pins and is removed. The scan chain still runs from Q to the next
+flop's SCD, so the chains are unchanged.
+
+10.4 Routing
+------------
+
+Three nets are routed again: the Q net of the flop, the shadow bit net and
+``u_config_ring.shadow_inverted[12]``. In the trial of ECO 1 (run record of
+ECO 1) the detailed router was run on the whole database with only these
+three nets unrouted. At ``rfix16`` it moved the wires of 153 other nets,
+among them clock nets whose tapered ends it rewrote, and at ``rfix`` it left
+an antenna violation on a moved scan net (``read1_data[13]``, Metal4
+cumulative ratio 272 against 200). Hold lost on a moved net would have no
+cell to repair it.
+
+The ECO therefore routes the three nets in a scratch database in which every
+other net is held as fixed special wiring, and splices their new wiring into
+the patched database, so no other net changes. An antenna violation on a
+changed net may be fixed only by its layers, because a diode is an added
+cell, and the script stops on a violation. The flow's own final steps then
+extract the database, time it at both corners and write the GDS.
+
+A hold or antenna miss that routing alone cannot fix would turn the change
+into a functional ECO. Every start cell would then keep its place, cells
+would be added only in free space and listed, and the frozen table would keep
+the placement in place of the base layers.
+
+10.5 Levels and sign-off
+------------------------
+
+The ECO levels and their files are listed below.
+
+.. table:: ECO 1 levels
+
+   ===============  ==========  ===============================  ============================
+   Level            Built from  Design JSON                      Sign-off configuration
+   ===============  ==========  ===============================  ============================
+   ``rfix_eco1``    ``rfix``    ``eco/eco1/rfix_eco1.json``      ``signoff/rfix_eco1.toml``
+   ``rfix16_eco1``  ``rfix16``  ``eco/eco1/rfix16_eco1.json``    ``signoff/rfix16_eco1.toml``
+   ===============  ==========  ===============================  ============================
+
+Each configuration includes its base level's locked limits unchanged and adds
+a ``[frozen]`` table. The table starts from the base level's final database
+and keeps the ports, pins, pin order, outline, base layers and clock tree,
+with TopMetal1 unchanged. The goals allow at most 0 cells added, removed,
+resized and moved, and bound the nets rerouted by a figure taken from the
+trial. A fault in which the ECO script is not applied, with the base level's
+database in place of the ECO's, must fail equivalence.
