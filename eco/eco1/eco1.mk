@@ -8,6 +8,9 @@ ECO1_PATCH := $(ECO1_DIR)/eco1.patch
 ECO1_SRC   := build/eco1/src
 ECO1_STAMP := build/eco1/src.sha1
 
+# Files whose content the copy's builds and checks read
+ECO1_INPUTS := rtl model tb tests flow eco Makefile design.json designs
+
 .PHONY: eco1-src
 
 # ----------------------------------------------------------------------------
@@ -16,10 +19,11 @@ ECO1_STAMP := build/eco1/src.sha1
 
 # The copy holds every tracked file of the checkout as it stands, with the
 # patch applied without fuzz. It is made again only when the content of the
-# checkout or the patch changes, so runs that read it are not disturbed.
+# patch or of a file that its builds read changes, so runs that read it are
+# not disturbed by an edit elsewhere.
 eco1-src:
 	@mkdir -p build/eco1
-	@sum=$$({ git ls-files -z | xargs -0 sha1sum; sha1sum $(ECO1_PATCH); } | sha1sum | cut -d' ' -f1); \
+	@sum=$$({ git ls-files -z $(ECO1_INPUTS) | xargs -0 sha1sum; sha1sum $(ECO1_PATCH); } | sha1sum | cut -d' ' -f1); \
 	if [ -f $(ECO1_STAMP) ] && [ "$$(cat $(ECO1_STAMP))" = "$$sum" ] && [ -d $(ECO1_SRC) ]; then \
 	  echo "eco1-src: $(ECO1_SRC) is up to date"; \
 	  exit 0; \

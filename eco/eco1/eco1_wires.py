@@ -7,7 +7,9 @@
 # arguments in the environment:
 #   ECO1_STEP=hold    ECO1_ODB, ECO1_DEF, ECO1_NETS, ECO1_OUT_DEF
 #   ECO1_STEP=splice  ECO1_ODB, ECO1_ROUTED_DEF, ECO1_NETS, ECO1_OUT_ODB
+#   ECO1_STEP=boxes   ECO1_ODB, ECO1_DEF, ECO1_NETS, ECO1_OUT_JSON
 
+import json
 import os
 import re
 import sys
@@ -158,7 +160,7 @@ def hold(database, def_path, changed, out_def):
             layer = tech.findLayer(path["layer"])
             if not layer:
                 fail(f"layer {path['layer']} of {name} not found")
-            boxes += add_path(block, tech, swire, layer, path, rule, name)
+            boxes += add_path(block, tech, SpecialSink(swire), layer, path, rule, name)
         if net.getWire():
             odb.dbWire_destroy(net.getWire())
         net.clearGuides()
@@ -168,7 +170,36 @@ def hold(database, def_path, changed, out_def):
     print(f"ECO1 HOLD: {held} nets held as special wiring with {boxes} shapes, {len(changed)} nets left to route")
 
 
-def add_path(block, tech, swire, layer, path, rule, name):
+class SpecialSink:
+    """Creates each shape as a special box of the net."""
+
+    def __init__(self, swire):
+        self.swire = swire
+
+    def box(self, layer, x1, y1, x2, y2):
+        odb.dbSBox_create(self.swire, layer, x1, y1, x2, y2, "NONE")
+
+    def via(self, via, x, y):
+        odb.dbSBox_create(self.swire, via, x, y, "NONE")
+
+
+class ListSink:
+    """Collects each shape as a layer name and a box."""
+
+    def __init__(self):
+        self.shapes = []
+
+    def box(self, layer, x1, y1, x2, y2):
+        self.shapes.append([layer.getName(), x1, y1, x2, y2])
+
+    def via(self, via, x, y):
+        for box in via.getBoxes():
+            layer = box.getTechLayer()
+            if layer and layer.getType() == "CUT":
+                self.shapes.append([layer.getName(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()])
+
+
+def add_path(block, tech, sink, layer, path, rule, name):
     width = layer.getWidth()
     if rule and not path["taper"]:
         layer_rule = rule.getLayerRule(layer)
@@ -180,12 +211,12 @@ def add_path(block, tech, swire, layer, path, rule, name):
         if kind == "POINT":
             point = coordinates(values, last)
             if last is not None and last[3] == layer.getName():
-                add_segment(swire, layer, last, point, width, name)
+                add_segment(sink, layer, last, point, width, name)
                 count += 1
             last = (point[0], point[1], point[2], layer.getName())
         elif kind == "VIA":
             via = find_via(block, tech, values)
-            odb.dbSBox_create(swire, via, last[0], last[1], "NONE")
+            sink.via(via, last[0], last[1])
             count += 1
             bottom, top = via.getBottomLayer(), via.getTopLayer()
             layer = top if layer.getName() == bottom.getName() else bottom
@@ -197,14 +228,14 @@ def add_path(block, tech, swire, layer, path, rule, name):
             last = (last[0], last[1], None, layer.getName())
         elif kind == "RECT":
             x1, y1, x2, y2 = values
-            odb.dbSBox_create(swire, layer, last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2, "NONE")
+            sink.box(layer, last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2)
             count += 1
         elif kind == "VIRTUAL":
             last = None
     return count
 
 
-def add_segment(swire, layer, start, end, width, name):
+def add_segment(sink, layer, start, end, width, name):
     half = width // 2
     start_extension = half if start[2] is None else start[2]
     end_extension = half if end[2] is None else end[2]
@@ -219,7 +250,7 @@ def add_segment(swire, layer, start, end, width, name):
         box = (x1 - half, y1 - start_extension, x1 + half, y2 + end_extension)
     else:
         fail(f"diagonal segment in {name}")
-    odb.dbSBox_create(swire, layer, *box, "NONE")
+    sink.box(layer, *box)
 
 
 # ----------------------------------------------------------------------------
@@ -274,6 +305,49 @@ def splice(database, routed_def, changed, out_odb):
 
 
 # ----------------------------------------------------------------------------
+# Boxes: cells and wiring of the changed nets for a picture
+# ----------------------------------------------------------------------------
+
+def boxes(database, def_path, changed, out_json, margin_um=12):
+    block = database.getChip().getBlock()
+    tech = database.getTech()
+    units = block.getDbUnitsPerMicron()
+    entries = net_entries(def_path)
+    nets = {}
+    cells = set()
+    for name in changed:
+        net = block.findNet(name)
+        if not net or name not in entries:
+            fail(f"net {name} not found")
+        rule_name, paths = parse_entry(entries[name])
+        sink = ListSink()
+        for path in paths:
+            add_path(block, tech, sink, tech.findLayer(path["layer"]), path, None, name)
+        nets[name] = sink.shapes
+        for iterm in net.getITerms():
+            cells.add(iterm.getInst().getName())
+    shapes = [shape for net_shapes in nets.values() for shape in net_shapes]
+    if not shapes:
+        fail("the changed nets have no wiring")
+    margin = int(margin_um * units)
+    window = [min(shape[1] for shape in shapes) - margin, min(shape[2] for shape in shapes) - margin,
+              max(shape[3] for shape in shapes) + margin, max(shape[4] for shape in shapes) + margin]
+    instances = []
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        if box.xMax() < window[0] or box.xMin() > window[2] or box.yMax() < window[1] or box.yMin() > window[3]:
+            continue
+        master = inst.getMaster().getName()
+        if master.startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        instances.append({"name": inst.getName(), "master": master, "changed": inst.getName() in cells,
+                          "box": [box.xMin(), box.yMin(), box.xMax(), box.yMax()]})
+    with open(out_json, "w") as handle:
+        json.dump({"units": units, "window": window, "nets": nets, "cells": instances}, handle)
+    print(f"ECO1 BOXES: {len(shapes)} shapes of {len(nets)} nets, {len(instances)} cells")
+
+
+# ----------------------------------------------------------------------------
 # Steps
 # ----------------------------------------------------------------------------
 
@@ -284,6 +358,8 @@ def main():
     odb.read_db(database, os.environ["ECO1_ODB"])
     if step == "hold":
         hold(database, os.environ["ECO1_DEF"], set(changed), os.environ["ECO1_OUT_DEF"])
+    elif step == "boxes":
+        boxes(database, os.environ["ECO1_DEF"], changed, os.environ["ECO1_OUT_JSON"])
     elif step == "splice":
         splice(database, os.environ["ECO1_ROUTED_DEF"], changed, os.environ["ECO1_OUT_ODB"])
     else:

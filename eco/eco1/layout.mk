@@ -17,7 +17,7 @@ ECO1_VIEWS         := $(FLOW_BUILD)/views_eco1
 ECO1_CHECK_BUILD   := build/own_checks_$(ECO1_LEVEL)
 
 .PHONY: eco1 eco1-synth eco1-layout eco1-final eco1-nets eco1-views eco1-prepare eco1-signoff-level \
-        eco1-lef-check eco1-triage eco1-triage-damaged eco1-early
+        eco1-lef-check eco1-lef-compare eco1-lef-check-damaged eco1-triage eco1-triage-damaged eco1-early
 
 # ----------------------------------------------------------------------------
 # Resynthesis of the patched copy
@@ -87,14 +87,27 @@ eco1-views: $(ECO1_RESULTS)/6_final.odb
 
 # Pins and obstructions do not change, so the abstract equals the base
 # level's
+ECO1_LEF ?= $(ECO1_VIEWS)/rfix.lef
+
 eco1-lef-check: eco1-views
-	@if cmp -s $(VIEWS)/rfix.lef $(ECO1_VIEWS)/rfix.lef; then \
-	  echo "ECO1 LEF PASS: $(ECO1_VIEWS)/rfix.lef equals $(VIEWS)/rfix.lef"; \
+	$(MAKE) --no-print-directory eco1-lef-compare
+
+eco1-lef-compare:
+	@if cmp -s $(VIEWS)/rfix.lef $(ECO1_LEF); then \
+	  echo "ECO1 LEF PASS: $(ECO1_LEF) equals $(VIEWS)/rfix.lef"; \
 	else \
-	  diff $(VIEWS)/rfix.lef $(ECO1_VIEWS)/rfix.lef | head -20; \
-	  echo "ECO1 LEF FAIL: $(ECO1_VIEWS)/rfix.lef differs from $(VIEWS)/rfix.lef"; \
+	  diff $(VIEWS)/rfix.lef $(ECO1_LEF) | head -20; \
+	  echo "ECO1 LEF FAIL: $(ECO1_LEF) differs from $(VIEWS)/rfix.lef"; \
 	  exit 1; \
 	fi
+
+# The same comparison must reject an abstract with one pin shape moved
+eco1-lef-check-damaged: eco1-views
+	mkdir -p $(ECO1_CHECK_BUILD)/cases
+	sed '0,/^ *RECT /s/^\( *RECT *\)\([0-9]\)/\11\2/' $(ECO1_VIEWS)/rfix.lef > $(ECO1_CHECK_BUILD)/cases/damaged.lef
+	! $(MAKE) --no-print-directory eco1-lef-compare ECO1_LEF=$(ECO1_CHECK_BUILD)/cases/damaged.lef \
+	  > $(ECO1_CHECK_BUILD)/lef_damaged.log 2>&1
+	grep -q '^ECO1 LEF FAIL: ' $(ECO1_CHECK_BUILD)/lef_damaged.log
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -105,7 +118,7 @@ eco1-lef-check: eco1-views
 ECO1_COPY_CHECKS := reset-x scan-sim scan-sim-damaged nostall nostall-damaged
 ECO1_MAIN_CHECKS := clock-report clock-report-damaged layout-check layout-check-damaged \
                     regfile-report regfile-report-damaged views-check views-check-damaged
-ECO1_OWN_CHECKS  := eco1-lef-check eco1-triage eco1-triage-damaged
+ECO1_OWN_CHECKS  := eco1-lef-check eco1-lef-check-damaged eco1-triage eco1-triage-damaged
 
 ECO1_SIGNOFF_PATHS := build/signoff/$(ECO1_LEVEL)/timing/func/slow_1p08V_125C/setup.rpt
 
