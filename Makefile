@@ -213,23 +213,23 @@ views: eco1-src
 views-lane: views-level eco1-lef-check
 	@echo "views-lane done"
 
-# One base level to GDS and its ECO, then the sign-off of both levels side
-# by side, each with its own checks
+# One base level to GDS, then its sign-off while its ECO is built, then the
+# ECO level's sign-off. Two sign-off runs of one lane never overlap, to
+# keep the memory of four runs off the machine at once.
 LANE_LOGS  = build/logs/lane_$(LEVEL)
-BASE_JOBS ?= 4
-ECO1_JOBS ?= 3
+ECO1_CORES ?= 3
 
 signoff-lane: eco $(VIEWS_FILES)
-	$(MAKE) --no-print-directory eco1-prepare
 	mkdir -p $(LANE_LOGS)
 	status=0; \
-	$(MAKE) --no-print-directory JOBS=$(BASE_JOBS) signoff-checks > $(LANE_LOGS)/$(LEVEL).log 2>&1 & \
-	$(MAKE) --no-print-directory JOBS=$(ECO1_JOBS) eco1-signoff-level > $(LANE_LOGS)/$(LEVEL)_eco1.log 2>&1 & \
+	$(MAKE) --no-print-directory signoff-checks > $(LANE_LOGS)/$(LEVEL).log 2>&1 & \
+	$(MAKE) --no-print-directory FLOW_CORES=$(ECO1_CORES) eco1-prepare > $(LANE_LOGS)/$(LEVEL)_eco1_build.log 2>&1 & \
 	wait -n || status=1; \
 	wait -n || status=1; \
-	for log in $(LANE_LOGS)/$(LEVEL).log $(LANE_LOGS)/$(LEVEL)_eco1.log; do \
-	  tail -n 1 $$log | grep -q ' done$$' || cat $$log; \
-	  grep -E '^SIGNOFF |^own check ' $$log || echo "nothing matched in $$log"; \
+	$(MAKE) --no-print-directory eco1-signoff-level > $(LANE_LOGS)/$(LEVEL)_eco1.log 2>&1 || status=1; \
+	for log in $(LANE_LOGS)/$(LEVEL).log $(LANE_LOGS)/$(LEVEL)_eco1_build.log $(LANE_LOGS)/$(LEVEL)_eco1.log; do \
+	  [ $$status -eq 0 ] || tail -n 30 $$log; \
+	  grep -E '^SIGNOFF |^own check |^ECO1 ' $$log || echo "nothing matched in $$log"; \
 	done; \
 	echo "signoff-lane done"; \
 	exit $$status

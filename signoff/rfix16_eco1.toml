@@ -44,6 +44,14 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
+# The three nets whose pins the ECO moves (the flop's Q net, the shadow bit
+# net and the new inverted shadow net) and the emptied config_excise net,
+# as the ECO's trial counted them. Every other net is held while these are
+# routed, so the router moves no neighbour.
+[[goal]]
+figure = "nets_rerouted"
+max    = 4
+
 # ------------------------------------------------------------------------------
 # Faults
 # ------------------------------------------------------------------------------

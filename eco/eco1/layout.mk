@@ -17,7 +17,7 @@ ECO1_VIEWS         := $(FLOW_BUILD)/views_eco1
 ECO1_CHECK_BUILD   := build/own_checks_$(ECO1_LEVEL)
 
 .PHONY: eco1 eco1-synth eco1-layout eco1-final eco1-nets eco1-views eco1-prepare eco1-signoff-level \
-        eco1-lef-check eco1-lef-compare eco1-lef-check-damaged eco1-triage eco1-triage-damaged eco1-early
+        eco1-lef-check eco1-lef-compare eco1-lef-check-damaged eco1-triage eco1-triage-damaged eco1-early eco1-own-checks
 
 # ----------------------------------------------------------------------------
 # Resynthesis of the patched copy
@@ -131,6 +131,12 @@ eco1-signoff-level: eco1-prepare
 	status=0; \
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(JOBS) --out build/signoff/$(ECO1_LEVEL) -D build=$(FLOW_BUILD) -D synth=$(ECO1_SYNTH) \
 	  $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	echo "eco1-signoff-level done"; \
+	exit $$status
+
+eco1-own-checks:
+	status=0; \
 	for check in $(ECO1_COPY_CHECKS); do \
 	  $(MAKE) --no-print-directory -C $(ECO1_SRC) LEVEL=$(LEVEL) FINAL_RESULTS=$(CURDIR)/$(ECO1_RESULTS) \
 	    FLOW_RESULTS=$(CURDIR)/$(ECO1_SYNTH_RESULTS) $$check || { echo "own check $(ECO1_LEVEL) $$check failed"; status=1; }; \
@@ -142,7 +148,6 @@ eco1-signoff-level: eco1-prepare
 	for check in $(ECO1_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $(ECO1_LEVEL) $$check failed"; status=1; }; \
 	done; \
-	echo "eco1-signoff-level done"; \
 	exit $$status
 
 eco1-triage:
