@@ -135,8 +135,25 @@ views keep the file names of Section 1.1 and are built by the targets below.
    ``make eco1-lef-check LEVEL=...``   the ECO level's abstract compared with its base level's
    ==================================  ==========================================================
 
-The figures in the later sections are those of the base levels. No figure of
-the ECO levels has been recorded in these notes.
+The figures in the later sections are those of the base levels. In the
+release run of 1.2 (runs rfix-eco1-3 and rfix16-eco1-3) the ECO levels gave
+the same slack, port skew, clock latency and skew, SRAM leads, IR drop and
+pins as their base levels, within 0.001 ns, and they differ in the figures
+listed below.
+
+.. table:: Figures of the ECO 1 levels that differ from their base levels
+
+   ===================================  ======================  ======================
+   Figure                               ``rfix_eco1``           ``rfix16_eco1``
+   ===================================  ======================  ======================
+   Nets rerouted against the base       4                       4
+   Wire length against the base         +77 um                  +52 um
+   Power, workload at typical           53.8 mW (54.4 mW)       61.0 mW (62.3 mW)
+   ===================================  ======================  ======================
+
+The power figures come from each level's own workload run, whose bench
+writes its configuration over the ring before the traffic at the ECO
+levels, with the base level's figure in parentheses.
 
 2 Outline and layers
 ====================

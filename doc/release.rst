@@ -8,10 +8,104 @@
 rfix release notes
 ===========================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Release
+-----------
+
+Release 1.2 holds four levels signed off from one commit: ``rfix`` and
+``rfix16`` as in release 1.1, and the ECO 1 levels ``rfix_eco1`` and
+``rfix16_eco1``, made by a metal-only ECO on their final databases. The ECO
+levels differ from their base levels only in the configuration that the core
+reset restores, ``0x60A0`` with excision off in place of ``0x70A0``
+(specification, Section 10). Each ECO level is an alternative view for the
+same slot as its base level, and its abstract equals the base level's.
+
+The release commit is the commit whose message begins "Release 1.2". The
+flow inputs of the release are those of commit 94533c8, which the release
+run built. Later commits up to the release commit change documents, run
+records, pictures, the picture script and ``runs/signoff.csv`` only, and
+none of them is an input of the flow. The release run's clone was not
+edited while it ran.
+
+.. table:: Runs of release 1.2
+
+   ====================================  ==========================================  ==============
+   Run                                   Command                                     Duration
+   ====================================  ==========================================  ==============
+   route-12, rfix16-route-8,             ``make signoff`` with                       2 h 15 min
+   rfix-eco1-3 and rfix16-eco1-3         ``LEVEL_CORES=7 SIGNOFF_FLAGS=--record``,
+                                         two lanes side by side, seven threads each
+   release bars of the ECO levels        ``signoff run`` with ``--release -j 7`` on  ECO-BARS
+                                         ``signoff/LEVEL_eco1.toml``, side by side
+   release bars of the base levels       the same on ``signoff/LEVEL.toml``          BASE-BARS
+   ====================================  ==========================================  ==============
+
+VERDICTS-1-2
+
+1.2 Changes since 1.1
+---------------------
+
+The RTL, the flow settings and the scripts that build ``rfix`` and
+``rfix16`` did not change, and the release run rebuilt their routed and
+final databases byte for byte. The changes are listed below.
+
+.. table:: Changes since release 1.1
+
+   ==========================================  ===============================================  =============================
+   Change                                      Reason                                           Record
+   ==========================================  ===============================================  =============================
+   ECO 1 patch of the reset default, its       excision off until the host has set ``K``        ECO 1 bench
+   bench tests and vectors, applied to a copy
+   Design JSONs and sign-off configurations    sign-off resolves paths from the project's       ECO 1 bench, ECO 1
+   of the ECO levels, with a frozen table,     root, and a metal-only change must keep every
+   cell goals, a rerouted-net bound and a      cell
+   fault
+   Metal-only ECO script with held routing     routing on the whole database moved 153 nets     ECO 1
+   of the three changed nets                   at ``rfix16`` and broke an antenna rule at
+                                               ``rfix``
+   ``make signoff`` in two lanes of a base     four levels from one clean checkout              this record
+   level and its ECO level; ``make views``
+   for all four levels
+   ==========================================  ===============================================  =============================
+
+1.3 Figures
+-----------
+
+The figures of all four levels are given in the README's table of targets
+and in ``runs/signoff.csv``, which sign-off wrote with ``--record`` in the
+release run (``runs/release.rst``).
+
+1.4 Open items
+--------------
+
+Nothing is listed as pending. The points that stay open without a failing
+check are those of release 1.1, which hold for the ECO levels as for their
+base levels, and are listed in the README's status section.
+
+1.5 Rebuilding the views
+------------------------
+
+Every view of the four levels is rebuilt from a clone at the release commit
+with the IHP SG13G2 kit and the tools that the README names:
+
+.. code-block:: sh
+
+   git clone REPOSITORY rfix && cd rfix
+   git checkout $(git log --format=%H --grep='^Release 1.2' -1)
+   make signoff          # four levels: flow to GDS, ECO stage, ECO 1, views, sign-off, own checks
+
+The views are then in ``build/flow/views/`` (``rfix``),
+``build/flow16/views/`` (``rfix16``), ``build/flow/views_eco1/``
+(``rfix_eco1``) and ``build/flow16/views_eco1/`` (``rfix16_eco1``), with
+the same file names. A finished build gives the views of all four levels
+alone, read back, with ``make views``.
+
+2 Release 1.1
+=============
+
+2.1 Release
 -----------
 
 Release 1.1 holds both levels of the block, signed off from one commit:
@@ -43,7 +137,7 @@ The release bars ran side by side on the same build folder after ``make
 signoff``. Every run gave SIGNOFF PASS, and every one of the project's own
 checks passed at both levels (``runs/release.rst``).
 
-1.2 Changes since 1.0
+2.2 Changes since 1.0
 ---------------------
 
 The changes since release 1.0 are listed below. Each came from a failing
@@ -77,14 +171,14 @@ signed off again in route-11, with setup slack +0.404 ns and hold slack
 +0.010 ns against route-9's +0.079 ns and +0.034 ns. The other changes are
 held to ``rfix16`` by its level settings or leave ``rfix``'s flow unchanged.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The figures of both levels are given in the README's table of targets and
 in ``runs/signoff.csv``, which sign-off wrote with ``--record`` in the
 release run.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Nothing is listed as pending. The points that stay open without a failing
@@ -94,7 +188,7 @@ compare point of ``rtl`` on random cycles, the surviving mutants, no metal
 or active fill, the kit's extra DRC rules not run, and views not yet read
 by a chip-level flow.
 
-1.5 Rebuilding the views
+2.5 Rebuilding the views
 ------------------------
 
 Every view of both levels is rebuilt from a clone at the release commit with
@@ -111,10 +205,10 @@ The views are then in ``build/flow/views/`` for ``rfix`` and
 finished build gives the views of both levels alone, read back, with
 ``make views``.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of ``rfix`` is the block hardened flat on IHP SG13G2 at
@@ -138,7 +232,7 @@ passing, in 2 hours 22 minutes on six threads. ``signoff run
 signoff/rfix.toml --release`` on its build folder then gave SIGNOFF PASS
 (30 checks passed, 824 s), with the same figures (``runs/release.rst``).
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The release contains the items listed in the table below. The views are
@@ -165,7 +259,7 @@ built, never committed.
                                      netlists, SPEF at both corners, SDC of each mode
    ================================  ===============================================================
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The figures of route-9 are given in the README's table of targets and in
@@ -175,7 +269,7 @@ fast corner, no slew, capacitance or fanout pin over its limit, 0 DRC
 markers, LVS clean, 0.048% static IR drop, 54.5 mW on the workload at the
 typical corner, and 384.00 cycles per record.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Nothing is listed as pending. The points below stay open without a failing
@@ -191,7 +285,7 @@ check:
 - The two-lane build (16 channels) was not hardened. The release serves 13
   of the 16 channels at 384 cycles per record.
 
-2.5 Rebuilding the views
+3.5 Rebuilding the views
 ------------------------
 
 Every view is rebuilt from a clone at the release commit with the IHP

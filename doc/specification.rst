@@ -657,6 +657,7 @@ Each configuration includes its base level's locked limits unchanged and adds
 a ``[frozen]`` table. The table starts from the base level's final database
 and keeps the ports, pins, pin order, outline, base layers and clock tree,
 with TopMetal1 unchanged. The goals allow at most 0 cells added, removed,
-resized and moved, and bound the nets rerouted by a figure taken from the
-trial. A fault in which the ECO script is not applied, with the base level's
+resized and moved, and bound the nets rerouted at 4, the count of the
+trial with held routing (the three routed nets and the removed
+``config_excise``). A fault in which the ECO script is not applied, with the base level's
 database in place of the ECO's, must fail equivalence.

@@ -1,17 +1,82 @@
 ..
    ----------------------------------------------------------------------------
    release.rst
-   Release runs of rfix 1.0 and 1.1
+   Release runs of rfix 1.0 to 1.2
    ----------------------------------------------------------------------------
 
 ============
 Release runs
 ============
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Runs
+--------
+
+Release 1.2 rests on three runs in one fresh clone of commit 94533c8 with
+an empty build folder (``build`` linked to a new folder outside the
+clone). The clone was not edited while they ran, and sign-off's
+``--record`` wrote the rows of all four levels in ``runs/signoff.csv`` in
+it, which was then committed.
+
+.. table:: Runs of release 1.2
+
+   ==============================  ==============================================  ==============  ==============
+   Run                             Command                                         Time            Threads
+   ==============================  ==============================================  ==============  ==============
+   route-12, rfix16-route-8,       ``make signoff`` with                           02:46 to 05:01  7 a lane, ECO
+   rfix-eco1-3, rfix16-eco1-3      ``LEVEL_CORES=7 SIGNOFF_FLAGS=--record``        (2 h 15 min)    build on 3
+   release bars, ECO levels        ``signoff run`` with ``--release -j 7`` on      ECO-BARS-TIME   7 a level
+                                   ``signoff/rfix_eco1.toml`` and
+                                   ``signoff/rfix16_eco1.toml``, side by side
+   release bars, base levels       the same on ``signoff/rfix.toml`` and           BASE-BARS-TIME  7 a level
+                                   ``signoff/rfix16.toml``
+   ==============================  ==============================================  ==============  ==============
+
+Each lane built its base level to GDS with the ECO stage and views, ran
+the base level's sign-off and own checks while the patched copy was
+synthesized and ECO 1 was made on three threads, and then ran the ECO
+level's sign-off and own checks.
+
+1.2 Verdicts
+------------
+
+``make signoff`` ended with SIGNOFF PASS at all four levels, and no own check
+failed. Its summary read:
+
+.. code-block:: text
+
+   == signoff-lane rfix
+   SIGNOFF PASS rfix: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rfix_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   == signoff-lane rfix16
+   SIGNOFF PASS rfix16: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rfix16_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   make signoff exit 0 after 8116 s
+
+RELEASE-BARS
+
+1.3 Figures
+-----------
+
+Route-12 and rfix16-route-8 gave the same routed and final databases as
+route-11 and rfix16-route-7 of release 1.1 byte for byte (``5_2_route.odb``,
+the base variant's ``6_final.def`` and the ECO stage's ``6_final.odb`` of
+both levels), so their figures are those of Section 2.3. The ECO levels'
+figures are compared with their base levels' in the run record of ECO 1,
+Section 4, and the README's table of targets gives all four.
+
+1.4 Not run
+-----------
+
+The kit's extra DRC rules and the density rules were not run, as for 1.1.
+No chip-level flow has read the hand-off views of any level.
+
+2 Release 1.1
+=============
+
+2.1 Runs
 --------
 
 Release 1.1 rests on three runs in one fresh clone of commit 4b87b9b with
@@ -31,7 +96,7 @@ The clone was not edited while they ran, and sign-off's ``--record`` wrote
                                    same for ``signoff/rfix16.toml``, side by side
    ==============================  ==============================================  ==============  ==========
 
-1.2 Verdicts
+2.2 Verdicts
 ------------
 
 ``make signoff`` ended with SIGNOFF PASS at both levels, 29 checks passed
@@ -60,7 +125,7 @@ The release bars then passed at both levels:
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS rfix: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The main figures of both halves are listed below, as sign-off and the
@@ -93,16 +158,16 @@ accumulator change for two lanes altered the one-lane netlist's structure
 proved it equivalent. Both ECO stages tried one round, gained nothing and
 kept the routed database.
 
-1.4 Not run
+2.4 Not run
 -----------
 
 The kit's extra DRC rules and the density rules were not run, as for 1.0.
 No chip-level flow has read the hand-off views of either level.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Runs
+3.1 Runs
 --------
 
 Release 1.0 rests on two runs in one fresh clone with an empty build folder
@@ -115,7 +180,7 @@ Release 1.0 rests on two runs in one fresh clone with an empty build folder
 - ``signoff run signoff/rfix.toml --release -j 8 --out
   build/signoff/release`` on route-9's build folder, which took 824 s.
 
-2.2 Verdicts
+3.2 Verdicts
 ------------
 
 Both runs ended in SIGNOFF PASS. The release run's last lines were:
@@ -130,7 +195,7 @@ Both runs ended in SIGNOFF PASS. The release run's last lines were:
    figures: bench_cycles_per_record=384 synth_cells=49951 die_area_um2=2.1671e+06 core_area_um2=2.1025e+06 cell_area_um2=8.262e+05 wire_length_um=2.9103e+06 power_mw=54.524 period_ns=8.333 setup_slack_ns=0.079311 hold_slack_ns=0.034497 timed_endpoints=26279 exceptions=13 excepted_endpoints=10972 max_delays_ns=58.333
    SIGNOFF PASS rfix: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-2.3 Comparison with the README
+3.3 Comparison with the README
 ------------------------------
 
 Every figure of the release run equals route-9's, apart from the RTL
@@ -154,7 +219,7 @@ figures that the README rounds are given in the table below.
    Utilization                      52.5%              52.50%
    ===============================  =================  ================
 
-2.4 Not run
+3.4 Not run
 -----------
 
 The kit's extra DRC rules were not run, as the release run's note says. The

@@ -40,6 +40,8 @@ Liberty models carry the kit's characterization, which is not silicon data.
    route-10    GDS, make signoff     +0.079       0.00         +0.034         0         0      1802.88 x 1202.04 um, 52.5%        rfix_unchanged
    route-11    GDS, make signoff,    +0.404       0.00         +0.010         0         0      1802.88 x 1202.04 um, 52.4%        release
                release 1.1
+   route-12    GDS, make signoff,    +0.404       0.00         +0.010         0         0      1802.88 x 1202.04 um, 52.4%        release
+               release 1.2
    ==========  ====================  ===========  ===========  =============  ========  =====  =================================  ========================
 
 Overflow and DRC count belong to global and detailed routing, which the trial
@@ -93,10 +95,46 @@ trials stop at placement or global routing and give the flow's figures.
                                          (flow)                                             run
    rfix16-route-7  GDS, make signoff,    +0.537       0.00         +0.019         0         0      1888.32 x 1258.74 um, 52.3%        release
                    release 1.1
+   rfix16-route-8  GDS, make signoff,    +0.537       0.00         +0.019         0         0      1888.32 x 1258.74 um, 52.3%        release
+                   release 1.2
    ==============  ====================  ===========  ===========  =============  ========  =====  =================================  ===================
 
 Route-1 and route-3 give the flow's figures after repair at global routing.
 Route-4 gives sign-off's slack, measured while 60 reset tree nets had no
 or partial parasitics, and its utilization is the layout check's count of
 the core less the keep-out.
+
+Route-12 and rfix16-route-8 rebuilt both levels from a fresh clone in the
+release run of 1.2. Their routed and final databases equal route-11's and
+rfix16-route-7's byte for byte.
+
+3 Runs of ECO 1
+===============
+
+The table lists the runs of the metal-only ECO 1 on the final databases of
+route-11 and rfix16-route-7 (run record of ECO 1). Slack and hold are
+sign-off's where the stage says so, and the area column gives the ECO's
+change.
+
+.. table:: Runs of ECO 1
+
+   ===============  ======================  ===========  ===========  =============  ========  =====  ==================================  ========
+   Run              Stage reached           WNS (ns)     TNS (ns)     Hold (ns)      Overflow  DRC    Area                                Record
+   ===============  ======================  ===========  ===========  =============  ========  =====  ==================================  ========
+   rfix-eco1-1      detailed routing,       not timed    not timed    not timed      0         not    no cell changed; antenna violation  eco1
+                    stopped                                                                    run    on a moved net
+   rfix16-eco1-1    GDS, timing of the      not timed    not timed    -0.0137 ns on  0         not    no cell changed; 153 nets moved     eco1
+                    moved nets                                        a moved net              run
+   rfix-eco1-2      GDS, sign-off           +0.404       0.00         +0.010         0         0      no cell changed; 4 nets rerouted    eco1
+   rfix16-eco1-2    GDS, sign-off           +0.537       0.00         +0.019         0         0      no cell changed; 4 nets rerouted    eco1
+   rfix-eco1-3      GDS, make signoff,      +0.404       0.00         +0.010         0         0      no cell changed; 4 nets rerouted    eco1
+                    release 1.2
+   rfix16-eco1-3    GDS, make signoff,      +0.537       0.00         +0.019         0         0      no cell changed; 4 nets rerouted    eco1
+                    release 1.2
+   ===============  ======================  ===========  ===========  =============  ========  =====  ==================================  ========
+
+The first trials routed the changed nets with the detailed router on the
+whole database, and the second ones with every other net held. The second
+trials' sign-off runs failed only ``record``, since the ECO levels had no
+row in ``runs/signoff.csv`` yet.
 

@@ -78,8 +78,15 @@ for source, color, dither in sources:
     properties.dither_pattern = dither
     view.insert_layer(view.end_layers(), properties)
 
+# The view is centred on the register, since the changed nets can run far
+# from it (the shadow bit's buffered net at rfix16)
 view.max_hier()
-x0, y0, x1, y1 = data["window"]
+registers = [cell for cell in data["cells"] if cell["changed"] and cell["name"].startswith("u_config_ring.pending")]
+if len(registers) != 1:
+    sys.exit(f"ECO1 PICTURE FAIL: {len(registers)} cells named u_config_ring.pending in the window")
+margin = 25 * data["units"]
+x0, y0, x1, y1 = registers[0]["box"]
+x0, y0, x1, y1 = x0 - margin, y0 - margin, x1 + margin, y1 + margin
 view.zoom_box(db.DBox(x0 * layout.dbu, y0 * layout.dbu, x1 * layout.dbu, y1 * layout.dbu))
 view.save_image(picture, 900, 700)
 print(f"ECO1 PICTURE: {picture}")

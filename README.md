@@ -10,57 +10,68 @@ block is hardened flat on IHP SG13G2 at 120 MHz with five SRAMs.
 
 ![Routed layout of rfix16 by unit: input SRAM on the west edge, tile pair A north, pair B south, keep-out north-east](runs/routed_release_rfix16.png)
 
-The picture is the routed layout of `rfix16` in run rfix16-route-7, the
-release run of 1.1 (`runs/release.rst`), with its cells coloured by unit:
+The picture is the routed layout of `rfix16` in run rfix16-route-7 of the
+release run of 1.1, which the release run of 1.2 rebuilt byte for byte as
+rfix16-route-8 (`runs/release.rst`), with its cells coloured by unit:
 register file red, butterfly blue, window green, power stage orange,
 detector pink, accumulator teal, record output salmon, SRAMs hatched.
 
 The block is built as two levels from one RTL and one flow, with the same
 ports, clocks, modes, budgets, pin sides and layers, so their views are
-alternatives for one slot (Section 1.2 of the specification).
+alternatives for one slot (Section 1.2 of the specification). ECO 1 adds a
+metal-only revision of each, in which the core reset leaves excision off
+(configuration `0x60A0` in place of `0x70A0`) until the host has written a
+configuration (Section 10 of the specification).
 
-| Level | `LANES` | Outline (um) | Records | Channels | State |
-|-------|---------|--------------|---------|----------|-------|
-| `rfix` | 1 | 1802.88 x 1202.04 | one per 384 cycles | 13 of 16 | signed off, release 1.0 and 1.1 |
-| `rfix16` | 2 | 1888.32 x 1258.74 | one per 256 cycles | 16 of 16 | signed off, release 1.1 |
+| Level | Built from | `LANES` | Outline (um) | Records | Channels | Reset configuration | State |
+|-------|------------|---------|--------------|---------|----------|---------------------|-------|
+| `rfix` | RTL | 1 | 1802.88 x 1202.04 | one per 384 cycles | 13 of 16 | `0x70A0` | signed off, releases 1.0 to 1.2 |
+| `rfix16` | RTL | 2 | 1888.32 x 1258.74 | one per 256 cycles | 16 of 16 | `0x70A0` | signed off, releases 1.1 and 1.2 |
+| `rfix_eco1` | ECO 1 on `rfix` | 1 | 1802.88 x 1202.04 | one per 384 cycles | 13 of 16 | `0x60A0` | signed off, release 1.2 |
+| `rfix16_eco1` | ECO 1 on `rfix16` | 2 | 1888.32 x 1258.74 | one per 256 cycles | 16 of 16 | `0x60A0` | signed off, release 1.2 |
 
 ## Targets and results
 
 The table gives each target of the specification against the release run
-of 1.1: `make signoff LEVEL_CORES=7 SIGNOFF_FLAGS=--record` from a fresh
-clone of commit 4b87b9b in an empty build folder, which built both levels
-side by side in 1 hour 43 minutes, seven threads each. Its `rfix` half is
-run route-11 and its `rfix16` half run rfix16-route-7. Both gave SIGNOFF
+of 1.2: `make signoff LEVEL_CORES=7 SIGNOFF_FLAGS=--record` from a fresh
+clone of commit 94533c8 in an empty build folder, which built all four
+levels in two lanes in 2 hours 15 minutes, seven threads a lane. Its runs
+are route-12 (`rfix`), rfix16-route-8 (`rfix16`), rfix-eco1-3
+(`rfix_eco1`) and rfix16-eco1-3 (`rfix16_eco1`). All four gave SIGNOFF
 PASS, and every one of the project's own checks passed with its damaged
-input failing, so both levels are signed off at their targets. The release
-bars (`signoff run signoff/LEVEL.toml --release`) on the same build are
-recorded in `runs/release.rst`.
+input failing, so all four levels are signed off at their targets. The
+release bars (`signoff run signoff/LEVEL.toml --release`) on the same build
+are recorded in `runs/release.rst`. Route-12 and rfix16-route-8 equal
+release 1.1's route-11 and rfix16-route-7 byte for byte.
 
-| Target | Specification | `rfix` (route-11) | `rfix16` (rfix16-route-7) |
-|--------|---------------|-------------------|---------------------------|
-| Core clock, slow corner with OCV | 8.333 ns, setup slack >= 0 | +0.404 ns | +0.537 ns |
-| Hold, slow and fast corners | >= 0 with 0.05 ns uncertainty | +0.010 ns (fast), +0.098 ns (slow) | +0.019 ns (fast), +0.130 ns (slow) |
-| Port budgets and skew at port registers | as the limits | met; port skew 0.206 ns | met; port skew 0.173 ns |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner | 0 pins over at every corner, data slew 1.0 ns |
-| Throughput | 384 cycles per record at one lane, 256 at two | 384.00 on the workload run | 256.00 on the workload run |
-| Size | about 31,000 placed cells (plan); 54,000 synthesized at two lanes | 50,049 synthesized, 57,916 placed (fill aside) | 54,003 synthesized, 64,618 placed |
-| Outline | 3:2 at 53%, frozen | 1802.88 x 1202.04 um; 53.7% by the layout check, 52.4% by sign-off | 1888.32 x 1258.74 um; 52.3% by the layout check, 51.0% by sign-off |
-| Keep-out | north-east square, die height / 5 | no rows, cells, macros, wires or pins | the same |
-| Pins | samples west, records east, ring and scan south | as specified | as specified |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | as specified | as specified |
-| Static IR drop | 3% per rail | 0.055% worst rail | 0.066% worst rail |
-| DRC and LVS | no marker, no waiver | 0 markers, LVS clean | 0 markers, LVS clean |
-| Register file | one cycle to operand register, six to write-back | box 594.2 x 574.6 um; read slack +1.833 ns, write slack +0.960 ns | box 592.8 x 582.1 um; read slack +4.181 ns, write slack +1.752 ns |
-| FFT stages | no stall between stages | 0 wait cycles on RTL and both netlists | the same |
-| Scan | eight chains, 0 to 6 balanced, 7 on `ring_clk` | shift simulation passes | 745 or 746 flops in chains 0 to 6, 68 in chain 7; passes |
-| Clock tree | fanout 8, skew about 0.4 ns, SRAMs about 0.5 ns early | skew 0.418 ns at slow, least SRAM lead 0.406 ns | skew 0.359 ns at slow, SRAM leads 0.460 to 0.579 ns |
-| Bench | bit-exact against the model | 12 of 12 runs on RTL and both netlists | the same |
-| Coverage | 90% lines and branches | 98.8% lines, 98.1% branches | 99.0% lines, 98.4% branches |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 |
-| Power | reported | 54.4 mW on the workload at typical | 62.3 mW |
+| Target | Specification | `rfix` | `rfix16` | `rfix_eco1` | `rfix16_eco1` |
+|--------|---------------|--------|----------|-------------|---------------|
+| Core clock, slow corner with OCV | 8.333 ns, setup slack >= 0 | +0.404 ns | +0.537 ns | +0.404 ns | +0.537 ns |
+| Hold, fast and slow corners | >= 0 with 0.05 ns uncertainty | +0.010 ns (fast), +0.098 ns (slow) | +0.019 ns (fast), +0.130 ns (slow) | +0.010 ns, +0.098 ns | +0.019 ns, +0.130 ns |
+| Port budgets and skew at port registers | as the limits | met; port skew 0.206 ns | met; port skew 0.173 ns | met; port skew 0.205 ns | met; port skew 0.173 ns |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner | 0 pins over, data slew 1.0 ns | 0 pins over | 0 pins over |
+| Throughput | 384 cycles per record at one lane, 256 at two | 384.00 on the workload run | 256.00 | 384.00 | 256.00 |
+| Size | about 31,000 placed cells (plan); 54,000 synthesized at two lanes | 50,049 synthesized, 57,916 placed (fill aside) | 54,003 synthesized, 64,618 placed | the placed cells of `rfix` (50,044 in the copy's synthesis) | the placed cells of `rfix16` (53,998 in the copy's synthesis) |
+| Outline | 3:2 at 53%, frozen | 1802.88 x 1202.04 um; 53.7% by the layout check, 52.4% by sign-off | 1888.32 x 1258.74 um; 52.3% by the layout check, 51.0% by sign-off | as `rfix` | as `rfix16` |
+| Metal-only ECO | no cell added, removed, moved or resized; nets rerouted from the trial | | | 0 cells changed; 4 nets rerouted (bound 4); frozen check 7 of 7 | the same |
+| Keep-out | north-east square, die height / 5 | no rows, cells, macros, wires or pins | the same | the same | the same |
+| Pins | samples west, records east, ring and scan south | as specified | as specified | abstract equal to `rfix`'s | abstract equal to `rfix16`'s |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | as specified | as specified | as specified, TopMetal1 unchanged | the same |
+| Static IR drop | 3% per rail | 0.055% worst rail | 0.066% worst rail | 0.055% | 0.066% |
+| DRC and LVS | no marker, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
+| Register file | one cycle to operand register, six to write-back | box 594.2 x 574.6 um; read slack +1.833 ns, write slack +0.960 ns | box 592.8 x 582.1 um; read slack +4.181 ns, write slack +1.752 ns | as `rfix` | as `rfix16` |
+| FFT stages | no stall between stages | 0 wait cycles on RTL and both netlists | the same | the same, on the patched RTL | the same, on the patched RTL |
+| Scan | eight chains, 0 to 6 balanced, 7 on `ring_clk` | shift simulation passes | 745 or 746 flops in chains 0 to 6, 68 in chain 7; passes | passes | passes |
+| Clock tree | fanout 8, skew about 0.4 ns, SRAMs about 0.5 ns early | skew 0.418 ns at slow, least SRAM lead 0.406 ns | skew 0.359 ns at slow, SRAM leads 0.460 to 0.579 ns | as `rfix` | as `rfix16` |
+| Bench | bit-exact against the model | 12 of 12 runs on RTL and both netlists | the same | 12 of 12 of the patched bench | the same |
+| Coverage | 90% lines and branches | 98.8% lines, 98.1% branches | 99.0% lines, 98.4% branches | 98.8%, 98.1% | 99.0%, 98.4% |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 |
+| Power | reported | 54.4 mW on the workload at typical | 62.3 mW | 53.8 mW | 61.0 mW |
 
-Skew and SRAM leads are the project's clock report on the final extraction.
-Release 1.0's `rfix` was route-9 (setup +0.079 ns, hold +0.034 ns). Route-11
+Skew and SRAM leads are the project's clock report on the final extraction,
+and port skew is sign-off's worst over modes and corners. The ECO levels'
+power comes from the patched bench's workload run, which writes its
+configuration over the ring before the traffic starts. Release 1.0's `rfix` was route-9 (setup +0.079 ns, hold +0.034 ns). Route-11
 rebuilt it after an RTL change for two lanes that left its synthesized
 netlist structurally different but proved equivalent to 1.0's by `make
 rfix-unchanged` (`runs/rfix16_rtl.rst`).
@@ -86,6 +97,17 @@ rounds on an extraction made as sign-off makes it, and routes only the
 changed nets again (`runs/eco.rst`, `runs/rfix16_hold.rst`). Each block is
 one flat level, so sign-off's timing is already flat timing.
 
+ECO 1 leaves the RTL and every script of the base levels as they are. Its
+patch (`eco/eco1/eco1.patch`) changes the RTL default, the model, the bench
+and the vectors in a copy of the checkout (`build/eco1/src`), and its
+script reconnects four pins around `u_config_ring.pending[12]` on each base
+level's final database, with no cell added, removed, moved or resized. The
+three changed nets are routed with every other net held as fixed wiring,
+because routing on the whole database moved 153 other nets at `rfix16` and
+broke the antenna rule on one at `rfix` in the trial (`runs/eco1.rst`,
+`runs/eco1_bench.rst`). The patched bench fails on release 1.1's netlists,
+where excision is on after reset, and passes on the ECO levels' netlists.
+
 These points stay open without a failing check:
 
 - `rfix`'s skew of 0.418 ns at the slow corner by the clock report (0.396 ns
@@ -106,6 +128,8 @@ These points stay open without a failing check:
   seal ring, and the kit's extra DRC rules were not run (sign-off's note
   for designs of over 10,000 cells).
 - No chip-level flow has read the hand-off views yet.
+- The ECO levels carry their base levels' open points above, since their
+  cells and clock tree are the base levels'.
 
 ## Repository
 
@@ -114,11 +138,12 @@ These points stay open without a failing check:
 | `doc/`      | specification, interface, design review table, floorplan, FFT schedule, closing report on the known risks and the size, integration notes |
 | `rtl/`      | SystemVerilog of the block, one module per file |
 | `designs/`  | design JSON of `rfix16` (that of `rfix` is `design.json`) |
+| `eco/`      | ECO 1: the patch of RTL, model, bench and vectors, the ECO levels' design JSONs, the metal-only ECO scripts and their make targets |
 | `model/`    | bit-exact reference model, FFT schedule generator and checker, vector generator |
 | `tests/`    | vectors written by the model, damaged inputs for the project's checks (`cases/`) |
 | `tb/`       | top-level bench, FFT engine bench, unit benches, four-state reset check, scan shift simulation |
 | `flow/`     | constraints by mode, OpenROAD-flow-scripts settings and the settings of each level (`levels/`), hooks, floorplan generator, ECO, own checks, release equivalence proof |
-| `signoff/`  | sign-off configuration, the specification's limits, open items |
+| `signoff/`  | sign-off configuration of each level, the specification's limits, open items |
 | `runs/`     | table of runs, run records, layout pictures |
 
 ## Tools
@@ -126,7 +151,8 @@ These points stay open without a failing check:
 The project needs the installed `signoff` command (the sign-off), Python 3.11
 or later, Verilator 5, Icarus Verilog 13, Yosys with `read_slang`,
 OpenROAD and OpenROAD-flow-scripts with the IHP SG13G2 platform, KLayout with
-its Python module (`$PYTHON_EXE`), and the IHP SG13G2 kit under `$PDK_ROOT`.
+its Python module (`$PYTHON_EXE`), git and patch (which make the ECO's
+patched copy), and the IHP SG13G2 kit under `$PDK_ROOT`.
 No Python package outside the standard library is needed.
 
 ## Use
@@ -136,40 +162,59 @@ The test command, which CI runs, is
     make test
 
 It runs the model's checks, the FFT engine bench and the unit benches once,
-then for both levels side by side, each on seven threads: the four-state
-reset check, the top-level bench with its mutants and coverage through
-`signoff`, the flow through global placement with its constraint checks
-and their damaged case, `signoff run --early` on the placed database, and
-the floorplan check with its damaged case. Last it proves `rfix`'s
-synthesized netlist equivalent to release 1.0's, and shows the proof fail
-on a damaged netlist (`make rfix-unchanged rfix-unchanged-damaged`).
+and applies the ECO 1 patch to a copy of the checkout (`make eco1-src`,
+which fails if the patch does not apply, with a damaged patch that must
+fail, and the patched model's check of the patched vectors). Then for both
+levels side by side, each on seven threads: the four-state reset check, the
+top-level bench with its mutants and coverage through `signoff`, the flow
+through global placement with its constraint checks and their damaged case,
+`signoff run --early` on the placed database, the floorplan check with its
+damaged case, and for the level's ECO 1 level the patched bench with its
+mutants and coverage on the copy's RTL (`make eco1-function`) and `signoff
+run --early` on the copy's resynthesized netlist (`make eco1-early`). Last
+it proves `rfix`'s synthesized netlist equivalent to release 1.0's, and
+shows the proof fail on a damaged netlist (`make rfix-unchanged
+rfix-unchanged-damaged`).
 
 Every flow and check target takes `LEVEL=rfix` (the default) or
 `LEVEL=rfix16`, with the level's settings in `flow/levels/` and its build
 folder (`build/flow` or `build/flow16`). Stage targets are `make synth`,
 `make floorplan`, `make place`, `make cts`, `make groute`, `make route`,
-`make final`, `make eco` and `make views-level`; `make views` builds and
-reads back the views of both levels side by side.
+`make final`, `make eco` and `make views-level`. The ECO 1 targets take the
+base level in `LEVEL`: `make eco1-synth` (the patched copy synthesized with
+the frozen settings), `make eco1` (the metal-only ECO on the base level's
+final database, written as variant `eco1`), `make eco1-nets` (reconnected
+and moved nets with their slack before and after), `make eco1-views` and
+`make eco1-signoff-level`. `make views` builds and reads back the views of
+all four levels, and checks that each ECO level's abstract equals its base
+level's.
 
     make signoff
 
-builds both levels side by side from a clean checkout, each on seven threads
-(`LEVEL_CORES=7`), with its log in `build/logs/`. For each level it builds
-every stage to GDS, then the ECO stage and the hand-off views (`make views`:
-GDS, abstract LEF, Liberty at the slow and fast corners, netlists with and
-without physical cells, SPEF at both corners and the SDC of each mode). It
-runs the whole `signoff run signoff/LEVEL.toml` on the ECO stage's database
-and then the project's own checks, each with its damaged input: the
-four-state reset check (`reset-x`), the scan shift simulation through every
-chain of the final netlist (`scan-sim`), the FFT no-stall simulation on the
-RTL and both netlists (`nostall`), the clock report of latency, skew and
-clock-pin slew at three corners in both modes (`clock-report`), the layout
-check of utilization, keep-out, pin sides, macro orientation, channels,
-routing layers and TopMetal2 in the GDS (`layout-check`), the register
-file's bounding box, slack and cell types (`regfile-report`), the read-back
-check of the views against the RTL's ports (`views-check`) and the grouping
-of failing paths by unit and cause (`triage`). Both levels together took
-1 hour 43 minutes in the release run of 1.1. `make LEVEL=rfix16
-signoff-level` runs one level alone. The thread counts are part of the
-result: global placement of `rfix` diverged (GPL-0304) on four threads in a
-trial of CI, so CI and `make signoff` keep seven threads a level.
+builds all four levels from a clean checkout in two lanes side by side, one
+for each base level, each on seven threads (`LEVEL_CORES=7`), with its logs
+in `build/logs/`. A lane builds its base level's every stage to GDS, then the
+ECO stage and the hand-off views (GDS, abstract LEF, Liberty at the slow and
+fast corners, netlists with and without physical cells, SPEF at both corners
+and the SDC of each mode). It then runs the whole `signoff run
+signoff/LEVEL.toml` on the ECO stage's database and the project's own
+checks, while the patched copy is synthesized and ECO 1 is made on that
+database with its views (three threads). Last it runs `signoff run
+signoff/LEVEL_eco1.toml` on the ECO 1 database and the same own checks on
+it. The own checks, each with its damaged input, are the four-state reset
+check (`reset-x`), the scan shift simulation through every chain of the
+final netlist (`scan-sim`), the FFT no-stall simulation on the RTL and both
+netlists (`nostall`), the clock report of latency, skew and clock-pin slew
+at three corners in both modes (`clock-report`), the layout check of
+utilization, keep-out, pin sides, macro orientation, channels, routing
+layers and TopMetal2 in the GDS (`layout-check`), the register file's
+bounding box, slack and cell types (`regfile-report`), the read-back check
+of the views against the RTL's ports (`views-check`) and the grouping of
+failing paths by unit and cause (`triage`). An ECO level runs the first
+three in the patched copy, on its bench and RTL, and adds the comparison of
+its abstract with its base level's (`eco1-lef-check`). All four levels took
+2 hours 15 minutes in the release run of 1.2.
+`make LEVEL=rfix16 signoff-level` runs one base level alone. The thread
+counts are part of the result: global placement of `rfix` diverged
+(GPL-0304) on four threads in a trial of CI, so CI and `make signoff` keep
+seven threads a level.
