@@ -37,12 +37,15 @@ edited while it ran.
    route-12, rfix16-route-8,             ``make signoff`` with                       2 h 15 min
    rfix-eco1-3 and rfix16-eco1-3         ``LEVEL_CORES=7 SIGNOFF_FLAGS=--record``,
                                          two lanes side by side, seven threads each
-   release bars of the ECO levels        ``signoff run`` with ``--release -j 7`` on  ECO-BARS
+   release bars of the ECO levels        ``signoff run`` with ``--release -j 7`` on  11 min
                                          ``signoff/LEVEL_eco1.toml``, side by side
-   release bars of the base levels       the same on ``signoff/LEVEL.toml``          BASE-BARS
+   release bars of the base levels       the same on ``signoff/LEVEL.toml``          10 min
    ====================================  ==========================================  ==============
 
-VERDICTS-1-2
+The release bars ran on the same build folder after ``make signoff``. Every
+run gave SIGNOFF PASS, every one of the project's own checks passed at all
+four levels, and ``make views`` read back the views of all four
+(``runs/release.rst``).
 
 1.2 Changes since 1.1
 ---------------------

@@ -164,8 +164,9 @@ netlist, so its result is not counted here.
 5 Not run
 =========
 
-Gate simulation of the ECO levels' own netlists, equivalence and every
-layout check were not run for this record. The copy's ``Makefile`` includes
-``eco/eco1/eco1.mk``, which the copy holds only once ``eco/`` is tracked,
-so the make targets in the copy were run with ``-I`` pointing at the
-checkout.
+Gate simulation of the ECO levels' own netlists, equivalence and the layout
+checks were not part of this record. They ran in the release run of 1.2 and
+passed (run record of ECO 1, Section 4). When this record was made,
+``eco/`` was not yet tracked, so the copy lacked ``eco/eco1/eco1.mk`` and
+the make targets in the copy were run with ``-I`` pointing at the checkout.
+The release run's copy holds ``eco/`` itself.

@@ -27,10 +27,10 @@ it, which was then committed.
    ==============================  ==============================================  ==============  ==============
    route-12, rfix16-route-8,       ``make signoff`` with                           02:46 to 05:01  7 a lane, ECO
    rfix-eco1-3, rfix16-eco1-3      ``LEVEL_CORES=7 SIGNOFF_FLAGS=--record``        (2 h 15 min)    build on 3
-   release bars, ECO levels        ``signoff run`` with ``--release -j 7`` on      ECO-BARS-TIME   7 a level
+   release bars, ECO levels        ``signoff run`` with ``--release -j 7`` on      05:01 to 05:13  7 a level
                                    ``signoff/rfix_eco1.toml`` and
                                    ``signoff/rfix16_eco1.toml``, side by side
-   release bars, base levels       the same on ``signoff/rfix.toml`` and           BASE-BARS-TIME  7 a level
+   release bars, base levels       the same on ``signoff/rfix.toml`` and           05:13 to 05:23  7 a level
                                    ``signoff/rfix16.toml``
    ==============================  ==============================================  ==============  ==============
 
@@ -55,7 +55,37 @@ failed. Its summary read:
    SIGNOFF PASS rfix16_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
    make signoff exit 0 after 8116 s
 
-RELEASE-BARS
+The release bars then passed at both ECO levels. Their fault, the base
+level's database in place of the ECO's, was caught by equivalence at both:
+
+.. code-block:: text
+
+   PASS  faults       1 of 1 items passed, 47 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rfix_eco1: 32 passed; not applicable: rebuilt, levels
+
+   PASS  faults       1 of 1 items passed, 51 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rfix16_eco1: 32 passed; not applicable: rebuilt, levels
+
+   eco_not_applied: caught by equiv:registers: 1 of 4937 registers' next
+   states differ from the synthesised netlist: config_excise
+
+The release bars of the base levels passed as in 1.1, and ``make views``
+then read back the views of all four levels on the same build:
+
+.. code-block:: text
+
+   SIGNOFF PASS rfix: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS rfix16: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   == views-lane rfix
+   VIEWS PASS
+   VIEWS PASS
+   ECO1 LEF PASS: build/flow/views_eco1/rfix.lef equals build/flow/views/rfix.lef
+   == views-lane rfix16
+   VIEWS PASS
+   VIEWS PASS
+   ECO1 LEF PASS: build/flow16/views_eco1/rfix.lef equals build/flow16/views/rfix.lef
 
 1.3 Figures
 -----------
