@@ -1,0 +1,147 @@
+..
+   ----------------------------------------------------------------------------
+   power.rst
+   Power breakdown, fixes and screening of release 1.3
+   ----------------------------------------------------------------------------
+
+======================
+Power run record (1.3)
+======================
+
+Release 1.3 must bring the workload power of ``rfix`` from 54.43 mW to at
+most 48.98 mW and that of ``rfix16`` from 62.26 mW to at most 56.03 mW,
+with the same function, clock, outline and pins. The figure is sign-off's
+``power_mw``: the locked testbench's workload run on the final netlist,
+typical corner, functional mode, extracted parasitics.
+
+1 Breakdown of release 1.2
+==========================
+
+The breakdown was made on the final databases of release 1.2 (route-12 and
+rfix16-route-8, from the release run) with the activity that sign-off's
+power check used. ``flow/power_breakdown.py`` reads sign-off's figures
+(``report.json``), its per-instance table (``power/instances.tsv``), its
+activity and the final netlist, and fails if the instances do not sum to
+``power_mw`` within 0.01 mW. It traces every clock pin through buffers and
+inverters to its port or clock gate.
+
+Sign-off's groups are given below in mW. Internal, switching and leakage
+split the same total another way.
+
+.. table:: Groups of release 1.2
+
+   =============  ==========  ============
+   Group          ``rfix``    ``rfix16``
+   =============  ==========  ============
+   clock          20.22       21.02
+   sequential     21.70       23.84
+   combinational  9.44        11.37
+   macro          3.07        6.02
+   total          54.43       62.26
+   internal       39.64       45.67
+   switching      14.77       16.58
+   leakage        0.01        0.01
+   =============  ==========  ============
+
+The per-instance table summed by unit follows. Clock tree cells (buffers,
+inverters and dummy loads of the tree) are one line, and each unit's line
+holds its flops and logic.
+
+.. table:: Power by unit in mW, release 1.2
+
+   ====================  ==========  ============
+   Unit                  ``rfix``    ``rfix16``
+   ====================  ==========  ============
+   clock tree            19.75       20.45
+   butterfly             9.08        9.73
+   register file         8.88        9.62
+   SRAM macros           3.07        6.02
+   detector              2.75        3.61
+   accumulator           2.03        2.66
+   power stage           1.88        2.21
+   record output         1.69        1.68
+   input buffer          1.64        1.76
+   window                1.28        1.82
+   tile buffer           0.99        1.05
+   top level, repair     0.60        0.80
+   sequencer             0.40        0.43
+   configuration ring    0.31        0.31
+   clock gates           0.09        0.10
+   cluster               0.00        0.00
+   ====================  ==========  ============
+
+The clock tree and the flops take 76% of ``rfix`` and 72% of ``rfix16``.
+The table below splits them by the root that clocks them. The free-running
+``clk`` tree drives half of the flops and takes two thirds of the tree's
+power, about 5.5 uW a register for the tree and 5.9 uW for the flop.
+
+.. table:: Clock roots in mW, release 1.2 (``rfix`` / ``rfix16``)
+
+   ===============================  ===============  ===============  ===========  ===============
+   Root                             Tree cells       Tree             Registers    Registers
+   ===============================  ===============  ===============  ===========  ===============
+   ``clk`` (free-running)           508 / 474        13.77 / 13.15    2477 / 2477  14.66 / 15.23
+   detector gate (``busy``)         93 / 123         2.30 / 2.39      455 / 698    2.22 / 2.56
+   accumulator gate (``busy``)      117 / 126        1.68 / 2.06      622 / 726    1.63 / 2.05
+   register file entry gates (32)   480 / 288        0.56 / 0.52      1152 / 1152  2.50 / 3.03
+   window gate                      39 / 65          0.62 / 1.29      163 / 163    0.64 / 0.91
+   dummy loads of the tree          288 / 331        0.73 / 0.99      0 / 0        0 / 0
+   ``ring_clk``                     21 / 17          0.09 / 0.07      68 / 68      0.06 / 0.06
+   ===============================  ===============  ===============  ===========  ===============
+
+The registers on the free-running clock that hold their value on most
+cycles are listed below, ranked by register power times the share of cycles
+on which a bit holds. Bit changes per cycle come from the activity of each
+flop's Q. The existing gates were open 93% of the time (detector), 53%
+(accumulator) and 62% (window) at ``rfix``.
+
+.. table:: Free-running registers that hold, ``rfix`` (``rfix16`` in parentheses where it differs)
+
+   ==============================================  =====  ==============  =========================
+   Register group                                  Bits   Register mW     Bit changes per cycle
+   ==============================================  =====  ==============  =========================
+   ``u_record_out.entry``                          256    1.09            0.000
+   ``u_regfile.g_entry[*].g_group[*].select1``     128    0.71 (0.72)     0.019 (0.028)
+   ``u_regfile.g_entry[*].g_group[*].select2``     128    0.69 (0.70)     0.010 (0.014)
+   ``u_input_buffer.tag_memory``                   144    0.63            0.000
+   ``u_record_out.m_axis_tdata``                   128    0.54            0.000 (0.001)
+   ``u_regfile.read0..2_select_q``                 96     0.55            0.013 to 0.024
+   ``u_tile_buffer.u_tile_sram_*.read_data``       128    0.68            0.021 (0.031)
+   ``u_input_buffer.u_input_sram.read_data``       32     0.18 (0.21)     0.078 (0.113)
+   ``u_input_buffer.staging_data``, ``_user``      49     0.24 (0.26)     0.078 (0.113)
+   ``u_input_buffer.dwell_user``                   16     0.07            0.001
+   ``u_power`` pipeline                            192    1.13 (1.19)     0.01 to 0.13
+   butterfly pipeline                              853    6.09 (6.47)     0.06 to 0.19 (0.23)
+   ==============================================  =====  ==============  =========================
+
+Each SRAM's enable duty equals its access duty at both levels (enable high
+exactly when a read or a write is issued), so the macros waste no enabled
+cycle. Their 3.07 and 6.02 mW follow the accesses of the workload.
+
+.. table:: SRAM enable and access duty, share of time high
+
+   ==================  =================  =================  =================  ==============
+   SRAM                Enable             Read               Write              mW
+   ==================  =================  =================  =================  ==============
+   ``u_input_sram``    0.622 / 0.907      0.311 / 0.453      0.311 / 0.453      1.66 / 3.26
+   each tile SRAM      0.311 / 0.453      0.233 / 0.340      0.078 / 0.113      0.35 / 0.69
+   ==================  =================  =================  =================  ==============
+
+The lines that decide the fixes are these.
+
+* The free-running tree and its flops (28.4 mW at ``rfix``, 28.4 mW at
+  ``rfix16``). A register on it that holds costs about 9.5 uW, of which a
+  clock gate saves nearly all while it is closed.
+* Among them, 753 flops already have a load enable in the RTL and load on
+  a few cycles in a hundred: the record buffer and output register, the
+  dwell tags, the staging and dwell registers, and the SRAM read registers.
+  A gate on that enable changes no register's next state.
+* The register file's write selects (256 flops) load every cycle, but are
+  zero except around a write of their entry.
+* The dummy loads of the tree (0.73 and 0.99 mW) serve only to balance it.
+* The butterfly and power pipelines load every cycle and change on 6 to 23%
+  of them. Holding them on empty slots would need the induction proof of
+  the specification, Section 14, and saves only the empty third of the
+  cycles at ``rfix`` and almost nothing at ``rfix16``, so they are left.
+* The SRAMs and the configuration ring are left: the SRAMs waste no cycle,
+  and ``u_config_ring`` stays as built for ECO 1.
