@@ -77,6 +77,7 @@ module rfix #(
   rfix_input_buffer u_input_buffer (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tlast  (s_axis_tlast),
@@ -232,6 +233,7 @@ module rfix #(
   ) u_tile_buffer (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .power_valid    (power_valid),
     .power_data     (power_data),
     .power_bin      (power_bin),
@@ -363,6 +365,7 @@ module rfix #(
   rfix_record_out u_record_out (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .record_valid  (record_valid),
     .record_ready  (record_ready),
     .record_power  (record_power),

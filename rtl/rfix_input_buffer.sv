@@ -6,6 +6,7 @@
 module rfix_input_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Sample stream
   input  logic [31:0] s_axis_tdata,
@@ -40,12 +41,15 @@ module rfix_input_buffer (
   logic        staging_last;
   logic        staging_valid_next;
   logic        accept;
+  logic        staging_clk;
 
   mode_t       mode;
   mode_t       mode_next;
   logic [6:0]  pulse;
   logic        last_pulse;
   logic [15:0] dwell_user;
+  logic        dwell_start;
+  logic        dwell_clk;
 
   logic        write_slot;
   logic        fifo_full;
@@ -70,6 +74,7 @@ module rfix_input_buffer (
   logic [2:0]  tag_read_address;
   logic [3:0]  tag_count;
   logic [3:0]  tag_count_next;
+  logic        tag_clk;
 
   logic        consume_possible_next;
   logic        ready_next;
@@ -103,7 +108,14 @@ module rfix_input_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rfix_clock_gate u_staging_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
     if (accept) begin
       staging_data <= s_axis_tdata;
       staging_user <= s_axis_tuser;
@@ -151,8 +163,17 @@ module rfix_input_buffer (
   end
 
   // Channel and gate of the dwell's first sample
-  always_ff @(posedge clk) begin
-    if (store_sample & (pulse == 7'd0)) begin
+  assign dwell_start = store_sample & (pulse == 7'd0);
+
+  rfix_clock_gate u_dwell_gate (
+    .clk         (clk),
+    .enable      (dwell_start),
+    .test_enable (scan_en),
+    .gated_clk   (dwell_clk)
+  );
+
+  always_ff @(posedge dwell_clk) begin
+    if (dwell_start) begin
       dwell_user <= staging_user;
     end
   end
@@ -166,6 +187,7 @@ module rfix_input_buffer (
 
   rfix_sram_512x32 u_input_sram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .write      (sram_write),
     .read       (sample_read),
     .address    (sram_address),
@@ -201,7 +223,14 @@ module rfix_input_buffer (
   assign tag_push_data = {store_pad, store_sample & !staging_last, dwell_user};
   assign tag_pop_taken = tag_pop & tag_valid;
 
-  always_ff @(posedge clk) begin
+  rfix_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_push),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
     if (tag_push) begin
       tag_memory[tag_write_address] <= tag_push_data;
     end

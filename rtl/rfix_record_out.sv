@@ -6,6 +6,7 @@
 module rfix_record_out (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Records from the accumulator
   input  logic         record_valid,
@@ -31,15 +32,18 @@ module rfix_record_out (
   output logic [7:0]   sent_flags
 );
 
-  logic [127:0] entry [2];
-  logic [127:0] assembled;
-  logic [7:0]   status;
-  logic         take;
-  logic         load_enable;
-  logic         send;
-  logic         write_pointer;
-  logic         read_pointer;
-  logic [1:0]   entry_count;
+  logic [1:0][127:0] entry;
+  logic [1:0]        entry_load;
+  logic [1:0]        entry_clk;
+  logic              output_clk;
+  logic [127:0]      assembled;
+  logic [7:0]        status;
+  logic              take;
+  logic              load_enable;
+  logic              send;
+  logic              write_pointer;
+  logic              read_pointer;
+  logic [1:0]        entry_count;
 
   // ==========================================================================
   // Record assembly
@@ -64,9 +68,21 @@ module rfix_record_out (
   // Two-entry buffer
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      entry[write_pointer] <= assembled;
+  // Each entry loads once a record, so its clock runs only on its load
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    assign entry_load[i] = take & (write_pointer == 1'(i));
+
+    rfix_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      if (entry_load[i]) begin
+        entry[i] <= assembled;
+      end
     end
   end
 
@@ -103,7 +119,16 @@ module rfix_record_out (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate's enable comes from m_axis_tready like the load enable, so it
+  // is timed from the port to the gate's early clock
+  rfix_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (send) begin
       m_axis_tdata <= entry[read_pointer];
     end

@@ -5,6 +5,7 @@
 
 module rfix_sram_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write,
   input  logic        read,
   input  logic [7:0]  address,
@@ -14,6 +15,7 @@ module rfix_sram_256x32 (
 
   logic [31:0] macro_dout;
   logic        read_pending;
+  logic        read_clk;
 
   // BIST port idle, full bit mask, A_DLY high as the datasheet requires
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
@@ -41,7 +43,14 @@ module rfix_sram_256x32 (
     read_pending <= read;
   end
 
-  always_ff @(posedge clk) begin
+  rfix_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read_pending) begin
       read_data <= macro_dout;
     end

@@ -8,6 +8,7 @@ module rfix_tile_buffer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Power of drained bins
   input  logic        power_valid,
@@ -131,6 +132,7 @@ module rfix_tile_buffer #(
 
   rfix_sram_256x32 u_tile_sram_a0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .write      (sram_write[0]),
     .read       (sram_read[0]),
     .address    (sram_address[0]),
@@ -140,6 +142,7 @@ module rfix_tile_buffer #(
 
   rfix_sram_256x32 u_tile_sram_a1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .write      (sram_write[1]),
     .read       (sram_read[1]),
     .address    (sram_address[1]),
@@ -149,6 +152,7 @@ module rfix_tile_buffer #(
 
   rfix_sram_256x32 u_tile_sram_b0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .write      (sram_write[2]),
     .read       (sram_read[2]),
     .address    (sram_address[2]),
@@ -158,6 +162,7 @@ module rfix_tile_buffer #(
 
   rfix_sram_256x32 u_tile_sram_b1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .write      (sram_write[3]),
     .read       (sram_read[3]),
     .address    (sram_address[3]),

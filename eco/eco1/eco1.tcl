@@ -170,6 +170,12 @@ foreach iterm $chain_pins {
 }
 close $built
 
+# A query run stops here, on a database before layout
+if {[info exists ::env(ECO1_QUERY_ONLY)]} {
+  puts "ECO1 QUERIES PASS"
+  exit 0
+}
+
 # ----------------------------------------------------------------------------
 # Reconnection
 # ----------------------------------------------------------------------------

@@ -17,7 +17,8 @@ ECO1_VIEWS         := $(FLOW_BUILD)/views_eco1
 ECO1_CHECK_BUILD   := build/own_checks_$(ECO1_LEVEL)
 
 .PHONY: eco1 eco1-synth eco1-layout eco1-final eco1-nets eco1-views eco1-prepare eco1-signoff-level \
-        eco1-lef-check eco1-lef-compare eco1-lef-check-damaged eco1-triage eco1-triage-damaged eco1-early eco1-own-checks
+        eco1-lef-check eco1-lef-compare eco1-lef-check-damaged eco1-triage eco1-triage-damaged eco1-early eco1-own-checks \
+        eco1-queries eco1-queries-damaged
 
 # ----------------------------------------------------------------------------
 # Resynthesis of the patched copy
@@ -167,3 +168,27 @@ eco1-triage-damaged:
 eco1-early: eco1-synth
 	$(SIGNOFF) run $(ECO1_CONFIG) --early $(ECO1_SYNTH_RESULTS)/1_2_yosys.v -D synth=$(ECO1_SYNTH) \
 	  --out build/signoff/$(ECO1_LEVEL).early
+
+# ----------------------------------------------------------------------------
+# Queries before layout
+# ----------------------------------------------------------------------------
+
+# The script's queries on the first database with scan flops, so that a
+# changed structure around pending[12] shows before layout
+ECO1_QUERIES := build/eco1/queries/$(LEVEL)
+
+eco1-queries: floorplan
+	mkdir -p $(ECO1_QUERIES)
+	set -o pipefail; ECO1_QUERY_ONLY=1 ECO1_START=$(FLOW_RESULTS)/2_1_floorplan.odb ECO1_RESULTS=$(ECO1_QUERIES) \
+	  ECO1_REPORTS=$(ECO1_QUERIES) RFIX_FLOW_DIR=$(CURDIR)/flow $(OPENROAD) -exit -no_init -threads 1 eco/eco1/eco1.tcl \
+	  2>&1 | tee $(ECO1_QUERIES)/queries.log
+	grep -qx 'ECO1 QUERIES PASS' $(ECO1_QUERIES)/queries.log
+	cat $(ECO1_QUERIES)/eco1_register.txt
+
+# The synthesized database has no scan flop yet, so the queries must stop
+eco1-queries-damaged: floorplan
+	mkdir -p $(ECO1_QUERIES)/damaged
+	! ECO1_QUERY_ONLY=1 ECO1_START=$(FLOW_RESULTS)/1_synth.odb ECO1_RESULTS=$(ECO1_QUERIES)/damaged \
+	  ECO1_REPORTS=$(ECO1_QUERIES)/damaged RFIX_FLOW_DIR=$(CURDIR)/flow $(OPENROAD) -exit -no_init -threads 1 eco/eco1/eco1.tcl \
+	  > $(ECO1_QUERIES)/damaged/queries.log 2>&1
+	grep -q '^ECO1 FAIL: .* not a scan flop that resets to 0' $(ECO1_QUERIES)/damaged/queries.log

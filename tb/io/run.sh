@@ -14,6 +14,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/io}
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 rtl=$root/rtl
+gate="$root/tb/models/sg13g2_slgcp_1.v $rtl/rfix_clock_gate.sv"
 
 # ============================================================================
 # Sources of each bench
@@ -21,12 +22,12 @@ rtl=$root/rtl
 
 declare -A sources
 sources[tb_config_ring]="$rtl/rfix_sync.sv $rtl/rfix_reset_sync.sv $rtl/rfix_config_ring.sv"
-sources[tb_input_buffer]="$rtl/rfix_reset_sync.sv $rtl/rfix_sram_512x32.sv $rtl/rfix_input_buffer.sv
+sources[tb_input_buffer]="$gate $rtl/rfix_reset_sync.sv $rtl/rfix_sram_512x32.sv $rtl/rfix_input_buffer.sv
   $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 sources[tb_power]="$rtl/rfix_power.sv"
-sources[tb_tile_buffer]="$rtl/rfix_sram_256x32.sv $rtl/rfix_tile_buffer.sv
+sources[tb_tile_buffer]="$gate $rtl/rfix_sram_256x32.sv $rtl/rfix_tile_buffer.sv
   $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-sources[tb_record_out]="$rtl/rfix_reset_sync.sv $rtl/rfix_record_out.sv"
+sources[tb_record_out]="$gate $rtl/rfix_reset_sync.sv $rtl/rfix_record_out.sv"
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then

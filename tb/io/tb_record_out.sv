@@ -71,6 +71,7 @@ module tb_record_out;
   rfix_record_out dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .record_valid  (record_valid),
     .record_ready  (record_ready),
     .record_power  (record_power),

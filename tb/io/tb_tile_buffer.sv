@@ -50,6 +50,7 @@ module tb_tile_buffer;
   ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .power_valid    (power_valid),
     .power_data     (power_data),
     .power_bin      (power_bin),
