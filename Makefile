@@ -63,6 +63,7 @@ function:
 include flow/flow.mk
 include flow/eco.mk
 include flow/views.mk
+include flow/power.mk
 include eco/eco1/eco1.mk
 include eco/eco1/layout.mk
 

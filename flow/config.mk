@@ -118,10 +118,20 @@ export TNS_END_PERCENT        = 100
 # tree builder accepts, so that each pair gets its own delay buffers against
 # the register tree (run record of the clock tree)
 RFIX_CTS_DISTANCE ?= 100
+
+# Leaf buffers drive at most eight flops within 100 um. sg13g2_buf_16, the
+# tree builder's own choice for every level, is four times stronger than
+# that needs, and each of its inputs loads the level above with 17 fF.
+# Dummy loads only balance the tree, which the skew floor does instead.
+export RFIX_CLOCK_LEAF_BUFFER ?= sg13g2_buf_4
+RFIX_CTS_DUMMY_LOADS ?= 0
+
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -sink_clustering_buffer $(RFIX_CLOCK_LEAF_BUFFER) \
   -distance_between_buffers $(RFIX_CTS_DISTANCE) \
-  -macro_clustering_size 2 -macro_clustering_max_diameter 100
+  -macro_clustering_size 2 -macro_clustering_max_diameter 100 \
+  $(if $(filter 0,$(RFIX_CTS_DUMMY_LOADS)),-dont_use_dummy_load)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(RFIX_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(RFIX_FLOW_DIR)/post_cts.tcl

@@ -30,6 +30,9 @@ UNITS = {
 
 GROUPS = ["clock", "sequential", "combinational", "macro", "internal", "switching", "leakage"]
 
+# Fill, taps and antenna diodes are not in the written netlist
+PHYSICAL = re.compile(r"sg13g2_(fill|decap|antennanp)")
+
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
@@ -166,9 +169,7 @@ def main():
     activity = read_activity(args.activity)
     netlist = read_netlist(args.netlist)
     drivers = read_drivers(netlist)
-    # Fill, taps and antenna diodes are not in the written netlist
-    physical = re.compile(r"sg13g2_(fill|decap|antennanp)")
-    rows = {name: row for name, row in rows.items() if not (physical.match(row[0]) and name not in netlist)}
+    rows = {name: row for name, row in rows.items() if not (PHYSICAL.match(row[0]) and name not in netlist)}
     missing = [name for name in rows if name not in netlist]
     if missing:
         fail(f"{len(missing)} instances of the power table are not in the netlist, such as {missing[0]}")

@@ -74,3 +74,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Slot budget of release 1.3, 10% below the workload power of release 1.2
+# (54.4265 mW, run route-12), rounded down
+[[goal]]
+figure = "power_mw"
+max    = 48.98

@@ -124,3 +124,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Slot budget of release 1.3, 10% below the workload power of release 1.2
+# (62.2575 mW, run rfix16-route-8 of the base level), rounded down
+[[goal]]
+figure = "power_mw"
+max    = 56.03
