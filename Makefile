@@ -99,26 +99,54 @@ endef
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-LEVEL_TESTS   := reset-x function ci-flow ci-flow-damaged early floorplan-check floorplan-check-damaged eco1-function eco1-early
-RELEASE_TESTS := rfix-unchanged rfix-unchanged-damaged
+LEVEL_TESTS   := reset-x function ci-flow ci-flow-damaged early floorplan-check floorplan-check-damaged eco1-function eco1-early eco1-queries eco1-queries-damaged
+RELEASE_TESTS := release-equiv release-equiv-damaged release-equiv-gated
 
 test: model-check schedule-check vectors-check fft-bench unit-benches eco1-src eco1-src-damaged eco1-vectors-check
 	$(call both_levels,test-level,'^SIGNOFF |^CI CHECKS |^RESET X |^FLOORPLAN |^make.*Error')
-	$(MAKE) --no-print-directory $(RELEASE_TESTS)
+	$(MAKE) --no-print-directory release-levels
 
-# rfix's synthesized netlist proved equivalent to release 1.0's
-RELEASE_BUILD := build/release_equiv
+# Each level's synthesized netlist proved equal to release 1.2's. The levels
+# run side by side on two threads each, and a level's proofs start together
+# once its release netlist is built.
+.PHONY: release-levels release-lane release-netlist $(RELEASE_TESTS)
 
-rfix-unchanged:
-	FLOW_CORES=2 RELEASE_BUILD=$(RELEASE_BUILD) bash flow/release_equiv.sh build/flow/results/ihp-sg13g2/rfix/base/1_2_yosys.v
+RELEASE_BUILD   := build/release_equiv
+RELEASE_LEVEL   := $(RELEASE_BUILD)/$(LEVEL)
+RELEASE_EQUIV    = FLOW_CORES=2 RELEASE_BUILD=$(RELEASE_BUILD) bash flow/release_equiv.sh $(LEVEL)
+RELEASE_NETLIST := $(RELEASE_LEVEL)/tree/$(FLOW_BUILD_$(LEVEL))/results/ihp-sg13g2/rfix/base/1_2_yosys.v
+
+release-levels: LEVEL_CORES = 2
+release-levels:
+	$(call both_levels,release-lane,'^level |^RELEASE |^release-equiv|^make.*Error')
+
+release-lane:
+	$(MAKE) --no-print-directory -j3 -Otarget $(RELEASE_TESTS)
+	@echo "release-lane done"
+
+release-netlist:
+	$(RELEASE_EQUIV) --release-netlist
+
+release-equiv: release-netlist
+	$(RELEASE_EQUIV) $(FLOW_RESULTS)/1_2_yosys.v
 
 # The same proof must reject a netlist with one gate's inputs swapped
-rfix-unchanged-damaged:
-	mkdir -p $(RELEASE_BUILD)/cases
-	$(PYTHON) tests/cases/equiv/damage.py build/flow/results/ihp-sg13g2/rfix/base/1_2_yosys.v $(RELEASE_BUILD)/cases/damaged.v
-	! FLOW_CORES=2 RELEASE_BUILD=$(RELEASE_BUILD)/cases RELEASE_TREE=$(RELEASE_BUILD)/tree bash flow/release_equiv.sh $(RELEASE_BUILD)/cases/damaged.v \
-	  > $(RELEASE_BUILD)/cases/damaged.log 2>&1
-	grep -qx 'RELEASE EQUIVALENCE FAIL' $(RELEASE_BUILD)/cases/damaged.log
+release-equiv-damaged: release-netlist
+	mkdir -p $(RELEASE_LEVEL)/damaged
+	$(PYTHON) tests/cases/equiv/damage.py $(FLOW_RESULTS)/1_2_yosys.v $(RELEASE_LEVEL)/damaged/damaged.v
+	! RELEASE_WORK=$(RELEASE_LEVEL)/damaged $(RELEASE_EQUIV) $(RELEASE_LEVEL)/damaged/damaged.v \
+	  > $(RELEASE_LEVEL)/damaged/proof.log 2>&1
+	grep -qx 'RELEASE EQUIVALENCE FAIL' $(RELEASE_LEVEL)/damaged/proof.log
+	@echo "release-equiv-damaged $(LEVEL): rejected"
+
+# The same proof must accept release 1.2's netlist with one register group
+# moved behind a new clock gate, its load enable kept on the flops
+release-equiv-gated: release-netlist
+	mkdir -p $(RELEASE_LEVEL)/gated
+	$(PYTHON) tests/cases/equiv/clock_gate.py $(RELEASE_NETLIST) $(RELEASE_LEVEL)/gated/gated.v
+	RELEASE_WORK=$(RELEASE_LEVEL)/gated $(RELEASE_EQUIV) $(RELEASE_LEVEL)/gated/gated.v \
+	  > $(RELEASE_LEVEL)/gated/proof.log 2>&1 || { cat $(RELEASE_LEVEL)/gated/proof.log; exit 1; }
+	@echo "release-equiv-gated $(LEVEL): accepted"
 
 test-level: $(LEVEL_TESTS)
 	@echo "test-level done"

@@ -73,8 +73,8 @@ and port skew is sign-off's worst over modes and corners. The ECO levels'
 power comes from the patched bench's workload run, which writes its
 configuration over the ring before the traffic starts. Release 1.0's `rfix` was route-9 (setup +0.079 ns, hold +0.034 ns). Route-11
 rebuilt it after an RTL change for two lanes that left its synthesized
-netlist structurally different but proved equivalent to 1.0's by `make
-rfix-unchanged` (`runs/rfix16_rtl.rst`).
+netlist structurally different but proved equivalent to 1.0's by the release
+proof of that time (`runs/rfix16_rtl.rst`).
 
 ## Status
 
@@ -171,10 +171,12 @@ through global placement with its constraint checks and their damaged case,
 `signoff run --early` on the placed database, the floorplan check with its
 damaged case, and for the level's ECO 1 level the patched bench with its
 mutants and coverage on the copy's RTL (`make eco1-function`) and `signoff
-run --early` on the copy's resynthesized netlist (`make eco1-early`). Last
-it proves `rfix`'s synthesized netlist equivalent to release 1.0's, and
-shows the proof fail on a damaged netlist (`make rfix-unchanged
-rfix-unchanged-damaged`).
+run --early` on the copy's resynthesized netlist (`make eco1-early`). Last,
+for both levels side by side on two threads each, it proves the level's
+synthesized netlist equivalent to release 1.2's (`make release-equiv`),
+shows the proof fail on a damaged netlist (`make release-equiv-damaged`)
+and pass on release 1.2's netlist with one register group moved behind a
+new clock gate (`make release-equiv-gated`).
 
 Every flow and check target takes `LEVEL=rfix` (the default) or
 `LEVEL=rfix16`, with the level's settings in `flow/levels/` and its build
