@@ -153,3 +153,43 @@ gives each finding with its fix and the test or run that covers it.
                   host written from the interface notes would expect  interface notes (Section 4) give the default of     of the integration notes, against ``DEFAULT_CONFIG``
                   excision after reset on an ECO level.               each revision.                                      of the patched model (0x60A0)
    ===  ========  ==================================================  ==================================================  =====================================================
+
+6 Power recovery
+================
+
+The power recovery of release 1.3 (specification, Section 11) was reviewed
+with the requirements, the plan, release 1.2 and the sign-off tool's
+documentation. The table gives each finding with its fix and the test or
+run that covers it.
+
+.. table:: Findings of the review of the power recovery
+
+   ===  ========  ==================================================  ==================================================  =====================================================
+   Id   Severity  Failing case                                        Fix                                                 Covered by
+   ===  ========  ==================================================  ==================================================  =====================================================
+   P1   serious   Both levels catch exactly 26 of 30 mutants. A       Each new gate's enable is its group's load enable,  the mutant check of both levels on the first build
+                  mutant that holds a new gate open changes no        kept on the registers, so a gate held open changes  of the new RTL (26 of 30 at both, the survivors of
+                  output, and one more survivor drops a level below   no register. Both default draws were rerun on the   release 1.2) and at release (power run record)
+                  the bar.                                            new RTL.
+   P2   serious   CI's proof against release 1.0 by register          The proof compares each level with release 1.2's    ``release-equiv``, ``release-equiv-damaged`` and
+                  correspondence fails on any new gate or dropped     netlist of the same level, with a damaged case      ``release-equiv-gated`` at both levels in CI
+                  enable.                                             that must fail and a gated case that must pass.
+   P3   serious   Register-level matching cannot hold for a datapath  No datapath register is held. Every new gate sits   the proof against release 1.2 by register
+                  register held on empty slots, since each later      on registers that already loaded through an         correspondence at both levels
+                  stage then differs.                                 enable, and the register file's selects clear
+                                                                      under their gate as before. The butterfly and
+                                                                      power pipelines are left ungated (power run
+                                                                      record, Section 1), so no induction proof or
+                                                                      stale-value assertion is needed.
+   P4   serious   A placed build has no clock tree, so it shows no    Ideas are screened after the tree with estimated    the screening table of the power run record
+                  saving of the tree or below a gate.                 parasitics and the workload activity, against
+                                                                      release 1.2's build at the same stage measured by
+                                                                      the same script (``make power-screen``).
+   P5   serious   A gate on ``u_config_ring.pending`` would change    ``u_config_ring`` is left unchanged, and the ECO 1  ``eco1-queries`` and its damaged case at both levels
+                  the cells that the ECO 1 script expects around      script's queries run on each level's floorplan      in CI; the frozen check of both ECO levels at
+                  ``pending[12]``.                                    database, the first with scan flops.                release
+   P6   minor     The ``rfix`` target was rounded up to 49.0 mW,      The goals are 48.98 mW (``rfix``) and 56.03 mW      the ``power_mw`` goals of the sign-off
+                  which accepts a cut of 9.97%.                       (``rfix16``).                                       configurations
+   P7   minor     The ECO levels had no power goal, though they fill  All four configurations carry the goal of their     sign-off's goals at ``rfix_eco1`` and
+                  the same slot.                                      base level.                                         ``rfix16_eco1``
+   ===  ========  ==================================================  ==================================================  =====================================================

@@ -277,9 +277,14 @@ the tree's mean arrival.
 --------------
 
 The tree is built for the Liberty fanout limit of 8, which binds clock nets
-too. Sinks are clustered by eight at most within 100 um, with buffers every
-100 um on the trunk. The clock gates are clustered by two within 100 um,
+too. Sinks are clustered by eight at most within 100 um, each cluster
+driven by an ``sg13g2_buf_4``, and the trunk takes ``sg13g2_buf_16``
+repeaters. The clock gates are clustered by two within 100 um,
 so that each pair gets its own delay buffers against the register tree.
+The tree has no dummy loads. Up to release 1.2 the leaves were
+``sg13g2_buf_16`` with dummy loads, and ``rfix`` kept buffers every 100 um
+on the trunk. Since release 1.3 both levels build the tree by the method
+described for ``rfix16`` in Section 9.10.
 Timing is repaired after the tree against the
 constraints read again, with setup and hold at the slow and fast corners
 together.
@@ -408,9 +413,15 @@ skew at the slow corner in run rfix16-route-6. The repeater spacing above
 is kept, since the fitted wire only lengthens the slew-limited segment.
 
 Every tree net that then reaches a register more than 0.32 ns ahead of the
-latest register gets one more ``sg13g2_buf_16`` in front of its registers.
+latest register gets one more leaf buffer in front of its registers.
 The margin under the skew of Section 9 (about 0.4 ns) is for the routed
-tree, which spread 0.03 to 0.07 ns wider than the fitted estimate.
+tree, which spread 0.03 to 0.07 ns wider than the fitted estimate. Before
+that floor is set, a free-running leaf net whose registers all arrive after
+the 99th percentile of register arrivals is moved to the free-running tree
+net within 300 um that brings it nearest the median arrival, where a timed
+trial gains at least 0.05 ns. Registers left alone among gated groups
+otherwise hang on the far end of a long level net and set the floor for the
+whole tree (power run record, Section 2).
 
 The SRAM taps come after the floor, so that each lead counts from the final
 register arrivals. Each lead is counted from the registers within 100 um of

@@ -661,3 +661,63 @@ resized and moved, and bound the nets rerouted at 4, the count of the
 trial with held routing (the three routed nets and the removed
 ``config_excise``). A fault in which the ECO script is not applied, with the base level's
 database in place of the ECO's, must fail equivalence.
+
+11 Clock gates and power
+========================
+
+Release 1.3 lowers the workload power of both levels by at least 10% below
+release 1.2 with the same function, clock, outline and pins. Every change
+is a clock gate on registers that already load through an enable, or a
+change to the clock tree. No register's next state changes, so release
+1.2's tests, vectors and record content hold unchanged.
+
+11.1 Clock gates
+----------------
+
+Every clock gate is an ``sg13g2_slgcp_1`` behind ``rfix_clock_gate``, with
+``scan_en`` on its test enable, so every gate is open while a chain shifts.
+Each gate added in release 1.3 takes as its enable the load enable of its
+register group, and the RTL keeps that load enable on the registers. A gate
+held open therefore loads nothing that the registers would not load. The
+gates of the register file's selects use a load enable that also covers
+the cycle after a write, in which the selects clear to zero, so the selects
+hold the same values as when they loaded every cycle.
+
+The clock gates are listed below, with the registers behind each.
+
+.. table:: Clock gates
+
+   =========================================  =======  =====================================  ======================================  =======
+   Gate                                       Count    Registers                              Enable                                  Release
+   =========================================  =======  =====================================  ======================================  =======
+   ``u_regfile.g_entry[i].u_gate``            32       entry value, 36 bits                   ``write_q`` (a write addresses i)       1.0
+   ``u_window.u_gate``                        1        window stages, 163 bits                read or coefficient stage active        1.0
+   ``u_detector.u_clock_gate``                1        detector registers                     ``busy``                                1.0
+   ``u_accumulator.u_clock_gate``             1        accumulator registers                  ``busy``                                1.0
+   ``u_regfile.g_entry[i].u_select_gate``     32       write selects, 4 copies of 2 bits      ``hit1 | hit2 | select held``           1.3
+   ``u_record_out.g_entry[i].u_gate``         2        record buffer entry, 128 bits          record taken into entry i               1.3
+   ``u_record_out.u_output_gate``             1        ``m_axis_tdata``, 128 bits             ``send``                                1.3
+   ``u_input_buffer.u_staging_gate``          1        staging data, user and last, 49 bits   sample accepted                         1.3
+   ``u_input_buffer.u_dwell_gate``            1        ``dwell_user``, 16 bits                first sample of a dwell stored          1.3
+   ``u_input_buffer.u_tag_gate``              1        dwell tag memory, 8 x 18 bits          ``tag_push``                            1.3
+   ``u_*_sram*.u_read_gate``                  5        SRAM read register, 32 bits each       read issued in the cycle before         1.3
+   =========================================  =======  =====================================  ======================================  =======
+
+The enable of ``u_output_gate`` comes from ``m_axis_tready`` through the
+load enable of the output register, so it is timed from the port to the
+gate's clock pin within the port's input budget. Every gate's enable is
+timed by the gate's clock gating check at the gate's own clock arrival,
+which is earlier than that of the registers behind it.
+
+11.2 Clock tree
+---------------
+
+Both levels build the tree by the method of Section 9.8: repeaters every
+400 um, nets over the fanout limit split, the fitted clock wire estimate,
+the skew floor and measured SRAM taps. Leaf buffers are ``sg13g2_buf_4``,
+which drives a cluster of at most eight clock pins within 100 um, in place
+of the tree builder's ``sg13g2_buf_16``, and the tree has no dummy loads.
+Before the floor, a free-running leaf net whose registers all arrive after
+the 99th percentile of register arrivals is moved to the free-running tree
+net within 300 um that brings it nearest the median arrival, where that
+gains at least 0.05 ns.

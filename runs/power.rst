@@ -145,3 +145,111 @@ The lines that decide the fixes are these.
   cycles at ``rfix`` and almost nothing at ``rfix16``, so they are left.
 * The SRAMs and the configuration ring are left: the SRAMs waste no cycle,
   and ``u_config_ring`` stays as built for ECO 1.
+
+2 Fixes
+=======
+
+Each fix answers a line of the breakdown above. The RTL was frozen, so the
+line is the reason for each RTL change.
+
+.. table:: Fixes and the lines that they answer
+
+   ==================================================  ==============================================  ============================================
+   Fix                                                 Line answered                                   Files
+   ==================================================  ==============================================  ============================================
+   Clock gates on the record buffer entries (2) and    ``u_record_out.entry``, ``m_axis_tdata``: 384   ``rtl/rfix_record_out.sv``
+   the output register (1)                             flops, no bit change per cycle
+   Clock gates on the staging registers, the dwell     ``tag_memory``, staging and dwell registers:    ``rtl/rfix_input_buffer.sv``
+   register and the dwell tags (3)                     209 flops, 0.001 to 0.113 changes per cycle
+   Clock gates on the SRAM read registers (5)          160 flops, 0.021 to 0.113 changes per cycle     ``rtl/rfix_sram_256x32.sv``,
+                                                                                                       ``rtl/rfix_sram_512x32.sv``
+   Clock gates on the write selects of each register   256 flops, 0.010 to 0.028 changes per cycle     ``rtl/rfix_regfile.sv``
+   file entry (32)
+   ``rfix``'s tree by ``rfix16``'s method              ``rfix``'s skew of 0.418 ns (route-12)          ``flow/levels/rfix.mk``
+   Leaf and floor buffers ``sg13g2_buf_4``             the free-running tree, 13.8 mW at ``rfix``      ``flow/config.mk``, ``flow/clock_floor.tcl``
+   No dummy loads                                      dummy loads, 0.73 and 0.99 mW                   ``flow/config.mk``
+   Late free-running nets moved up the tree            the skew floor, which the late nets drove to    ``flow/clock_floor.tcl``
+                                                       2,406 and 4,608 registers with the gates
+   ==================================================  ==============================================  ============================================
+
+The gates' enables are the load enables that the RTL already had, kept on
+the registers, except at the write selects. Those loaded the decoded write
+every cycle, and their gate opens when a write is decoded or a select is
+still set, so they clear in the cycle after the write as before. The
+butterfly and power pipelines, the read selects and the SRAMs were not
+changed (Section 1).
+
+With the new gates, the tree builder hung the record output's remaining
+free-running registers beside its ports on the far end of a long level net.
+They arrived 0.25 to 0.4 ns after all other registers, and the skew floor,
+which lifts every net more than 0.32 ns ahead of the latest register, then
+put a buffer in front of 2,406 registers at ``rfix`` and 4,608 at
+``rfix16``, as the tree step's own lines show::
+
+   [INFO FLW-0930] Clock floor 1.830 ns: 2406 registers on 419 nets moved behind a buffer
+   [INFO FLW-0930] Clock floor 1.976 ns: 4608 registers on 825 nets moved behind a buffer
+
+Before the floor, each free-running net whose registers all arrive after
+the 99th percentile now has its leaf buffer moved to a nearer tree net,
+tried and timed, and kept where it gains 0.05 ns. The floor then moved
+1,067 registers at ``rfix`` and 145 at ``rfix16``::
+
+   [INFO FLW-0931] Late net clknet_leaf_192_clk_regs at 2.136 ns: leaf clkbuf_leaf_192_clk_regs moved from clknet_5_17__leaf_clk_regs to clknet_5_21__leaf_clk_regs, now 1.978 ns
+   [INFO FLW-0930] Clock floor 1.794 ns: 1067 registers on 202 nets moved behind a buffer
+
+3 Screening after the clock tree
+================================
+
+Every idea was screened on a build after the clock tree (``4_cts.odb``)
+with ``make power-screen``, which writes the database's netlist, runs the
+locked testbench's workload on it in Verilator, and reads the toggles into
+OpenSTA with the typical corner's Liberty and parasitics estimated from
+placement. Release 1.2's tree-stage databases of the release run were
+measured by the same script. On release 1.2's final databases the screen
+reads 54.75 mW at ``rfix`` and 63.09 mW at ``rfix16``, 0.3 and 0.8 mW above
+sign-off, and with sign-off's own parasitics it matches sign-off within
+0.003 mW, so the offset is the placement estimate of the wires.
+
+The builds below add one fix at a time. Each was placed once from the new
+RTL and differs only in the tree step's settings. The figures are in mW at
+the typical corner and rest on the SRAMs' typical-only model, so they are
+estimates.
+
+.. table:: Screen at the tree stage, ``rfix``
+
+   ========================================================  ======  ==========  =============  =====  ======  ======
+   Build                                                     Clock   Sequential  Combinational  Macro  Total   Step
+   ========================================================  ======  ==========  =============  =====  ======  ======
+   release 1.2 (route-12's ``4_cts.odb``)                    20.42   21.80       9.42           3.06   54.70
+   clock gates, release 1.2's tree settings of ``rfix``      18.24   17.66       9.86           3.06   48.81   -5.89
+   and ``rfix16``'s tree method of release 1.1               19.61   17.67       9.78           3.06   50.11   +1.30
+   and late nets moved before the floor                      15.71   17.67       9.77           3.06   46.20   -3.91
+   and ``sg13g2_buf_4`` leaves and floor buffers             10.79   17.55       9.77           3.06   41.16   -5.04
+   and no dummy loads (the flow of release 1.3)              9.77    17.56       9.76           3.06   40.15   -1.01
+   the same without late nets moved                          10.04   17.55       9.77           3.06   40.42   +0.27
+   ========================================================  ======  ==========  =============  =====  ======  ======
+
+.. table:: Screen at the tree stage, ``rfix16``
+
+   ========================================================  ======  ==========  =============  =====  ======  ======
+   Build                                                     Clock   Sequential  Combinational  Macro  Total   Step
+   ========================================================  ======  ==========  =============  =====  ======  ======
+   release 1.2 (rfix16-route-8's ``4_cts.odb``)              21.30   24.02       11.74          6.01   63.08
+   clock gates, ``rfix16``'s tree method of release 1.1      24.67   19.91       11.75          6.01   62.34   -0.73
+   and late nets moved before the floor                      17.27   19.90       11.73          6.01   54.91   -7.43
+   and ``sg13g2_buf_4`` leaves and floor buffers, no dummy   10.61   19.79       11.73          6.01   48.14   -6.77
+   loads (the flow of release 1.3)
+   the same without late nets moved                          12.32   19.79       11.73          6.01   49.85   +1.71
+   ========================================================  ======  ==========  =============  =====  ======  ======
+
+The gates take 4.1 to 4.2 mW off the flops at both levels. Their savings in
+the tree showed only once the late nets stopped the floor from lifting
+nearly every register: the floor's ``sg13g2_buf_16`` in front of 4,608
+registers at ``rfix16`` ate all but 0.7 mW of them. ``rfix16``'s tree
+method costs 1.3 mW at ``rfix`` on its own, because of the same floor, and
+is kept for the skew it was carried over for. Every fix of the release
+flow saves power at the screen, the smallest being the late nets at
+``rfix`` (0.27 mW, the floor's buffers in front of 433 fewer registers).
+The full run was started once the set reached 40.15 and 48.14 mW at the
+screen, 8.8 and 7.9 mW under the targets before the screen's offset is
+taken off.
