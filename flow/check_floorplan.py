@@ -200,6 +200,7 @@ parser.add_argument("layout", help="database, or a GDS with --count-layers")
 parser.add_argument("--config", default="flow/config.mk")
 parser.add_argument("--pdn", default="flow/pdn.tcl")
 parser.add_argument("--final", action="store_true", help="hold the routed layout too")
+parser.add_argument("--legal", action="store_true", help="cells are legalized, so hold them by their outlines")
 parser.add_argument("--gds", help="GDS of the final layout")
 parser.add_argument("--count-layers", help=argparse.SUPPRESS)
 args = parser.parse_args()
@@ -255,7 +256,7 @@ allowance = 3780
 cells_inside = []
 for inst in block.getInsts():
     box = inst.getBBox()
-    if inst.getMaster().isBlock() or args.final:
+    if inst.getMaster().isBlock() or args.final or args.legal:
         inside = overlaps(box, keepout)
     else:
         x = (box.xMin() + box.xMax()) // 2
@@ -263,7 +264,7 @@ for inst in block.getInsts():
         inside = x >= keepout[0] + allowance and y >= keepout[1] + allowance
     if inst.isPlaced() and inside:
         cells_inside.append(inst.getName())
-if args.final:
+if args.final or args.legal:
     named = ": " + " ".join(cells_inside[:3]) if cells_inside else ""
     check(not cells_inside, f"no cells or macros in the keep-out ({len(cells_inside)} found{named})")
 else:

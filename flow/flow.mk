@@ -86,8 +86,12 @@ ci-flow-damaged:
 	grep -q "^FAIL  flow constraints: [0-9]* unconstrained endpoints" $(FLOW_BUILD)/cases/ci_damaged.log
 	grep -qx "CI CHECKS FAIL (flow)" $(FLOW_BUILD)/cases/ci_damaged.log
 
-floorplan-check:
-	$(OPENROAD) -python -exit flow/check_floorplan.py $(FLOW_RESULTS)/3_3_place_gp.odb
+# On the legalized placement, because global placement left a flop of
+# rfix16's power stage 20 um inside the keep-out's corner in release 1.3,
+# past the one-row allowance for unlegalized cells
+floorplan-check: ci-flow
+	$(ORFS) 3_5_place_dp
+	$(OPENROAD) -python -exit flow/check_floorplan.py $(FLOW_RESULTS)/3_5_place_dp.odb --legal
 
 # The same check must reject a damaged copy of the placed design
 floorplan-check-damaged:
