@@ -228,7 +228,7 @@ layout-check-damaged:
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := reset-x scan-sim scan-sim-damaged nostall nostall-damaged clock-report clock-report-damaged \
               layout-check layout-check-damaged regfile-report regfile-report-damaged \
-              views-check views-check-damaged triage triage-damaged
+              views-check views-check-damaged views-pins-check views-pins-check-damaged triage triage-damaged
 
 # Each lane holds a base level and its ECO level. The patched copy is made
 # once, ahead of both lanes, since each lane reads it.

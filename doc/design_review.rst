@@ -176,11 +176,10 @@ run that covers it.
                   enable.                                             that must fail and a gated case that must pass.
    P3   serious   Register-level matching cannot hold for a datapath  No datapath register is held. Every new gate sits   the proof against release 1.2 by register
                   register held on empty slots, since each later      on registers that already loaded through an         correspondence at both levels
-                  stage then differs.                                 enable, and the register file's selects clear
-                                                                      under their gate as before. The butterfly and
-                                                                      power pipelines are left ungated (power run
-                                                                      record, Section 1), so no induction proof or
-                                                                      stale-value assertion is needed.
+                  stage then differs.                                 enable. The butterfly and power pipelines are
+                                                                      left ungated (power run record, Section 1), so no
+                                                                      induction proof or stale-value assertion is
+                                                                      needed.
    P4   serious   A placed build has no clock tree, so it shows no    Ideas are screened after the tree with estimated    the screening table of the power run record
                   saving of the tree or below a gate.                 parasitics and the workload activity, against
                                                                       release 1.2's build at the same stage measured by

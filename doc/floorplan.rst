@@ -181,6 +181,15 @@ pin placer orders them within their range by the placed logic.
    ``clk``, ``rst_n``                                  south   east end of the gap, nearest the die centre
    ==================================================  ======  =========================================
 
+Since release 1.3 the pins stay where the released views have them. After
+the pin placer has run, every signal pin is moved back to its position in
+the level's frozen pin table (``flow/levels/rfix_pins.tcl`` and
+``flow/levels/rfix16_pins.tcl``, written by ``flow/freeze_pins.py`` from
+the pin placement of route-12 and rfix16-route-8). The clock gates of
+release 1.3 changed the placement, and the pin placer had moved 179 of
+``rfix``'s 207 signal pins and 168 of ``rfix16``'s. ``make views-pins-check``
+holds the pin table of each level's views to the integration notes.
+
 9.6 Power grid
 --------------
 

@@ -678,10 +678,7 @@ Every clock gate is an ``sg13g2_slgcp_1`` behind ``rfix_clock_gate``, with
 ``scan_en`` on its test enable, so every gate is open while a chain shifts.
 Each gate added in release 1.3 takes as its enable the load enable of its
 register group, and the RTL keeps that load enable on the registers. A gate
-held open therefore loads nothing that the registers would not load. The
-gates of the register file's selects use a load enable that also covers
-the cycle after a write, in which the selects clear to zero, so the selects
-hold the same values as when they loaded every cycle.
+held open therefore loads nothing that the registers would not load.
 
 The clock gates are listed below, with the registers behind each.
 
@@ -694,7 +691,6 @@ The clock gates are listed below, with the registers behind each.
    ``u_window.u_gate``                        1        window stages, 163 bits                read or coefficient stage active        1.0
    ``u_detector.u_clock_gate``                1        detector registers                     ``busy``                                1.0
    ``u_accumulator.u_clock_gate``             1        accumulator registers                  ``busy``                                1.0
-   ``u_regfile.g_entry[i].u_select_gate``     32       write selects, 4 copies of 2 bits      ``hit1 | hit2 | select held``           1.3
    ``u_record_out.g_entry[i].u_gate``         2        record buffer entry, 128 bits          record taken into entry i               1.3
    ``u_record_out.u_output_gate``             1        ``m_axis_tdata``, 128 bits             ``send``                                1.3
    ``u_input_buffer.u_staging_gate``          1        staging data, user and last, 49 bits   sample accepted                         1.3

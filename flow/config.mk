@@ -95,6 +95,7 @@ export PLACE_DENSITY         ?= 0.62
 export CAP_MARGIN            = 20
 export SLEW_MARGIN           = 20
 export IO_CONSTRAINTS         = $(RFIX_BUILD)/floorplan/rfix_pins.tcl
+export POST_IO_PLACEMENT_TCL  = $(RFIX_FLOW_DIR)/pins_frozen.tcl
 export PRE_GLOBAL_PLACE_TCL   = $(RFIX_FLOW_DIR)/regfile_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(RFIX_FLOW_DIR)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL   = $(RFIX_FLOW_DIR)/detail_place_pre.tcl

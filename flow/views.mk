@@ -29,7 +29,7 @@ VIEWS_FILES := $(VIEWS)/rfix.gds $(VIEWS)/rfix.lef $(VIEWS)/rfix.v $(VIEWS)/rfix
                $(VIEWS)/sdc/rfix_func.sdc $(VIEWS)/sdc/rfix_shift.sdc $(VIEWS)/sdc/rfix_common.sdc \
                $(VIEWS)/sdc/rfix_func_resolved.sdc $(VIEWS)/sdc/rfix_shift_resolved.sdc
 
-.PHONY: views-level views-check views-check-damaged views-pins
+.PHONY: views-level views-check views-check-damaged views-pins views-pins-check views-pins-check-damaged
 
 # One level's views, read back
 views-level: $(VIEWS_FILES)
@@ -118,3 +118,22 @@ views-check-damaged: $(VIEWS_FILES)
 # Pin table of the integration notes, from the abstract and the constraints
 views-pins: $(VIEWS)/rfix.lef $(VIEWS)/sdc/rfix_func_resolved.sdc $(VIEWS)/sdc/rfix_shift_resolved.sdc
 	$(PYTHON) flow/views_pins.py --level $(LEVEL) --design $(RFIX_DESIGN) $(VIEWS) doc/integration.rst
+
+# The views of every release drop into the same slot, so the pin table that
+# the views give must equal the committed one of the integration notes
+views-pins-check: $(VIEWS)/rfix.lef $(VIEWS)/sdc/rfix_func_resolved.sdc $(VIEWS)/sdc/rfix_shift_resolved.sdc
+	mkdir -p $(VIEWS_WORK)/pins
+	cp doc/integration.rst $(VIEWS_WORK)/pins/integration.rst
+	$(PYTHON) flow/views_pins.py --level $(LEVEL) --design $(RFIX_DESIGN) $(VIEWS) $(VIEWS_WORK)/pins/integration.rst
+	diff doc/integration.rst $(VIEWS_WORK)/pins/integration.rst
+	@echo "PIN TABLE UNCHANGED $(LEVEL)"
+
+# Views with one pin moved to another edge must change the table
+views-pins-check-damaged: $(VIEWS_FILES)
+	rm -rf $(VIEWS_WORK)/pins_damaged
+	$(PYTHON) tests/cases/views/damage.py $(VIEWS) $(VIEWS_WORK)/pins_damaged/views
+	cp doc/integration.rst $(VIEWS_WORK)/pins_damaged/integration.rst
+	$(PYTHON) flow/views_pins.py --level $(LEVEL) --design $(RFIX_DESIGN) $(VIEWS_WORK)/pins_damaged/views \
+	  $(VIEWS_WORK)/pins_damaged/integration.rst
+	! diff doc/integration.rst $(VIEWS_WORK)/pins_damaged/integration.rst > $(VIEWS_WORK)/pins_damaged/diff.txt
+	grep -q 's_axis_tvalid' $(VIEWS_WORK)/pins_damaged/diff.txt

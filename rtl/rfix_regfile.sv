@@ -70,22 +70,6 @@ module rfix_regfile (
       .gated_clk   (entry_clk)
     );
 
-    // The selects stay zero between the entry's writes, so their clock runs
-    // only to load a write's selects and to clear them in the cycle after.
-    // The load enable leaves their next state as it was without the gate.
-    logic select_load;
-    logic select_clk;
-    logic selects_held;
-
-    assign select_load = hit1 | hit2 | selects_held;
-
-    rfix_clock_gate u_select_gate (
-      .clk         (clk),
-      .enable      (select_load),
-      .test_enable (scan_en),
-      .gated_clk   (select_clk)
-    );
-
     // Each group of bits has its own copy of the selects, so that one copy
     // drives nine data muxes instead of 36 across the entry's spread. The
     // flow keeps the copies from being merged in synthesis.
@@ -93,15 +77,9 @@ module rfix_regfile (
       logic select1_q;
       logic select2_q;
 
-      always_ff @(posedge select_clk) begin
-        if (select_load) begin
-          select1_q <= hit1;
-          select2_q <= hit2;
-        end
-      end
-
-      if (j == 0) begin : g_held
-        assign selects_held = select1_q | select2_q;
+      always_ff @(posedge clk) begin
+        select1_q <= hit1;
+        select2_q <= hit2;
       end
 
       // Write priority

@@ -163,7 +163,7 @@ line is the reason for each RTL change.
    register and the dwell tags (3)                     209 flops, 0.001 to 0.113 changes per cycle
    Clock gates on the SRAM read registers (5)          160 flops, 0.021 to 0.113 changes per cycle     ``rtl/rfix_sram_256x32.sv``,
                                                                                                        ``rtl/rfix_sram_512x32.sv``
-   Clock gates on the write selects of each register   256 flops, 0.010 to 0.028 changes per cycle     ``rtl/rfix_regfile.sv``
+   Clock gates on the write selects of each register   256 flops, 0.010 to 0.028 changes per cycle     dropped, see below
    file entry (32)
    ``rfix``'s tree by ``rfix16``'s method              ``rfix``'s skew of 0.418 ns (route-12)          ``flow/levels/rfix.mk``
    Leaf and floor buffers ``sg13g2_buf_4``             the free-running tree, 13.8 mW at ``rfix``      ``flow/config.mk``, ``flow/clock_floor.tcl``
@@ -173,11 +173,21 @@ line is the reason for each RTL change.
    ==================================================  ==============================================  ============================================
 
 The gates' enables are the load enables that the RTL already had, kept on
-the registers, except at the write selects. Those loaded the decoded write
-every cycle, and their gate opens when a write is decoded or a select is
-still set, so they clear in the cycle after the write as before. The
-butterfly and power pipelines, the read selects and the SRAMs were not
-changed (Section 1).
+the registers. The butterfly and power pipelines, the read selects and the
+SRAMs were not changed (Section 1).
+
+The write selects loaded the decoded write every cycle. Their gate opened
+when a write was decoded or a select was still set, so they cleared in the
+cycle after the write as before. It is in the screen below, but it was
+taken out again before the release run. With it, synthesis mapped the
+register file's read trees differently (1,625 ``o21ai`` cells appeared and
+2,811 ``nand2_2`` went), the register file plan placed 2,482 read gates
+beside their flops against 3,200, and the placed wire of the register
+file's nets grew from 985,000 to 1,215,000 um at ``rfix``. The first
+release run then left 462 router violations on Metal2 after 11 iterations
+of detailed routing, where release 1.2 reached none after 10, and it was
+stopped. Without the gate the register file synthesizes as in release 1.2
+but for 16 buffers of other sizes.
 
 With the new gates, the tree builder hung the record output's remaining
 free-running registers beside its ports on the far end of a long level net.
