@@ -26,7 +26,7 @@ run before the closure, or route-9. Release 1.0 gave the figures of
 route-9, and route-11 rebuilt ``rfix`` for release 1.1 after the accumulator
 change for two lanes (run record rfix16 register differences from RTL,
 Section 4), with its synthesized netlist proved equivalent to release 1.0's
-by ``make rfix-unchanged``. That netlist is structurally different (50,049
+by the proof of that release (``make rfix-unchanged`` up to release 1.2). That netlist is structurally different (50,049
 synthesized cells against 49,951), so placement and routing moved and every
 layout figure of ``rfix`` below is new. The project's scripts were run on
 the release run's own build folder (``build/flow``), read only, and

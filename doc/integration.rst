@@ -51,7 +51,7 @@ release run of 1.1 described below, unless another run is named, and its
 views were built in that run. Release 1.0 gave the figures of route-9, and
 route-11 rebuilt ``rfix`` for release 1.1 after the accumulator change for
 two lanes, with its synthesized netlist proved equivalent to release 1.0's
-by ``make rfix-unchanged``. The netlist is structurally different, so the
+by the proof of that release (``make rfix-unchanged`` up to release 1.2). The netlist is structurally different, so the
 layout, the pin order and the timing of the views moved. Sign-off's figures
 meet every limit of the specification: setup slack +0.404 ns at the slow
 corner and hold slack +0.0096 ns at the fast corner in both modes, no slew,

@@ -168,7 +168,7 @@ check or a report, and the run records give its figures.
    ==========================================  ===============================================  =============================
 
 The accumulator change leaves ``rfix``'s synthesized netlist equivalent to
-release 1.0's, which ``make rfix-unchanged`` proves in CI, but not equal in
+release 1.0's, which ``make rfix-unchanged`` proved in CI up to release 1.2, but not equal in
 structure (50,049 cells against 49,951). ``rfix`` was therefore built and
 signed off again in route-11, with setup slack +0.404 ns and hold slack
 +0.010 ns against route-9's +0.079 ns and +0.034 ns. The other changes are

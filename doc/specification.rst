@@ -94,7 +94,9 @@ synthesis gives the counts). ``rfix16`` serves all 16 channels.
 
 Release 1.2 adds an ECO level on each of them, ``rfix_eco1`` and
 ``rfix16_eco1``, which differ from their base levels only in the
-configuration that the core reset restores (Section 10).
+configuration that the core reset restores (Section 10). Release 1.3
+lowers the power of all four by clock gates and a lighter clock tree
+(Section 11), with the same function, outlines and pins.
 
 2 Numeric formats
 =================

@@ -138,3 +138,46 @@ whole database, and the second ones with every other net held. The second
 trials' sign-off runs failed only ``record``, since the ECO levels had no
 row in ``runs/signoff.csv`` yet.
 
+
+4 Runs of release 1.3
+=====================
+
+The table lists the builds of the power recovery (power run record). The
+screening builds stop after the clock tree, where the slack is the flow's
+after its repair with estimated parasitics, and each is named by the fix
+set of the power run record's screening tables. Power is the screen's
+estimate at the typical corner.
+
+.. table:: Runs of release 1.3
+
+   ==================  ======================  ===========  ===========  =============  ========  =====  ==================================  ========
+   Run                 Stage reached           WNS (ns)     TNS (ns)     Hold (ns)      Overflow  DRC    Area                                Record
+   ==================  ======================  ===========  ===========  =============  ========  =====  ==================================  ========
+   rfix-cts-p1         clock tree, gates and   +0.05        0.00         +0.04          none      none   48.81 mW screened                   power
+                       release 1.2's tree
+   rfix-cts-p2         clock tree, gates and   +0.04        0.00         +0.05          none      none   50.11 mW screened; floor in front   power
+                       rfix16's method                                                                   of 2,406 registers
+   rfix-cts-p3         clock tree, late nets   +0.06        0.00         +0.04          none      none   46.20 mW screened                   power
+   rfix-cts-p4         clock tree, buf_4       +0.11        0.00         +0.04          none      none   41.16 mW screened                   power
+                       leaves, dummy loads
+   rfix-cts-p5         clock tree, no late     +0.08        0.00         +0.04          none      none   40.42 mW screened                   power
+                       nets
+   rfix-cts-p6         clock tree, release     +0.05        0.00         +0.04          none      none   40.15 mW screened                   power
+                       flow with select gates
+   rfix16-cts-p1       clock tree, gates and   +0.33        0.00         +0.04          none      none   62.34 mW screened; floor in front   power
+                       rfix16's method                                                                   of 4,608 registers
+   rfix16-cts-p2       clock tree, late nets   +0.34        0.00         +0.04          none      none   54.91 mW screened                   power
+   rfix16-cts-p3       clock tree, no late     +0.30        0.00         +0.04          none      none   49.85 mW screened                   power
+                       nets
+   rfix16-cts-p4       clock tree, release     +0.34        0.00         +0.04          none      none   48.14 mW screened                   power
+                       flow with select gates
+   route-13            detailed routing,       not timed    not timed    not timed      0         not    462 router violations left; pins    power
+                       stopped                                                                 run    moved by the pin placer
+   rfix16-route-9      GDS, stopped            not timed    not timed    not timed      0         not    pins moved by the pin placer;       power
+                                                                                                 run    router violations 0
+   ==================  ======================  ===========  ===========  =============  ========  =====  ==================================  ========
+
+Route-13 and rfix16-route-9 were the first release run of 1.3. It was
+stopped because the pin placer had moved 179 of ``rfix``'s signal pins and
+168 of ``rfix16``'s from their released positions, and because ``rfix``'s
+detailed routing converged slowly with the register file's select gates.
