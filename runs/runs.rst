@@ -172,9 +172,9 @@ estimate at the typical corner.
    rfix16-cts-p4       clock tree, release     +0.34        0.00         +0.04          none      none   48.14 mW screened                   power
                        flow with select gates
    route-13            detailed routing,       not timed    not timed    not timed      0         not    462 router violations left; pins    power
-                       stopped                                                                 run    moved by the pin placer
+                       stopped                                                                    run    moved by the pin placer
    rfix16-route-9      GDS, stopped            not timed    not timed    not timed      0         not    pins moved by the pin placer;       power
-                                                                                                 run    router violations 0
+                                                                                                  run    router violations 0
    ==================  ======================  ===========  ===========  =============  ========  =====  ==================================  ========
 
 Route-13 and rfix16-route-9 were the first release run of 1.3. It was
