@@ -428,7 +428,8 @@ tree, which spread 0.03 to 0.07 ns wider than the fitted estimate. Before
 that floor is set, a free-running leaf net whose registers all arrive after
 the 99th percentile of register arrivals is moved to the free-running tree
 net within 300 um that brings it nearest the median arrival, where a timed
-trial gains at least 0.05 ns. Registers left alone among gated groups
+trial brings it 0.05 ns nearer the median without falling below the 99th
+percentile less the skew target. Registers left alone among gated groups
 otherwise hang on the far end of a long level net and set the floor for the
 whole tree (power run record, Section 2).
 

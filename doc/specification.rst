@@ -717,5 +717,6 @@ which drives a cluster of at most eight clock pins within 100 um, in place
 of the tree builder's ``sg13g2_buf_16``, and the tree has no dummy loads.
 Before the floor, a free-running leaf net whose registers all arrive after
 the 99th percentile of register arrivals is moved to the free-running tree
-net within 300 um that brings it nearest the median arrival, where that
-gains at least 0.05 ns.
+net within 300 um that brings it nearest the median arrival, where a timed
+trial brings it 0.05 ns nearer the median without falling below the 99th
+percentile less the skew target.

@@ -95,8 +95,10 @@ proc earliest_on {net} {
   return $earliest
 }
 
-# Each candidate is tried and timed, and kept only if the registers gain
-# 0.05 ns, since the new wire to a far tap can cost as much as it saves
+# Each candidate is tried and timed, and kept only if the registers come
+# 0.05 ns nearer the median without falling below the 99th percentile less
+# the skew target, since the new wire to a far tap can cost as much as it
+# saves, and a tap on a delay chain can land a nanosecond early
 set late 0
 set late_nets {}
 dict for {net pins} $::register_pins {
@@ -138,7 +140,7 @@ foreach net $late_nets {
     $input connect $tap
     estimate_parasitics -placement
     set moved [earliest_on $net]
-    if {$moved < $earliest - 0.05} {
+    if {abs($moved - $median) < abs($earliest - $median) - 0.05 && $moved >= $bulk - $skew_target} {
       set kept $tap
       break
     }
