@@ -237,6 +237,8 @@ estimates.
    and ``sg13g2_buf_4`` leaves and floor buffers             10.79   17.55       9.77           3.06   41.16   -5.04
    and no dummy loads (the flow of release 1.3)              9.77    17.56       9.76           3.06   40.15   -1.01
    the same without late nets moved                          10.04   17.55       9.77           3.06   40.42   +0.27
+   release run (route-14's ``4_cts.odb``): select gates      9.94    18.72       9.51           3.06   41.23   +1.08
+   out, stricter late-net rule
    ========================================================  ======  ==========  =============  =====  ======  ======
 
 .. table:: Screen at the tree stage, ``rfix16``
@@ -250,6 +252,8 @@ estimates.
    and ``sg13g2_buf_4`` leaves and floor buffers, no dummy   10.61   19.79       11.73          6.01   48.14   -6.77
    loads (the flow of release 1.3)
    the same without late nets moved                          12.32   19.79       11.73          6.01   49.85   +1.71
+   release run (rfix16-route-10's ``4_cts.odb``): select     12.79   21.03       11.78          6.01   51.61   +3.47
+   gates out, stricter late-net rule
    ========================================================  ======  ==========  =============  =====  ======  ======
 
 The gates take 4.1 to 4.2 mW off the flops at both levels. Their savings in
@@ -262,4 +266,11 @@ flow saves power at the screen, the smallest being the late nets at
 ``rfix`` (0.27 mW, the floor's buffers in front of 433 fewer registers).
 The full run was started once the set reached 40.15 and 48.14 mW at the
 screen, 8.8 and 7.9 mW under the targets before the screen's offset is
-taken off.
+taken off. The release run then differs in two ways. The register file's
+select gates were taken out (Section 2), which costs 1.1 mW at ``rfix``.
+A late net may now move only where its registers come nearer the median
+and stay above the 99th percentile less the skew target, because a move
+onto a delay chain had left ``rfix16``'s core reset synchronizer 1.2 ns
+early. At ``rfix16`` five of the seven late nets then found no such tap,
+the floor put buffers in front of 2,193 registers, and the screen rose by
+3.5 mW to 51.61 mW, still 4.4 mW under the target.

@@ -175,9 +175,14 @@ estimate at the typical corner.
                        stopped                                                                    run    moved by the pin placer
    rfix16-route-9      GDS, stopped            not timed    not timed    not timed      0         not    pins moved by the pin placer;       power
                                                                                                   run    router violations 0
+   rfix16-cts-p5       clock tree, release     +0.31        0.00         +0.04          none      none   reset synchronizer 1.2 ns early;    power
+                       flow, stopped                                                                     spread 1.35 ns after the tree
    ==================  ======================  ===========  ===========  =============  ========  =====  ==================================  ========
 
 Route-13 and rfix16-route-9 were the first release run of 1.3. It was
 stopped because the pin placer had moved 179 of ``rfix``'s signal pins and
 168 of ``rfix16``'s from their released positions, and because ``rfix``'s
 detailed routing converged slowly with the register file's select gates.
+The second release run was stopped after the tree (rfix16-cts-p5), where a
+late net moved onto a delay chain had left the core reset synchronizer
+1.2 ns ahead of the other registers.

@@ -152,7 +152,8 @@ The project needs the installed `signoff` command (the sign-off), Python 3.11
 or later, Verilator 5, Icarus Verilog 13, Yosys with `read_slang`,
 OpenROAD and OpenROAD-flow-scripts with the IHP SG13G2 platform, KLayout with
 its Python module (`$PYTHON_EXE`), git and patch (which make the ECO's
-patched copy), and the IHP SG13G2 kit under `$PDK_ROOT`.
+patched copy), flock (util-linux, for the release proof's shared work
+tree), and the IHP SG13G2 kit under `$PDK_ROOT`.
 No Python package outside the standard library is needed.
 
 ## Use
@@ -168,10 +169,13 @@ fail, and the patched model's check of the patched vectors). Then for both
 levels side by side, each on seven threads: the four-state reset check, the
 top-level bench with its mutants and coverage through `signoff`, the flow
 through global placement with its constraint checks and their damaged case,
-`signoff run --early` on the placed database, the floorplan check with its
-damaged case, and for the level's ECO 1 level the patched bench with its
-mutants and coverage on the copy's RTL (`make eco1-function`) and `signoff
-run --early` on the copy's resynthesized netlist (`make eco1-early`). Last,
+`signoff run --early` on the placed database, the floorplan check on the
+legalized placement with its damaged case, the ECO 1 script's queries
+around `u_config_ring.pending[12]` on the floorplan database with their
+damaged case (`make eco1-queries eco1-queries-damaged`), and for the
+level's ECO 1 level the patched bench with its mutants and coverage on the
+copy's RTL (`make eco1-function`) and `signoff run --early` on the copy's
+resynthesized netlist (`make eco1-early`). Last,
 for both levels side by side on two threads each, it proves the level's
 synthesized netlist equivalent to release 1.2's (`make release-equiv`),
 shows the proof fail on a damaged netlist (`make release-equiv-damaged`)
@@ -189,7 +193,11 @@ final database, written as variant `eco1`), `make eco1-nets` (reconnected
 and moved nets with their slack before and after), `make eco1-views` and
 `make eco1-signoff-level`. `make views` builds and reads back the views of
 all four levels, and checks that each ECO level's abstract equals its base
-level's.
+level's. `make power-screen ODB=DATABASE NAME=LABEL [BASE=LABEL]` runs the
+locked bench's workload on a stage database's netlist and gives its power
+by group and unit with estimated parasitics, and `flow/power_breakdown.py`
+splits sign-off's power of a final database by group, unit, clock root and
+register (`runs/power.rst`).
 
     make signoff
 
@@ -211,7 +219,8 @@ at three corners in both modes (`clock-report`), the layout check of
 utilization, keep-out, pin sides, macro orientation, channels, routing
 layers and TopMetal2 in the GDS (`layout-check`), the register file's
 bounding box, slack and cell types (`regfile-report`), the read-back check
-of the views against the RTL's ports (`views-check`) and the grouping of
+of the views against the RTL's ports (`views-check`), the pin table of the
+views against the integration notes (`views-pins-check`) and the grouping of
 failing paths by unit and cause (`triage`). An ECO level runs the first
 three in the patched copy, on its bench and RTL, and adds the comparison of
 its abstract with its base level's (`eco1-lef-check`). All four levels took
