@@ -16,8 +16,7 @@ estimate_parasitics -placement
 
 proc load_point {iterm} {
   set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}] \
-    "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
 }
 
 # Groups of near-equal size, split along the longer side
@@ -51,24 +50,57 @@ foreach net [$block getNets] {
   }
 }
 
+# The loads are moved by the database's own objects, because a net name
+# with brackets (clknet_0_u_record_out.g_entry\[0\].u_gate.gated_clk)
+# matched nothing in get_nets and left that net whole in release 1.3's
+# first build
+set master [[ord::get_db] findMaster sg13g2_buf_16]
 set added 0
 foreach item $wide_nets {
   lassign $item net loads
   set name   [$net getName]
   set points [lmap iterm $loads {load_point $iterm}]
   set groups [expr {([llength $points] + $fanout_limit - 1) / $fanout_limit}]
-  set index 0
   foreach group [split_loads $points $groups] {
     set xs [lmap point $group {lindex $point 0}]
     set ys [lmap point $group {lindex $point 1}]
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $name] \
-      -load_pins [get_pins [lmap point $group {lindex $point 2}]] -location [list $x $y] \
-      -buffer_name ${name}_fan${index}_buffer -net_name ${name}_fan${index}
-    incr index
+    set buffer [odb::dbInst_create $block $master "clkbuf_fan_$added"]
+    set output [odb::dbNet_create $block "clknet_fan_$added"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach point $group {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $buffer setPlacementStatus PLACED
     incr added
   }
   utl::info FLW 964 "Clock net $name: [llength $loads] loads split over $groups buffers"
 }
+
+set over 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set inputs 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  if {$inputs > $fanout_limit} {
+    incr over
+  }
+}
+if {$over} {
+  utl::error FLW 966 "$over clock nets are still over the fanout limit of $fanout_limit"
+}
 utl::info FLW 965 "Clock nets over the fanout limit: [llength $wide_nets], buffers added: $added"
+
+global_connect
+estimate_parasitics -placement
