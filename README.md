@@ -78,6 +78,19 @@ proof of that time (`runs/rfix16_rtl.rst`).
 
 ## Status
 
+Release 1.3, the power recovery, is built but not yet signed off. Its RTL
+adds clock gates on the load enables of 753 registers that hold on most
+cycles, and both levels' clock trees take `sg13g2_buf_4` leaves, no dummy
+loads and `rfix16`'s method of release 1.1 (specification, Section 11).
+After the clock tree the power screen reads 41.23 mW at `rfix` and
+51.61 mW at `rfix16`, against the targets of 48.98 and 56.03 mW
+(`runs/power.rst`). The second release run gave SIGNOFF PASS on every
+check that it reached at `rfix16`, and at `rfix` every check but
+`electrical`, which found two clock nets over the fanout limit
+(`signoff/pending`). The fix is committed and its release run has not
+finished, so the table above still gives release 1.2 (commit 793dcf4),
+which stays buildable from its own commit, as do releases 1.1 and 1.0.
+
 The RTL and both outlines are frozen, and nothing is listed in
 `signoff/pending`. `rfix16`'s settings beyond `rfix`'s are held in
 `flow/levels/rfix16.mk` and described in Section 9.10 of the
