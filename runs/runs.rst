@@ -177,6 +177,10 @@ estimate at the typical corner.
                                                                                                   run    router violations 0
    rfix16-cts-p5       clock tree, release     +0.31        0.00         +0.04          none      none   reset synchronizer 1.2 ns early;    power
                        flow, stopped                                                                     spread 1.35 ns after the tree
+   route-14            GDS, sign-off, stopped  +0.143       0.00         +0.040         0         not    electrical failed: fanout 32 at     power
+                       in own checks           (flow)                    (flow)                   run    two gated clock roots
+   rfix16-route-10     GDS, sign-off, stopped  +0.289       0.00         +0.005         0         not    every check reached passed; power   power
+                       before DRC              (flow)                    (flow)                   run    50.86 mW
    ==================  ======================  ===========  ===========  =============  ========  =====  ==================================  ========
 
 Route-13 and rfix16-route-9 were the first release run of 1.3. It was
@@ -185,4 +189,7 @@ stopped because the pin placer had moved 179 of ``rfix``'s signal pins and
 detailed routing converged slowly with the register file's select gates.
 The second release run was stopped after the tree (rfix16-cts-p5), where a
 late net moved onto a delay chain had left the core reset synchronizer
-1.2 ns ahead of the other registers.
+1.2 ns ahead of the other registers. The third (route-14 and
+rfix16-route-10) reached sign-off at both levels and was stopped once the
+fix of ``rfix``'s electrical miss was committed. Its slack and hold are
+the flow's after the ECO stage's last round.
