@@ -237,8 +237,8 @@ estimates.
    and ``sg13g2_buf_4`` leaves and floor buffers             10.79   17.55       9.77           3.06   41.16   -5.04
    and no dummy loads (the flow of release 1.3)              9.77    17.56       9.76           3.06   40.15   -1.01
    the same without late nets moved                          10.04   17.55       9.77           3.06   40.42   +0.27
-   release run (route-14's ``4_cts.odb``): select gates      9.94    18.72       9.51           3.06   41.23   +1.08
-   out, stricter late-net rule
+   release runs (route-14's and route-15's ``4_cts.odb``):   9.94    18.72       9.51           3.06   41.23   +1.08
+   select gates out, stricter late-net rule
    ========================================================  ======  ==========  =============  =====  ======  ======
 
 .. table:: Screen at the tree stage, ``rfix16``
@@ -252,8 +252,8 @@ estimates.
    and ``sg13g2_buf_4`` leaves and floor buffers, no dummy   10.61   19.79       11.73          6.01   48.14   -6.77
    loads (the flow of release 1.3)
    the same without late nets moved                          12.32   19.79       11.73          6.01   49.85   +1.71
-   release run (rfix16-route-10's ``4_cts.odb``): select     12.79   21.03       11.78          6.01   51.61   +3.47
-   gates out, stricter late-net rule
+   release runs (rfix16-route-10's and -11's ``4_cts.odb``)  12.79   21.03       11.78          6.01   51.61   +3.47
+   select gates out, stricter late-net rule
    ========================================================  ======  ==========  =============  =====  ======  ======
 
 The gates take 4.1 to 4.2 mW off the flops at both levels. Their savings in
