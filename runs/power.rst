@@ -274,3 +274,91 @@ onto a delay chain had left ``rfix16``'s core reset synchronizer 1.2 ns
 early. At ``rfix16`` five of the seven late nets then found no such tap,
 the floor put buffers in front of 2,193 registers, and the screen rose by
 3.5 mW to 51.61 mW, still 4.4 mW under the target.
+
+4 Release run
+=============
+
+The fourth release run of 1.3 (``make signoff LEVEL_CORES=7
+SIGNOFF_FLAGS=--record`` from a fresh clone of commit ac342c8 in an empty
+build folder) gave sign-off's figures below, route-15 at ``rfix`` and
+rfix16-route-11 at ``rfix16``. Both power goals are met. ``rfix16`` gave
+SIGNOFF PASS. ``rfix`` failed ``drc`` on one Metal2 marker and passed every
+other check (Section 5).
+
+.. table:: Sign-off's power on the workload, typical corner, in mW
+
+   ==========  ===========  ===========  ===========  =======
+   Level       Release 1.2  Target       Release 1.3  Change
+   ==========  ===========  ===========  ===========  =======
+   ``rfix``    54.43        48.98        40.97        -24.7%
+   ``rfix16``  62.26        56.03        50.87        -18.3%
+   ==========  ===========  ===========  ===========  =======
+
+Sign-off's groups before and after are listed below in mW.
+
+.. table:: Groups, release 1.2 (route-12, rfix16-route-8) and 1.3 (route-15, rfix16-route-11)
+
+   =============  ============  ============  ============  ============
+   Group          ``rfix``      ``rfix``      ``rfix16``    ``rfix16``
+                  1.2           1.3           1.2           1.3
+   =============  ============  ============  ============  ============
+   clock          20.22         9.76          21.02         12.58
+   sequential     21.70         18.63         23.84         20.86
+   combinational  9.44          9.52          11.37         11.41
+   macro          3.07          3.07          6.02          6.02
+   total          54.43         40.97         62.26         50.87
+   internal       39.64         28.31         45.67         36.20
+   switching      14.77         12.65         16.58         14.66
+   leakage        0.01          0.01          0.01          0.01
+   =============  ============  ============  ============  ============
+
+Sign-off's per-instance table summed by unit (``flow/power_breakdown.py``)
+gives the lines below in mW. The clock tree fell by 10.7 and 8.7 mW, the
+record output by 1.6 mW at both levels, the input buffer by 0.9 and 0.8 mW
+and the tile buffer by 0.4 and 0.3 mW. Every other line moved by less than
+0.15 mW, and the 14 new gates take 0.04 mW.
+
+.. table:: Units, release 1.2 and 1.3
+
+   ====================  ============  ============  ============  ============
+   Unit                  ``rfix``      ``rfix``      ``rfix16``    ``rfix16``
+                         1.2           1.3           1.2           1.3
+   ====================  ============  ============  ============  ============
+   clock tree            19.75         9.05          20.45         11.72
+   butterfly             9.08          9.08          9.73          9.72
+   register file         8.88          8.98          9.62          9.49
+   SRAM macros           3.07          3.07          6.02          6.02
+   detector              2.75          2.77          3.61          3.64
+   accumulator           2.03          2.03          2.66          2.68
+   power stage           1.88          1.87          2.21          2.21
+   record output         1.69          0.07          1.68          0.09
+   input buffer          1.64          0.78          1.76          1.01
+   window                1.28          1.28          1.82          1.79
+   tile buffer           0.99          0.63          1.05          0.71
+   top level, repair     0.60          0.53          0.80          0.92
+   sequencer             0.40          0.40          0.43          0.42
+   configuration ring    0.31          0.30          0.31          0.30
+   clock gates           0.09          0.13          0.10          0.14
+   cluster               0.00          0.00          0.00          0.00
+   ====================  ============  ============  ============  ============
+
+Sign-off's figures sit 0.26 mW under the screen of the same tree-stage
+database at ``rfix`` (41.23 mW) and 0.74 mW under it at ``rfix16``
+(51.61 mW), as the calibration of Section 3 led to expect. The figures rest
+on the SRAMs' typical-only model and are estimates in that sense.
+
+5 Open
+======
+
+``rfix``'s sign-off failed ``drc`` on one marker of rule M2.b (Metal2 space
+or notch, 0.21 um), a corner-to-corner pair 0.205 um apart at (494.78,
+1017.47) to (494.98, 1017.52) um, which the router's own checker did not
+report::
+
+   fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (494.88, 1017.49) in rfix
+
+Its shapes were not yet traced to their nets, and the fix (an ECO reroute of
+the net, or a router setting) was not made in this run. At ``rfix16`` the
+tree left five late free-running nets without a tap that met the rule, so
+the floor lifted 2,193 registers, and sign-off read its clock skew at
+0.384 ns. The register file's select gates stay out.

@@ -181,6 +181,10 @@ estimate at the typical corner.
                        in own checks           (flow)                    (flow)                   run    two gated clock roots
    rfix16-route-10     GDS, sign-off, stopped  +0.289       0.00         +0.005         0         not    every check reached passed; power   power
                        before DRC              (flow)                    (flow)                   run    50.86 mW
+   route-15            GDS, make signoff       +0.142       0.00         +0.040         0         1      40.97 mW; 1802.88 x 1202.04 um,     power
+                                                                                                         51.3%; M2.b marker
+   rfix16-route-11     GDS, make signoff       +0.282       0.00         +0.030         0         0      50.87 mW; 1888.32 x 1258.74 um,     power
+                                                                                                         50.9%
    ==================  ======================  ===========  ===========  =============  ========  =====  ==================================  ========
 
 Route-13 and rfix16-route-9 were the first release run of 1.3. It was
@@ -192,4 +196,6 @@ late net moved onto a delay chain had left the core reset synchronizer
 1.2 ns ahead of the other registers. The third (route-14 and
 rfix16-route-10) reached sign-off at both levels and was stopped once the
 fix of ``rfix``'s electrical miss was committed. Its slack and hold are
-the flow's after the ECO stage's last round.
+the flow's after the ECO stage's last round. Route-15 and rfix16-route-11
+are the fourth release run, with sign-off's slack at the slow corner, hold
+at the fast corner and utilization over the whole core.

@@ -1,32 +1,32 @@
 name,figure,value
 rfix,bench_cycles_per_record,384
-rfix,cell_area_um2,823792
+rfix,cell_area_um2,801373
 rfix,core_area_um2,2.10247e+06
 rfix,die_area_um2,2.16713e+06
-rfix,excepted_endpoints,10972
+rfix,excepted_endpoints,10992
 rfix,exceptions,13
-rfix,hold_slack_ns,0.009566
+rfix,hold_slack_ns,0.040288
 rfix,max_delays_ns,58.333
 rfix,period_ns,8.333
-rfix,power_mw,54.4265
-rfix,setup_slack_ns,0.404134
-rfix,synth_cells,50049
-rfix,timed_endpoints,26279
-rfix,wire_length_um,2.88919e+06
+rfix,power_mw,40.9713
+rfix,setup_slack_ns,0.142345
+rfix,synth_cells,50214
+rfix,timed_endpoints,26311
+rfix,wire_length_um,2.91779e+06
 rfix16,bench_cycles_per_record,256
-rfix16,cell_area_um2,899757
+rfix16,cell_area_um2,896858
 rfix16,core_area_um2,2.30916e+06
 rfix16,die_area_um2,2.3769e+06
-rfix16,excepted_endpoints,11696
+rfix16,excepted_endpoints,11686
 rfix16,exceptions,13
-rfix16,hold_slack_ns,0.01902
+rfix16,hold_slack_ns,0.029862
 rfix16,max_delays_ns,58.333
 rfix16,period_ns,8.333
-rfix16,power_mw,62.2575
-rfix16,setup_slack_ns,0.536599
-rfix16,synth_cells,54003
-rfix16,timed_endpoints,28027
-rfix16,wire_length_um,3.33474e+06
+rfix16,power_mw,50.8683
+rfix16,setup_slack_ns,0.282031
+rfix16,synth_cells,54352
+rfix16,timed_endpoints,28044
+rfix16,wire_length_um,3.37022e+06
 rfix16_eco1,bench_cycles_per_record,256
 rfix16_eco1,cell_area_um2,899757
 rfix16_eco1,core_area_um2,2.30916e+06
