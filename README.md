@@ -78,18 +78,37 @@ proof of that time (`runs/rfix16_rtl.rst`).
 
 ## Status
 
-Release 1.3, the power recovery, is built but not yet signed off. Its RTL
-adds clock gates on the load enables of 753 registers that hold on most
-cycles, and both levels' clock trees take `sg13g2_buf_4` leaves, no dummy
-loads and `rfix16`'s method of release 1.1 (specification, Section 11).
-After the clock tree the power screen reads 41.23 mW at `rfix` and
-51.61 mW at `rfix16`, against the targets of 48.98 and 56.03 mW
-(`runs/power.rst`). The second release run gave SIGNOFF PASS on every
-check that it reached at `rfix16`, and at `rfix` every check but
-`electrical`, which found two clock nets over the fanout limit
-(`signoff/pending`). The fix is committed and its release run has not
-finished, so the table above still gives release 1.2 (commit 793dcf4),
-which stays buildable from its own commit, as do releases 1.1 and 1.0.
+Release 1.3, the power recovery, lowers the workload power by clock gates
+on the load enables of 753 registers that hold on most cycles and by a
+lighter clock tree at both levels: `sg13g2_buf_4` leaves, no dummy loads
+and `rfix16`'s method of release 1.1 (specification, Section 11). The
+breakdown, the fixes and the screen after the clock tree are in
+`runs/power.rst`. Its release run (`make signoff LEVEL_CORES=7
+SIGNOFF_FLAGS=--record` from a fresh clone of commit ac342c8 in an empty
+build folder) gave the figures below, route-15 at `rfix` and
+rfix16-route-11 at `rfix16`. `rfix16` gave SIGNOFF PASS with every one of
+the project's own checks passing and the pin table unchanged. `rfix`
+passed every check but `drc`, which found one Metal2 corner spacing of
+0.205 um against 0.21 um that the router did not report, so `rfix` is not
+signed off at 1.3 and the item stands in `signoff/pending`. The ECO 1
+levels of this run, their release bars and the views of all four levels
+had not finished when this was written, and release 1.3 is not made. The
+table above still gives release 1.2 (commit 793dcf4), which stays
+buildable from its own commit, as do releases 1.1 and 1.0.
+
+| Figure (sign-off, release run of 1.3) | Target | `rfix`, route-15 | `rfix16`, rfix16-route-11 |
+|---------------------------------------|--------|------------------|---------------------------|
+| Power on the workload, typical | at most 48.98 and 56.03 mW | 40.97 mW (54.43 in 1.2) | 50.87 mW (62.26 in 1.2) |
+| Clock, sequential, combinational, macro | reported | 9.76, 18.63, 9.52, 3.07 mW (20.22, 21.70, 9.44, 3.07) | 12.58, 20.86, 11.41, 6.02 mW (21.02, 23.84, 11.37, 6.02) |
+| Setup, slow corner with OCV | >= 0 | +0.142 ns | +0.282 ns |
+| Hold, fast and slow corners | >= 0 | +0.040 ns, +0.187 ns | +0.030 ns, +0.103 ns |
+| Port skew at port registers | as the limits | 0.183 ns, budgets met | 0.204 ns, budgets met |
+| Clock skew | about 0.4 ns | 0.348 ns (sign-off) | 0.384 ns (sign-off), 0.398 ns (clock report) |
+| Static IR drop | 3% per rail | 0.040% | 0.037% |
+| DRC and LVS | no marker, LVS clean | 1 marker (M2.b), LVS clean | 0 markers, LVS clean |
+| Throughput | 384 and 256 cycles per record | 384.00 | 256.00 |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.8%, 98.1%; 26 of 30, 19 of 20 | 99.0%, 98.4%; 26 of 30, 18 of 20 |
+| Pins and outline | as released | pin table check not finished | unchanged (`views-pins-check`) |
 
 The RTL and both outlines are frozen, and nothing is listed in
 `signoff/pending`. `rfix16`'s settings beyond `rfix`'s are held in
