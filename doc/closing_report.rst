@@ -930,7 +930,46 @@ netlist synthesized to 54,003 cells, 468 fewer than route-6's. It routed
 1,231 fewer cells than route-6 with 10,148 um2 less cell area, and 765 of
 those cells were repair buffers.
 
-7 Not run
+7 Power
+=======
+
+Release 1.3 lowers the workload power at the same function, clock, outline
+and pins (specification, Section 11). The breakdown of release 1.2 put
+three quarters of the power in the clock tree and the flops, and half of
+the flops on the free-running clock. The RTL adds 14 clock gates on
+registers that already loaded through an enable, so no register's next
+state changes, and both levels' clock trees take ``sg13g2_buf_4`` leaves,
+no dummy loads and ``rfix16``'s method of release 1.1. The register file,
+the butterfly and the power stage are unchanged (power run record,
+Sections 1 and 2).
+
+Sign-off's groups on the workload at the typical corner are listed below in
+mW, for release 1.2 (route-12, rfix16-route-8) and the release run of 1.3
+(route-15, rfix16-route-11).
+
+.. table:: Power by group, before and after
+
+   =============  ============  ============  ============  ============
+   Group          ``rfix``      ``rfix``      ``rfix16``    ``rfix16``
+                  1.2           1.3           1.2           1.3
+   =============  ============  ============  ============  ============
+   clock          20.22         9.76          21.02         12.58
+   sequential     21.70         18.63         23.84         20.86
+   combinational  9.44          9.52          11.37         11.41
+   macro          3.07          3.07          6.02          6.02
+   total          54.43         40.97         62.26         50.87
+   =============  ============  ============  ============  ============
+
+Summed by unit, the clock tree fell from 19.75 to 9.05 mW at ``rfix`` and
+from 20.45 to 11.72 mW at ``rfix16``, the record output from 1.69 to
+0.07 mW and from 1.68 to 0.09 mW, the input buffer from 1.64 to 0.78 mW and
+from 1.76 to 1.01 mW, and the tile buffer from 0.99 to 0.63 mW and from 1.05
+to 0.71 mW. No other unit moved by more than 0.15 mW (power run record,
+Section 4). ``rfix16`` is signed off at 1.3. ``rfix`` is open on one DRC
+marker of rule M2.b (``signoff/pending``), so its figures of Sections 2 to
+6 remain those of release 1.1.
+
+8 Not run
 =========
 
 The following was not run for this report:

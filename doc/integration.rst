@@ -42,6 +42,14 @@ Power is sign-off's figure on the workload at the typical corner
 (Section 11). Where a section gives no figure for ``rfix16``, its text and
 figures hold for ``rfix`` alone.
 
+Release 1.3 lowers that power to 50.87 mW at ``rfix16`` (run
+rfix16-route-11, signed off) and to 40.97 mW at ``rfix`` (run route-15,
+open on one DRC marker), with the same outline, pins, clocks and budgets.
+Its pins are placed from the frozen pin table of each level, and the pin
+table of ``rfix16``'s views equals Section 3.2 (``make views-pins-check``).
+Its Liberty models, netlists, SPEF and GDS are new. The later sections give
+the figures of release 1.1 and 1.2 unless they name a run of 1.3.
+
 Sign-off's verdict on ``rfix`` in run route-11 and on ``rfix16`` in run
 rfix16-route-7 was SIGNOFF PASS, with 29 checks passed, none failed and five
 not applicable at each level.
