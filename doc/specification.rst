@@ -720,3 +720,23 @@ the 99th percentile of register arrivals is moved to the free-running tree
 net within 300 um that brings it nearest the median arrival, where a timed
 trial brings it 0.05 ns nearer the median without falling below the 99th
 percentile less the skew target.
+
+11.3 Power
+----------
+
+The power figure is sign-off's: the locked testbench's workload run on the
+final netlist, at the typical corner, in the functional mode, with
+extracted parasitics. The release run of 1.3 gave the figures below,
+which rest on the SRAMs' typical-only model.
+
+.. table:: Workload power by level
+
+   ==========  ===========  ===========  =========================
+   Level       Release 1.2  Target       Release run of 1.3
+   ==========  ===========  ===========  =========================
+   ``rfix``    54.43 mW     48.98 mW     40.97 mW (route-15)
+   ``rfix16``  62.26 mW     56.03 mW     50.87 mW (rfix16-route-11)
+   ==========  ===========  ===========  =========================
+
+The ECO 1 levels carry the goal of their base level, since they fill the
+same slot.
