@@ -357,8 +357,10 @@ report::
 
    fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (494.88, 1017.49) in rfix
 
-Its shapes were not yet traced to their nets, and the fix (an ECO reroute of
-the net, or a router setting) was not made in this run. At ``rfix16`` the
+The marker lies inside one net, ``u_butterfly._01406_``, whose Metal2 route
+jogs by 5 nm (from x = 494.875 to 494.880 um) beside a patch, which leaves a
+notch under 0.21 um (``6_final.def`` of route-15). The fix, an ECO reroute
+of that net, was not made in this run. At ``rfix16`` the
 tree left five late free-running nets without a tap that met the rule, so
 the floor lifted 2,193 registers, and sign-off read its clock skew at
 0.384 ns. The register file's select gates stay out.
