@@ -88,9 +88,10 @@ SIGNOFF_FLAGS=--record` from a fresh clone of commit ac342c8 in an empty
 build folder) gave the figures below, route-15 at `rfix` and
 rfix16-route-11 at `rfix16`. `rfix16` gave SIGNOFF PASS with every one of
 the project's own checks passing and the pin table unchanged. `rfix`
-passed every check but `drc`, which found one Metal2 corner spacing of
-0.205 um against 0.21 um that the router did not report, so `rfix` is not
-signed off at 1.3 and the item stands in `signoff/pending`. The ECO 1
+passed every check but `drc`, which found one Metal2 notch of 0.205 um
+against 0.21 um inside a butterfly net, at a 5 nm jog that the router's
+checker did not report, so `rfix` is not signed off at 1.3 and the item
+stands in `signoff/pending`. The ECO 1
 levels of this run, their release bars and the views of all four levels
 had not finished when this was written, and release 1.3 is not made. The
 table above still gives release 1.2 (commit 793dcf4), which stays
