@@ -283,7 +283,11 @@ SIGNOFF_FLAGS=--record`` from a fresh clone of commit ac342c8 in an empty
 build folder) gave sign-off's figures below, route-15 at ``rfix`` and
 rfix16-route-11 at ``rfix16``. Both power goals are met. ``rfix16`` gave
 SIGNOFF PASS. ``rfix`` failed ``drc`` on one Metal2 marker and passed every
-other check (Section 5).
+other check (Section 5). The ECO 1 script remade ``rfix16_eco1`` on
+rfix16-route-11's final database (rfix16-eco1-4): SIGNOFF PASS at 49.63 mW,
+no cell added, removed, moved or resized, and 4 nets rerouted, the three
+that the script reconnects and the removed ``config_excise``, as in the
+trial of 1.2, so the bound of 4 stands.
 
 .. table:: Sign-off's power on the workload, typical corner, in mW
 

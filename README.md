@@ -91,9 +91,12 @@ the project's own checks passing and the pin table unchanged. `rfix`
 passed every check but `drc`, which found one Metal2 notch of 0.205 um
 against 0.21 um inside a butterfly net, at a 5 nm jog that the router's
 checker did not report, so `rfix` is not signed off at 1.3 and the item
-stands in `signoff/pending`. The ECO 1
-levels of this run, their release bars and the views of all four levels
-had not finished when this was written, and release 1.3 is not made. The
+stands in `signoff/pending`. The ECO 1 script remade `rfix16_eco1` on
+the new final database (run rfix16-eco1-4), which gave SIGNOFF PASS at
+49.63 mW with no cell changed and 4 nets rerouted, the bound that the
+trial of 1.2 set. `rfix16`'s release bars passed (30 checks). `rfix_eco1`,
+the other release bars and the views of all four levels had not finished
+when this was written, and release 1.3 is not made. The
 table above still gives release 1.2 (commit 793dcf4), which stays
 buildable from its own commit, as do releases 1.1 and 1.0.
 
