@@ -287,7 +287,9 @@ other check (Section 5). The ECO 1 script remade ``rfix16_eco1`` on
 rfix16-route-11's final database (rfix16-eco1-4): SIGNOFF PASS at 49.63 mW,
 no cell added, removed, moved or resized, and 4 nets rerouted, the three
 that the script reconnects and the removed ``config_excise``, as in the
-trial of 1.2, so the bound of 4 stands.
+trial of 1.2, so the bound of 4 stands. ``rfix_eco1`` (rfix-eco1-4) gave
+40.36 mW, no cell changed and 4 nets rerouted, and failed ``drc`` on
+``rfix``'s marker, which the ECO leaves in place.
 
 .. table:: Sign-off's power on the workload, typical corner, in mW
 

@@ -28,30 +28,30 @@ rfix16,synth_cells,54352
 rfix16,timed_endpoints,28044
 rfix16,wire_length_um,3.37022e+06
 rfix16_eco1,bench_cycles_per_record,256
-rfix16_eco1,cell_area_um2,899757
+rfix16_eco1,cell_area_um2,896858
 rfix16_eco1,core_area_um2,2.30916e+06
 rfix16_eco1,die_area_um2,2.3769e+06
-rfix16_eco1,excepted_endpoints,11696
+rfix16_eco1,excepted_endpoints,11686
 rfix16_eco1,exceptions,13
-rfix16_eco1,hold_slack_ns,0.019019
+rfix16_eco1,hold_slack_ns,0.029862
 rfix16_eco1,max_delays_ns,58.333
 rfix16_eco1,period_ns,8.333
-rfix16_eco1,power_mw,60.9915
-rfix16_eco1,setup_slack_ns,0.536597
-rfix16_eco1,synth_cells,53998
-rfix16_eco1,timed_endpoints,28027
-rfix16_eco1,wire_length_um,3.33479e+06
+rfix16_eco1,power_mw,49.6329
+rfix16_eco1,setup_slack_ns,0.282031
+rfix16_eco1,synth_cells,54347
+rfix16_eco1,timed_endpoints,28044
+rfix16_eco1,wire_length_um,3.3703e+06
 rfix_eco1,bench_cycles_per_record,384
-rfix_eco1,cell_area_um2,823792
+rfix_eco1,cell_area_um2,801373
 rfix_eco1,core_area_um2,2.10247e+06
 rfix_eco1,die_area_um2,2.16713e+06
-rfix_eco1,excepted_endpoints,10972
+rfix_eco1,excepted_endpoints,10992
 rfix_eco1,exceptions,13
-rfix_eco1,hold_slack_ns,0.009566
+rfix_eco1,hold_slack_ns,0.040288
 rfix_eco1,max_delays_ns,58.333
 rfix_eco1,period_ns,8.333
-rfix_eco1,power_mw,53.7762
-rfix_eco1,setup_slack_ns,0.404134
-rfix_eco1,synth_cells,50044
-rfix_eco1,timed_endpoints,26279
-rfix_eco1,wire_length_um,2.88927e+06
+rfix_eco1,power_mw,40.3568
+rfix_eco1,setup_slack_ns,0.142345
+rfix_eco1,synth_cells,50209
+rfix_eco1,timed_endpoints,26311
+rfix_eco1,wire_length_um,2.91785e+06

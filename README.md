@@ -94,9 +94,11 @@ checker did not report, so `rfix` is not signed off at 1.3 and the item
 stands in `signoff/pending`. The ECO 1 script remade `rfix16_eco1` on
 the new final database (run rfix16-eco1-4), which gave SIGNOFF PASS at
 49.63 mW with no cell changed and 4 nets rerouted, the bound that the
-trial of 1.2 set. `rfix16`'s release bars passed (30 checks). `rfix_eco1`,
-the other release bars and the views of all four levels had not finished
-when this was written, and release 1.3 is not made. The
+trial of 1.2 set. `rfix16`'s release bars passed (30 checks). `rfix_eco1`
+(rfix-eco1-4) passed every check but `drc`, with the same marker as
+`rfix`, at 40.36 mW with no cell changed and 4 nets rerouted. The release
+bars of the other levels and the views of all four levels had not
+finished when this was written, and release 1.3 is not made. The
 table above still gives release 1.2 (commit 793dcf4), which stays
 buildable from its own commit, as do releases 1.1 and 1.0.
 
