@@ -38,3 +38,17 @@ export RFIX_SKEW_TARGET = 0.32
 
 # Each SRAM tap is moved until the measured lead is met, in up to three rounds
 export RFIX_SRAM_TAP_ROUNDS = 3
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Routed again after the ECO rounds (flow/eco_reroute.tcl). In route-15, the
+# release run of 1.3 from ac342c8, the detailed router took this net's Metal2
+# leg 5 nm off its track (x = 494.875 um, y = 1017.37 to 1017.66 um). That
+# left a notch which breaks the kit's rule M2.b (0.205 um against at least
+# 0.21) and which the router's own check does not see. Routed again alone on
+# route-15's database (trial reroute-1), the net stayed on its tracks. The
+# name belongs to this netlist: a netlist without it stops the stage
+# (FLW-0941), and the list is then taken again from sign-off's DRC report.
+RFIX_REROUTE_NETS = u_butterfly._01406_
