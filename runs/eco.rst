@@ -203,3 +203,53 @@ through ORFS with ``PRE_FINAL_REPORT_TCL`` and ``LAYER_PARASITICS_FILE`` on
 the command line. The shift mode's setup figures in these sign-off runs
 differ from route-7's record, because the shift constraints changed after
 route-7's sign-off run.
+
+8 Nets routed again
+===================
+
+Sign-off's DRC found one marker of the kit's rule M2.b in route-15, the
+fourth release run of 1.3: a Metal2 spacing of 0.205 um (at least 0.21)
+at (494.88, 1017.49) um, inside net ``u_butterfly._01406_``. Its route, as
+written in the ECO variant's ``6_final.def`` and already in the base
+variant's, ran one Metal2 leg 5 nm off its track:
+
+.. code-block:: text
+
+   NEW Metal2 ( 494880 1017640 ) ( * 1017660 )
+   NEW Metal2 ( 494875 1017660 ) ( 494880 * )
+   NEW Metal2 ( 494875 1017370 ) ( * 1017660 )
+   NEW Metal2 ( 494400 1017370 ) ( 494875 * )
+
+The detailed router's own check ended with 0 violations on that database,
+since the technology LEF that it reads does not carry the rule. The same
+DEF holds 601 Metal2 jogs of 5 nm in all, and only this one gave a marker,
+so the stage does not search the layout for such shapes: it routes again
+the nets that a level names.
+
+``flow/eco_reroute.tcl`` (``make eco-reroute``, run by ``make eco`` after
+the rounds) reads the kept round's ``6_1_fill.odb``, destroys the wires of
+the nets in the level's ``RFIX_REROUTE_NETS`` (``flow/levels/rfix.mk``),
+routes them again in the routed design with incremental global routing
+and the rounds' detailed routing and antenna repair, places fill again and
+writes ``6_1_fill.odb``. A named net that the design lacks, or that has no
+wire, stops the stage (FLW-0941, FLW-0942), since the list then belongs to
+another netlist. ``rfix16`` names no net.
+
+Trial reroute-1 ran the script at 8 threads on a copy of route-15's build,
+then ``make eco-final`` and sign-off's timing, LVS and DRC groups on it
+(``signoff run signoff/rfix.toml -D build=build/jog --only
+drc,lvs,timing``). The net took its tracks:
+
+.. code-block:: text
+
+   + ROUTED Metal2 ( 494400 1017370 ) ( 494880 * )
+   NEW Metal2 ( 494400 1010940 ) ( * 1017370 )
+   ...
+   NEW Metal1 ( 494880 1017370 ) Via1_YY
+
+Detailed routing took 4 iterations to 0 violations (138 in the first, on
+the regions that it opened), and antenna checking found none. DRC passed
+with 0 markers (3 of 3 items), LVS passed, and the timing group passed
+with setup +0.143 ns and hold +0.041 ns, against +0.142 and +0.040 ns on
+route-15. The trial did not run the other groups; the release run judges
+the stage in full.

@@ -185,6 +185,9 @@ estimate at the typical corner.
                                                                                                          51.3%; M2.b marker
    rfix16-route-11     GDS, make signoff       +0.282       0.00         +0.030         0         0      50.87 mW; 1888.32 x 1258.74 um,     power
                                                                                                          50.9%
+   reroute-1           route-15 with one net   +0.143       0.00         +0.041         0         0      ``u_butterfly._01406_`` on its      eco
+                       routed again, sign-off                                                            tracks; timing, LVS and DRC only
+                       timing, LVS and DRC
    ==================  ======================  ===========  ===========  =============  ========  =====  ==================================  ========
 
 Route-13 and rfix16-route-9 were the first release run of 1.3. It was
