@@ -945,7 +945,7 @@ Sections 1 and 2).
 
 Sign-off's groups on the workload at the typical corner are listed below in
 mW, for release 1.2 (route-12, rfix16-route-8) and the release run of 1.3
-(route-15, rfix16-route-11).
+(route-16, rfix16-route-12).
 
 .. table:: Power by group, before and after
 
@@ -965,9 +965,9 @@ from 20.45 to 11.72 mW at ``rfix16``, the record output from 1.69 to
 0.07 mW and from 1.68 to 0.09 mW, the input buffer from 1.64 to 0.78 mW and
 from 1.76 to 1.01 mW, and the tile buffer from 0.99 to 0.63 mW and from 1.05
 to 0.71 mW. No other unit moved by more than 0.15 mW (power run record,
-Section 4). ``rfix16`` is signed off at 1.3. ``rfix`` is open on one DRC
-marker of rule M2.b (``signoff/pending``), so its figures of Sections 2 to
-6 remain those of release 1.1.
+Section 4). Both levels are signed off at 1.3. Sections 2 to 6 give the
+figures of release 1.1 unless they name a run of 1.3, and the README's
+table of targets gives those of 1.3.
 
 8 Not run
 =========

@@ -42,11 +42,12 @@ Power is sign-off's figure on the workload at the typical corner
 (Section 11). Where a section gives no figure for ``rfix16``, its text and
 figures hold for ``rfix`` alone.
 
-Release 1.3 lowers that power to 50.87 mW at ``rfix16`` (run
-rfix16-route-11, signed off) and to 40.97 mW at ``rfix`` (run route-15,
-open on one DRC marker), with the same outline, pins, clocks and budgets.
-Its pins are placed from the frozen pin table of each level, and the pin
-table of ``rfix16``'s views equals Section 3.2 (``make views-pins-check``).
+Release 1.3 lowers that power to 40.97 mW at ``rfix`` (run route-16) and
+to 50.87 mW at ``rfix16`` (run rfix16-route-12), and to 40.36 and
+49.63 mW at the ECO levels (rfix-eco1-5, rfix16-eco1-5), all four signed
+off, with the same outline, pins, clocks and budgets. Its pins are placed
+from the frozen pin table of each level, and the pin table of both levels'
+views equals Section 3.2 (``make views-pins-check`` in the release run).
 Its Liberty models, netlists, SPEF and GDS are new. The later sections give
 the figures of release 1.1 and 1.2 unless they name a run of 1.3.
 

@@ -8,10 +8,140 @@
 rfix release notes
 ===========================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Release
+-----------
+
+Release 1.3 holds the four levels of release 1.2 with their workload power
+lowered by more than 10%, at the same function, clock, outlines and pins:
+``rfix`` at 40.97 mW against 54.43 mW, ``rfix16`` at 50.87 mW against
+62.26 mW, ``rfix_eco1`` at 40.36 mW against 53.78 mW and ``rfix16_eco1``
+at 49.63 mW against 60.99 mW, by sign-off's power check on the workload at
+the typical corner. The targets were 48.98 mW for ``rfix`` and
+``rfix_eco1`` and 56.03 mW for ``rfix16`` and ``rfix16_eco1``, and each
+level's sign-off configuration holds its bound as a goal. ``rfix_eco1``
+and ``rfix16_eco1`` were made again by the ECO 1 script on the new final
+databases. The views of every level keep release 1.2's pin table and
+outline, so they drop into the same slot.
+
+The release commit is the commit whose message begins "Release 1.3". The
+flow inputs of the release are those of commit c9db94c, which the release
+run built. Later commits up to the release commit change documents, run
+records, pictures and ``runs/signoff.csv`` only, and none of them is an
+input of the flow. The release run's clone was not edited while it ran.
+Release 1.2 stays buildable from its own commit (793dcf4), as releases 1.1
+and 1.0 do from the commits whose messages begin "Release 1.1" and
+"Release 1.0".
+
+.. table:: Runs of release 1.3
+
+   ====================================  ==========================================  ==============
+   Run                                   Command                                     Duration
+   ====================================  ==========================================  ==============
+   route-16, rfix16-route-12,            ``make signoff`` with                       2 h 50 min
+   rfix-eco1-5 and rfix16-eco1-5         ``LEVEL_CORES=7 SIGNOFF_FLAGS=--record``,
+                                         two lanes side by side, seven threads each
+   release bars of the ECO levels        ``signoff run`` with ``--release -j 7`` on  12 min
+                                         ``signoff/LEVEL_eco1.toml``, side by side
+   release bars of the base levels       the same on ``signoff/LEVEL.toml``          11 min
+   ``make views``                        all four levels, read back                  35 s
+   ====================================  ==========================================  ==============
+
+The release bars and the views ran on the same build folder after ``make
+signoff``. Every run gave SIGNOFF PASS, every one of the project's own
+checks passed at all four levels, and ``make views`` read back the views
+of all four (``runs/release.rst``).
+
+1.2 Changes since 1.2
+---------------------
+
+The changes since release 1.2 are listed below. Each answers a line of the
+power breakdown, a finding of the design review (P1 to P7) or a failing
+check, and the run records give its figures.
+
+.. table:: Changes since release 1.2
+
+   ==========================================  ===============================================  =============================
+   Change                                      Reason                                           Record
+   ==========================================  ===============================================  =============================
+   14 clock gates through ``rfix_clock_gate``  753 free-running registers held on most          power, Sections 1 and 2
+   on the load enables of the record buffer,   cycles, about 9.5 uW each; the load enables
+   ``m_axis_tdata``, the input buffer's        stay on the registers (P1)
+   staging, dwell and tag registers and the
+   five SRAM read registers
+   ``rfix``'s clock tree by ``rfix16``'s       ``rfix``'s skew of 0.418 ns against about        power, Section 3
+   method of release 1.1                       0.4 ns
+   ``sg13g2_buf_4`` leaves and floor buffers,  the free-running tree took 20 mW at both         power, Section 3
+   no dummy loads, late free-running nets      levels; each kept by the screen after the
+   moved up the tree before the skew floor     clock tree (P4)
+   Clock nets over the fanout limit split      a net whose name held brackets was left          run table, Section 4
+   through odb objects, with a check that      whole (fanout 32, route-14)
+   none is left
+   Pins placed from release 1.2's positions    the pin placer moved 179 pins of ``rfix``        run table, Section 4
+   (``flow/levels/LEVEL_pins.tcl``); own       and 168 of ``rfix16`` (route-13,
+   check of the views' pin table               rfix16-route-9)
+   ECO stage routes ``rfix``'s net             a 5 nm off-track leg broke M2.b in route-15,     timing ECO, Section 8
+   ``u_butterfly._01406_`` again               a rule that the router does not check
+   Proof of each level's netlist against       same function as release 1.2 (P2, P3); it        design review, P2 and P3
+   release 1.2's (``make release-equiv``)      replaces ``rfix-unchanged``
+   with damaged and gated cases
+   Power screen after the clock tree           fixes judged before a full run (P4)              power, Section 3
+   (``make power-screen``) and the breakdown
+   script
+   ``power_mw`` goals in the four sign-off     the targets of the release (P6, P7)              this note
+   configurations; ECO 1 queries on the
+   floorplan database in CI; floorplan check
+   on the legalized placement
+   ==========================================  ===============================================  =============================
+
+The RTL of 1.3 differs from 1.2's by the gates and the units' ``scan_en``
+ports. ``u_config_ring`` and the register file are unchanged (P5), and
+both default mutant draws gave 26 of 30 again, with release 1.2's
+survivors and no new one.
+
+1.3 Figures
+-----------
+
+The figures of all four levels, with power before and after by group, are
+given in the README's table of targets and in ``runs/signoff.csv``, which
+sign-off wrote with ``--record`` in the release run (``runs/release.rst``).
+
+1.4 Open items
+--------------
+
+Nothing is listed as pending. The points that stay open without a failing
+check are listed in the README's status section: the five late
+free-running clock nets of ``rfix16`` that found no tap, least SRAM leads
+of 0.447 ns (``rfix``) and 0.463 ns (``rfix16``) against about 0.5 ns, the
+netlist-bound list of nets that the ECO stage routes again, one compare
+point of ``rtl`` on random cycles, the surviving mutants, no metal or
+active fill, the kit's extra DRC rules not run, and views not yet read by
+a chip-level flow.
+
+1.5 Rebuilding the views
+------------------------
+
+Every view of the four levels is rebuilt from a clone at the release commit
+with the IHP SG13G2 kit and the tools that the README names:
+
+.. code-block:: sh
+
+   git clone REPOSITORY rfix && cd rfix
+   git checkout $(git log --format=%H --grep='^Release 1.3' -1)
+   make signoff          # four levels: flow to GDS, ECO stage, ECO 1, views, sign-off, own checks
+
+The views are then in ``build/flow/views/`` (``rfix``),
+``build/flow16/views/`` (``rfix16``), ``build/flow/views_eco1/``
+(``rfix_eco1``) and ``build/flow16/views_eco1/`` (``rfix16_eco1``), with
+the same file names. A finished build gives the views of all four levels
+alone, read back, with ``make views``.
+
+2 Release 1.2
+=============
+
+2.1 Release
 -----------
 
 Release 1.2 holds four levels signed off from one commit: ``rfix`` and
@@ -47,7 +177,7 @@ run gave SIGNOFF PASS, every one of the project's own checks passed at all
 four levels, and ``make views`` read back the views of all four
 (``runs/release.rst``).
 
-1.2 Changes since 1.1
+2.2 Changes since 1.1
 ---------------------
 
 The RTL, the flow settings and the scripts that build ``rfix`` and
@@ -73,21 +203,21 @@ final databases byte for byte. The changes are listed below.
    for all four levels
    ==========================================  ===============================================  =============================
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The figures of all four levels are given in the README's table of targets
 and in ``runs/signoff.csv``, which sign-off wrote with ``--record`` in the
 release run (``runs/release.rst``).
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Nothing is listed as pending. The points that stay open without a failing
 check are those of release 1.1, which hold for the ECO levels as for their
 base levels, and are listed in the README's status section.
 
-1.5 Rebuilding the views
+2.5 Rebuilding the views
 ------------------------
 
 Every view of the four levels is rebuilt from a clone at the release commit
@@ -105,10 +235,10 @@ The views are then in ``build/flow/views/`` (``rfix``),
 the same file names. A finished build gives the views of all four levels
 alone, read back, with ``make views``.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 holds both levels of the block, signed off from one commit:
@@ -140,7 +270,7 @@ The release bars ran side by side on the same build folder after ``make
 signoff``. Every run gave SIGNOFF PASS, and every one of the project's own
 checks passed at both levels (``runs/release.rst``).
 
-2.2 Changes since 1.0
+3.2 Changes since 1.0
 ---------------------
 
 The changes since release 1.0 are listed below. Each came from a failing
@@ -174,14 +304,14 @@ signed off again in route-11, with setup slack +0.404 ns and hold slack
 +0.010 ns against route-9's +0.079 ns and +0.034 ns. The other changes are
 held to ``rfix16`` by its level settings or leave ``rfix``'s flow unchanged.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The figures of both levels are given in the README's table of targets and
 in ``runs/signoff.csv``, which sign-off wrote with ``--record`` in the
 release run.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Nothing is listed as pending. The points that stay open without a failing
@@ -191,7 +321,7 @@ compare point of ``rtl`` on random cycles, the surviving mutants, no metal
 or active fill, the kit's extra DRC rules not run, and views not yet read
 by a chip-level flow.
 
-2.5 Rebuilding the views
+3.5 Rebuilding the views
 ------------------------
 
 Every view of both levels is rebuilt from a clone at the release commit with
@@ -208,10 +338,10 @@ The views are then in ``build/flow/views/`` for ``rfix`` and
 finished build gives the views of both levels alone, read back, with
 ``make views``.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of ``rfix`` is the block hardened flat on IHP SG13G2 at
@@ -235,7 +365,7 @@ passing, in 2 hours 22 minutes on six threads. ``signoff run
 signoff/rfix.toml --release`` on its build folder then gave SIGNOFF PASS
 (30 checks passed, 824 s), with the same figures (``runs/release.rst``).
 
-3.2 Contents
+4.2 Contents
 ------------
 
 The release contains the items listed in the table below. The views are
@@ -262,7 +392,7 @@ built, never committed.
                                      netlists, SPEF at both corners, SDC of each mode
    ================================  ===============================================================
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The figures of route-9 are given in the README's table of targets and in
@@ -272,7 +402,7 @@ fast corner, no slew, capacitance or fanout pin over its limit, 0 DRC
 markers, LVS clean, 0.048% static IR drop, 54.5 mW on the workload at the
 typical corner, and 384.00 cycles per record.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 Nothing is listed as pending. The points below stay open without a failing
@@ -288,7 +418,7 @@ check:
 - The two-lane build (16 channels) was not hardened. The release serves 13
   of the 16 channels at 384 cycles per record.
 
-3.5 Rebuilding the views
+4.5 Rebuilding the views
 ------------------------
 
 Every view is rebuilt from a clone at the release commit with the IHP

@@ -734,9 +734,11 @@ which rest on the SRAMs' typical-only model.
    ==========  ===========  ===========  =========================
    Level       Release 1.2  Target       Release run of 1.3
    ==========  ===========  ===========  =========================
-   ``rfix``    54.43 mW     48.98 mW     40.97 mW (route-15)
-   ``rfix16``  62.26 mW     56.03 mW     50.87 mW (rfix16-route-11)
+   ``rfix``    54.43 mW     48.98 mW     40.97 mW (route-16)
+   ``rfix16``  62.26 mW     56.03 mW     50.87 mW (rfix16-route-12)
    ==========  ===========  ===========  =========================
 
 The ECO 1 levels carry the goal of their base level, since they fill the
-same slot.
+same slot: ``rfix_eco1`` read 40.36 mW (rfix-eco1-5) and ``rfix16_eco1``
+49.63 mW (rfix16-eco1-5) in the same run. All four levels gave SIGNOFF
+PASS there.

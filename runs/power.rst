@@ -353,20 +353,35 @@ database at ``rfix`` (41.23 mW) and 0.74 mW under it at ``rfix16``
 (51.61 mW), as the calibration of Section 3 led to expect. The figures rest
 on the SRAMs' typical-only model and are estimates in that sense.
 
-5 Open
-======
+5 Release 1.3
+=============
 
-``rfix``'s sign-off failed ``drc`` on one marker of rule M2.b (Metal2 space
-or notch, 0.21 um), a corner-to-corner pair 0.205 um apart at (494.78,
-1017.47) to (494.98, 1017.52) um, which the router's own checker did not
-report::
+``rfix``'s sign-off failed ``drc`` in the fourth release run on one marker
+of rule M2.b (Metal2 space or notch, 0.21 um), a corner-to-corner pair
+0.205 um apart at (494.78, 1017.47) to (494.98, 1017.52) um, which the
+router's own checker did not report::
 
    fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (494.88, 1017.49) in rfix
 
-The marker lies inside one net, ``u_butterfly._01406_``, whose Metal2 route
-jogs by 5 nm (from x = 494.875 to 494.880 um) beside a patch, which leaves a
-notch under 0.21 um (``6_final.def`` of route-15). The fix, an ECO reroute
-of that net, was not made in this run. At ``rfix16`` the
-tree left five late free-running nets without a tap that met the rule, so
-the floor lifted 2,193 registers, and sign-off read its clock skew at
-0.384 ns. The register file's select gates stay out.
+The marker lay inside one net, ``u_butterfly._01406_``, whose Metal2 route
+jogged by 5 nm (from x = 494.875 to 494.880 um), which left a notch under
+0.21 um (``6_final.def`` of route-15). The ECO stage now routes that net
+again after its rounds (run record of the timing ECO, Section 8).
+
+The release run of 1.3 (``make signoff LEVEL_CORES=7
+SIGNOFF_FLAGS=--record`` from a fresh clone of commit c9db94c) rebuilt
+route-15's and rfix16-route-11's routed databases byte for byte, as
+route-16 and rfix16-route-12, and ``rfix``'s ECO stage routed the net
+again. All four levels gave SIGNOFF PASS with the power of Section 4:
+``rfix`` 40.97 mW, ``rfix16`` 50.87 mW, ``rfix_eco1`` (rfix-eco1-5)
+40.36 mW and ``rfix16_eco1`` (rfix16-eco1-5) 49.63 mW, with sign-off's
+groups equal to Section 4's to 0.01 mW at the base levels. ``rfix``'s DRC
+found 0 markers, and its setup and hold slack moved by under 1 ps
+(+0.143 ns, +0.041 ns at the fast corner).
+
+6 Open
+======
+
+At ``rfix16`` the tree left five late free-running nets without a tap that
+met the rule, so the floor lifted 2,193 registers, and sign-off read its
+clock skew at 0.384 ns. The register file's select gates stay out.

@@ -112,7 +112,8 @@ rfix16-route-7's byte for byte.
 ===============
 
 The table lists the runs of the metal-only ECO 1 on the final databases of
-route-11 and rfix16-route-7 (run record of ECO 1). Slack and hold are
+route-11 and rfix16-route-7 (run record of ECO 1), and on those of the
+release runs of 1.2 and 1.3. Slack and hold are
 sign-off's where the stage says so, and the area column gives the ECO's
 change.
 
@@ -131,6 +132,16 @@ change.
                     release 1.2
    rfix16-eco1-3    GDS, make signoff,      +0.537       0.00         +0.019         0         0      no cell changed; 4 nets rerouted    eco1
                     release 1.2
+   rfix-eco1-4      GDS, make signoff,      +0.142       0.00         +0.040         0         1      no cell changed; 4 nets rerouted;   power
+                    fourth release run                                                                    route-15's M2.b marker
+                    of 1.3
+   rfix16-eco1-4    GDS, make signoff,      +0.282       0.00         +0.030         0         0      no cell changed; 4 nets rerouted    power
+                    fourth release run
+                    of 1.3
+   rfix-eco1-5      GDS, make signoff,      +0.143       0.00         +0.041         0         0      no cell changed; 4 nets rerouted    release
+                    release 1.3
+   rfix16-eco1-5    GDS, make signoff,      +0.282       0.00         +0.030         0         0      no cell changed; 4 nets rerouted    release
+                    release 1.3
    ===============  ======================  ===========  ===========  =============  ========  =====  ==================================  ========
 
 The first trials routed the changed nets with the detailed router on the
@@ -188,6 +199,10 @@ estimate at the typical corner.
    reroute-1           route-15 with one net   +0.143       0.00         +0.041         0         0      ``u_butterfly._01406_`` on its      eco
                        routed again, sign-off                                                            tracks; timing, LVS and DRC only
                        timing, LVS and DRC
+   route-16            GDS, make signoff,      +0.143       0.00         +0.041         0         0      40.97 mW; 1802.88 x 1202.04 um,     release
+                       release 1.3                                                                       51.3%
+   rfix16-route-12     GDS, make signoff,      +0.282       0.00         +0.030         0         0      50.87 mW; 1888.32 x 1258.74 um,     release
+                       release 1.3                                                                       50.9%
    ==================  ======================  ===========  ===========  =============  ========  =====  ==================================  ========
 
 Route-13 and rfix16-route-9 were the first release run of 1.3. It was
@@ -201,4 +216,9 @@ rfix16-route-10) reached sign-off at both levels and was stopped once the
 fix of ``rfix``'s electrical miss was committed. Its slack and hold are
 the flow's after the ECO stage's last round. Route-15 and rfix16-route-11
 are the fourth release run, with sign-off's slack at the slow corner, hold
-at the fast corner and utilization over the whole core.
+at the fast corner and utilization over the whole core. Trial reroute-1
+routed route-15's marked net again (run record of the timing ECO,
+Section 8). Route-16 and rfix16-route-12 are the release run of 1.3, from
+commit c9db94c: their routed databases equal route-15's and
+rfix16-route-11's byte for byte, and the ECO stage of route-16 routed the
+marked net again.

@@ -5,14 +5,14 @@ rfix,core_area_um2,2.10247e+06
 rfix,die_area_um2,2.16713e+06
 rfix,excepted_endpoints,10992
 rfix,exceptions,13
-rfix,hold_slack_ns,0.040288
+rfix,hold_slack_ns,0.041242
 rfix,max_delays_ns,58.333
 rfix,period_ns,8.333
-rfix,power_mw,40.9713
-rfix,setup_slack_ns,0.142345
+rfix,power_mw,40.9711
+rfix,setup_slack_ns,0.142506
 rfix,synth_cells,50214
 rfix,timed_endpoints,26311
-rfix,wire_length_um,2.91779e+06
+rfix,wire_length_um,2.91777e+06
 rfix16,bench_cycles_per_record,256
 rfix16,cell_area_um2,896858
 rfix16,core_area_um2,2.30916e+06
@@ -47,11 +47,11 @@ rfix_eco1,core_area_um2,2.10247e+06
 rfix_eco1,die_area_um2,2.16713e+06
 rfix_eco1,excepted_endpoints,10992
 rfix_eco1,exceptions,13
-rfix_eco1,hold_slack_ns,0.040288
+rfix_eco1,hold_slack_ns,0.041242
 rfix_eco1,max_delays_ns,58.333
 rfix_eco1,period_ns,8.333
-rfix_eco1,power_mw,40.3568
-rfix_eco1,setup_slack_ns,0.142345
+rfix_eco1,power_mw,40.3566
+rfix_eco1,setup_slack_ns,0.142506
 rfix_eco1,synth_cells,50209
 rfix_eco1,timed_endpoints,26311
-rfix_eco1,wire_length_um,2.91785e+06
+rfix_eco1,wire_length_um,2.91782e+06

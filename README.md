@@ -8,13 +8,13 @@ masks flagged cells and their clusters, and reduces each 128-pulse dwell to a
 128-bit record of power, lag-one autocorrelation and kept-cell count. The
 block is hardened flat on IHP SG13G2 at 120 MHz with five SRAMs.
 
-![Routed layout of rfix16 by unit: input SRAM on the west edge, tile pair A north, pair B south, keep-out north-east](runs/routed_release_rfix16.png)
+![Routed layout of rfix16 by unit: input SRAM on the west edge, tile pair A north, pair B south, keep-out north-east](runs/routed_release13_rfix16.png)
 
-The picture is the routed layout of `rfix16` in run rfix16-route-7 of the
-release run of 1.1, which the release run of 1.2 rebuilt byte for byte as
-rfix16-route-8 (`runs/release.rst`), with its cells coloured by unit:
+The picture is the routed layout of `rfix16` in run rfix16-route-12 of the
+release run of 1.3 (`runs/release.rst`), with its cells coloured by unit:
 register file red, butterfly blue, window green, power stage orange,
 detector pink, accumulator teal, record output salmon, SRAMs hatched.
+`rfix`'s layout from route-16 is `runs/routed_release13_rfix.png`.
 
 The block is built as two levels from one RTL and one flow, with the same
 ports, clocks, modes, budgets, pin sides and layers, so their views are
@@ -25,99 +25,85 @@ configuration (Section 10 of the specification).
 
 | Level | Built from | `LANES` | Outline (um) | Records | Channels | Reset configuration | State |
 |-------|------------|---------|--------------|---------|----------|---------------------|-------|
-| `rfix` | RTL | 1 | 1802.88 x 1202.04 | one per 384 cycles | 13 of 16 | `0x70A0` | signed off, releases 1.0 to 1.2 |
-| `rfix16` | RTL | 2 | 1888.32 x 1258.74 | one per 256 cycles | 16 of 16 | `0x70A0` | signed off, releases 1.1 and 1.2 |
-| `rfix_eco1` | ECO 1 on `rfix` | 1 | 1802.88 x 1202.04 | one per 384 cycles | 13 of 16 | `0x60A0` | signed off, release 1.2 |
-| `rfix16_eco1` | ECO 1 on `rfix16` | 2 | 1888.32 x 1258.74 | one per 256 cycles | 16 of 16 | `0x60A0` | signed off, release 1.2 |
+| `rfix` | RTL | 1 | 1802.88 x 1202.04 | one per 384 cycles | 13 of 16 | `0x70A0` | signed off, releases 1.0 to 1.3 |
+| `rfix16` | RTL | 2 | 1888.32 x 1258.74 | one per 256 cycles | 16 of 16 | `0x70A0` | signed off, releases 1.1 to 1.3 |
+| `rfix_eco1` | ECO 1 on `rfix` | 1 | 1802.88 x 1202.04 | one per 384 cycles | 13 of 16 | `0x60A0` | signed off, releases 1.2 and 1.3 |
+| `rfix16_eco1` | ECO 1 on `rfix16` | 2 | 1888.32 x 1258.74 | one per 256 cycles | 16 of 16 | `0x60A0` | signed off, releases 1.2 and 1.3 |
 
 ## Targets and results
 
 The table gives each target of the specification against the release run
-of 1.2: `make signoff LEVEL_CORES=7 SIGNOFF_FLAGS=--record` from a fresh
-clone of commit 94533c8 in an empty build folder, which built all four
-levels in two lanes in 2 hours 15 minutes, seven threads a lane. Its runs
-are route-12 (`rfix`), rfix16-route-8 (`rfix16`), rfix-eco1-3
-(`rfix_eco1`) and rfix16-eco1-3 (`rfix16_eco1`). All four gave SIGNOFF
-PASS, and every one of the project's own checks passed with its damaged
-input failing, so all four levels are signed off at their targets. The
-release bars (`signoff run signoff/LEVEL.toml --release`) on the same build
-are recorded in `runs/release.rst`. Route-12 and rfix16-route-8 equal
-release 1.1's route-11 and rfix16-route-7 byte for byte.
+of 1.3: `make signoff LEVEL_CORES=7 SIGNOFF_FLAGS=--record` from a fresh
+clone of commit c9db94c in an empty build folder, which built all four
+levels in two lanes in 2 hours 50 minutes, seven threads a lane. Its runs are
+route-16 (`rfix`), rfix16-route-12 (`rfix16`), rfix-eco1-5 (`rfix_eco1`)
+and rfix16-eco1-5 (`rfix16_eco1`). All four gave SIGNOFF PASS, and every
+one of the project's own checks passed with its damaged input failing, so
+all four levels are signed off at their targets. The release bars
+(`signoff run signoff/LEVEL.toml --release`) on the same build passed at
+all four levels, and `make views` read back the views of all four
+(`runs/release.rst`). Release 1.3 is the commit whose message begins
+"Release 1.3"; release 1.2 is commit 793dcf4, and releases 1.1 and 1.0 are
+the commits whose messages begin "Release 1.1" and "Release 1.0". Each
+stays buildable from its own commit.
 
 | Target | Specification | `rfix` | `rfix16` | `rfix_eco1` | `rfix16_eco1` |
 |--------|---------------|--------|----------|-------------|---------------|
-| Core clock, slow corner with OCV | 8.333 ns, setup slack >= 0 | +0.404 ns | +0.537 ns | +0.404 ns | +0.537 ns |
-| Hold, fast and slow corners | >= 0 with 0.05 ns uncertainty | +0.010 ns (fast), +0.098 ns (slow) | +0.019 ns (fast), +0.130 ns (slow) | +0.010 ns, +0.098 ns | +0.019 ns, +0.130 ns |
-| Port budgets and skew at port registers | as the limits | met; port skew 0.206 ns | met; port skew 0.173 ns | met; port skew 0.205 ns | met; port skew 0.173 ns |
+| Core clock, slow corner with OCV | 8.333 ns, setup slack >= 0 | +0.143 ns | +0.282 ns | +0.143 ns | +0.282 ns |
+| Hold, fast and slow corners | >= 0 with 0.05 ns uncertainty | +0.041 ns (fast), +0.190 ns (slow) | +0.030 ns (fast), +0.103 ns (slow) | +0.041 ns, +0.190 ns | +0.030 ns, +0.103 ns |
+| Port budgets and skew at port registers | as the limits | met; port skew 0.183 ns | met; port skew 0.204 ns | met; port skew 0.183 ns | met; port skew 0.204 ns |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner | 0 pins over, data slew 1.0 ns | 0 pins over | 0 pins over |
 | Throughput | 384 cycles per record at one lane, 256 at two | 384.00 on the workload run | 256.00 | 384.00 | 256.00 |
-| Size | about 31,000 placed cells (plan); 54,000 synthesized at two lanes | 50,049 synthesized, 57,916 placed (fill aside) | 54,003 synthesized, 64,618 placed | the placed cells of `rfix` (50,044 in the copy's synthesis) | the placed cells of `rfix16` (53,998 in the copy's synthesis) |
-| Outline | 3:2 at 53%, frozen | 1802.88 x 1202.04 um; 53.7% by the layout check, 52.4% by sign-off | 1888.32 x 1258.74 um; 52.3% by the layout check, 51.0% by sign-off | as `rfix` | as `rfix16` |
+| Power on the workload, typical corner | at most 48.98 mW (`rfix`, `rfix_eco1`) and 56.03 mW (`rfix16`, `rfix16_eco1`) | 40.97 mW (54.43 in 1.2) | 50.87 mW (62.26 in 1.2) | 40.36 mW (53.78 in 1.2) | 49.63 mW (60.99 in 1.2) |
+| Power by group: clock, sequential, combinational, macro | reported | 9.76, 18.63, 9.52, 3.07 mW (1.2: 20.22, 21.70, 9.44, 3.07) | 12.58, 20.86, 11.41, 6.02 mW (1.2: 21.02, 23.84, 11.37, 6.02) | 9.69, 18.41, 9.31, 2.95 mW | 12.41, 20.48, 11.06, 5.69 mW |
+| Size | about 31,000 placed cells (plan); 54,000 synthesized at two lanes | 50,214 synthesized, 57,568 placed (fill aside) | 54,352 synthesized, 65,340 placed | the placed cells of `rfix` (50,209 in the copy's synthesis) | the placed cells of `rfix16` (54,347 in the copy's synthesis) |
+| Outline | 3:2 at 53%, frozen | 1802.88 x 1202.04 um; 52.7% by the layout check, 51.3% by sign-off | 1888.32 x 1258.74 um; 52.2% by the layout check, 50.9% by sign-off | as `rfix` | as `rfix16` |
 | Metal-only ECO | no cell added, removed, moved or resized; nets rerouted from the trial | | | 0 cells changed; 4 nets rerouted (bound 4); frozen check 7 of 7 | the same |
 | Keep-out | north-east square, die height / 5 | no rows, cells, macros, wires or pins | the same | the same | the same |
-| Pins | samples west, records east, ring and scan south | as specified | as specified | abstract equal to `rfix`'s | abstract equal to `rfix16`'s |
+| Pins | samples west, records east, ring and scan south, as released | as specified; pin table unchanged from 1.2 (`views-pins-check`) | the same | abstract equal to `rfix`'s | abstract equal to `rfix16`'s |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | as specified | as specified | as specified, TopMetal1 unchanged | the same |
-| Static IR drop | 3% per rail | 0.055% worst rail | 0.066% worst rail | 0.055% | 0.066% |
+| Static IR drop | 3% per rail | 0.040% worst rail | 0.037% worst rail | 0.039% | 0.037% |
 | DRC and LVS | no marker, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
-| Register file | one cycle to operand register, six to write-back | box 594.2 x 574.6 um; read slack +1.833 ns, write slack +0.960 ns | box 592.8 x 582.1 um; read slack +4.181 ns, write slack +1.752 ns | as `rfix` | as `rfix16` |
+| Register file | one cycle to operand register, six to write-back | box 596.2 x 574.6 um; read slack +1.989 ns, write slack +0.748 ns | box 600.0 x 578.3 um; read slack +4.154 ns, write slack +2.075 ns | as `rfix` | as `rfix16` |
 | FFT stages | no stall between stages | 0 wait cycles on RTL and both netlists | the same | the same, on the patched RTL | the same, on the patched RTL |
-| Scan | eight chains, 0 to 6 balanced, 7 on `ring_clk` | shift simulation passes | 745 or 746 flops in chains 0 to 6, 68 in chain 7; passes | passes | passes |
-| Clock tree | fanout 8, skew about 0.4 ns, SRAMs about 0.5 ns early | skew 0.418 ns at slow, least SRAM lead 0.406 ns | skew 0.359 ns at slow, SRAM leads 0.460 to 0.579 ns | as `rfix` | as `rfix16` |
+| Scan | eight chains, 0 to 6 balanced, 7 on `ring_clk` | 695 or 696 flops in chains 0 to 6, 68 in chain 7; shift simulation passes | 745 or 746 flops in chains 0 to 6, 68 in chain 7; passes | passes | passes |
+| Clock tree | fanout 8, skew about 0.4 ns, SRAMs about 0.5 ns early | skew 0.368 ns at slow (0.348 ns by sign-off), least SRAM lead 0.447 ns | skew 0.398 ns at slow (0.384 ns by sign-off), least SRAM lead 0.463 ns | as `rfix` | as `rfix16` |
 | Bench | bit-exact against the model | 12 of 12 runs on RTL and both netlists | the same | 12 of 12 of the patched bench | the same |
 | Coverage | 90% lines and branches | 98.8% lines, 98.1% branches | 99.0% lines, 98.4% branches | 98.8%, 98.1% | 99.0%, 98.4% |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 |
-| Power | reported | 54.4 mW on the workload at typical | 62.3 mW | 53.8 mW | 61.0 mW |
 
 Skew and SRAM leads are the project's clock report on the final extraction,
-and port skew is sign-off's worst over modes and corners. The ECO levels'
+and port skew is sign-off's worst over modes and corners. Power is
+sign-off's power check: the locked bench's workload on the final netlist,
+typical corner, functional mode, extracted parasitics. The ECO levels'
 power comes from the patched bench's workload run, which writes its
-configuration over the ring before the traffic starts. Release 1.0's `rfix` was route-9 (setup +0.079 ns, hold +0.034 ns). Route-11
-rebuilt it after an RTL change for two lanes that left its synthesized
-netlist structurally different but proved equivalent to 1.0's by the release
-proof of that time (`runs/rfix16_rtl.rst`).
+configuration over the ring before the traffic starts. The figures of
+release 1.2 in brackets are those of its release run (route-12,
+rfix16-route-8, rfix-eco1-3, rfix16-eco1-3); its other figures are in
+`doc/release.rst` and `runs/signoff.csv`'s history. Release 1.0's `rfix`
+was route-9 (setup +0.079 ns, hold +0.034 ns).
 
 ## Status
 
-Release 1.3, the power recovery, lowers the workload power by clock gates
-on the load enables of 753 registers that hold on most cycles and by a
-lighter clock tree at both levels: `sg13g2_buf_4` leaves, no dummy loads
-and `rfix16`'s method of release 1.1 (specification, Section 11). The
-breakdown, the fixes and the screen after the clock tree are in
-`runs/power.rst`. Its release run (`make signoff LEVEL_CORES=7
-SIGNOFF_FLAGS=--record` from a fresh clone of commit ac342c8 in an empty
-build folder) gave the figures below, route-15 at `rfix` and
-rfix16-route-11 at `rfix16`. `rfix16` gave SIGNOFF PASS with every one of
-the project's own checks passing and the pin table unchanged. `rfix`
-passed every check but `drc`, which found one Metal2 notch of 0.205 um
-against 0.21 um inside a butterfly net, at a 5 nm jog that the router's
-checker did not report, so `rfix` is not signed off at 1.3 and the item
-stands in `signoff/pending`. The ECO 1 script remade `rfix16_eco1` on
-the new final database (run rfix16-eco1-4), which gave SIGNOFF PASS at
-49.63 mW with no cell changed and 4 nets rerouted, the bound that the
-trial of 1.2 set. `rfix16`'s release bars passed (30 checks). `rfix_eco1`
-(rfix-eco1-4) passed every check but `drc`, with the same marker as
-`rfix`, at 40.36 mW with no cell changed and 4 nets rerouted. The release
-bars of the other levels and the views of all four levels had not
-finished when this was written, and release 1.3 is not made. The
-table above still gives release 1.2 (commit 793dcf4), which stays
-buildable from its own commit, as do releases 1.1 and 1.0.
+Release 1.3, the power recovery, lowered the workload power by 24.7% at
+`rfix` and 18.3% at `rfix16` against release 1.2, at the same function,
+clock, outlines and pins. It adds 14 clock gates on the load enables of
+753 registers that hold on most cycles, each through `rfix_clock_gate`
+with `scan_en` on its test enable and with its load enable kept on the
+registers, and builds a lighter clock tree at both levels: `sg13g2_buf_4`
+leaves, no dummy loads, and `rfix16`'s method of release 1.1 at `rfix`
+(specification, Section 11). The breakdown, the fixes and the screen after
+the clock tree are in `runs/power.rst`. Each level's synthesized netlist is
+proved equal to release 1.2's with the gates read as their load enables
+(`make release-equiv`). The pins are frozen at release 1.2's positions
+(`flow/levels/LEVEL_pins.tcl`). After the ECO rounds, `rfix`'s ECO stage
+routes one named net again (`RFIX_REROUTE_NETS`, `runs/eco.rst`,
+Section 8), whose 5 nm off-track Metal2 leg broke the kit's rule M2.b in
+the fourth release run of 1.3 (route-15), a rule that the detailed router
+does not check.
 
-| Figure (sign-off, release run of 1.3) | Target | `rfix`, route-15 | `rfix16`, rfix16-route-11 |
-|---------------------------------------|--------|------------------|---------------------------|
-| Power on the workload, typical | at most 48.98 and 56.03 mW | 40.97 mW (54.43 in 1.2) | 50.87 mW (62.26 in 1.2) |
-| Clock, sequential, combinational, macro | reported | 9.76, 18.63, 9.52, 3.07 mW (20.22, 21.70, 9.44, 3.07) | 12.58, 20.86, 11.41, 6.02 mW (21.02, 23.84, 11.37, 6.02) |
-| Setup, slow corner with OCV | >= 0 | +0.142 ns | +0.282 ns |
-| Hold, fast and slow corners | >= 0 | +0.040 ns, +0.187 ns | +0.030 ns, +0.103 ns |
-| Port skew at port registers | as the limits | 0.183 ns, budgets met | 0.204 ns, budgets met |
-| Clock skew | about 0.4 ns | 0.348 ns (sign-off) | 0.384 ns (sign-off), 0.398 ns (clock report) |
-| Static IR drop | 3% per rail | 0.040% | 0.037% |
-| DRC and LVS | no marker, LVS clean | 1 marker (M2.b), LVS clean | 0 markers, LVS clean |
-| Throughput | 384 and 256 cycles per record | 384.00 | 256.00 |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.8%, 98.1%; 26 of 30, 19 of 20 | 99.0%, 98.4%; 26 of 30, 18 of 20 |
-| Pins and outline | as released | pin table check not finished | unchanged (`views-pins-check`) |
-
-The RTL and both outlines are frozen, and nothing is listed in
-`signoff/pending`. `rfix16`'s settings beyond `rfix`'s are held in
+The RTL of release 1.3, both outlines and the pins are frozen, and nothing
+is listed in `signoff/pending`. `rfix16`'s settings beyond `rfix`'s are held in
 `flow/levels/rfix16.mk` and described in Section 9.10 of the
 specification: balanced reset trees, a data slew limit of 1.0 ns, repair
 buffers moved back into the register file's region, a pin band below pair A
@@ -131,8 +117,10 @@ power grid, the register file's placement plan, placement with the scan
 chains stitched by location, the clock tree with early SRAM clocks, global
 and detailed routing on Metal2 to Metal5 with antenna repair, fill cells
 without decap, and GDS. The ECO stage then repairs the routed database in
-rounds on an extraction made as sign-off makes it, and routes only the
-changed nets again (`runs/eco.rst`, `runs/rfix16_hold.rst`). Each block is
+rounds on an extraction made as sign-off makes it, routes only the
+changed nets again (`runs/eco.rst`, `runs/rfix16_hold.rst`), and last
+routes again the nets that the level names in `RFIX_REROUTE_NETS`
+(`runs/eco.rst`, Section 8). Each block is
 one flat level, so sign-off's timing is already flat timing.
 
 ECO 1 leaves the RTL and every script of the base levels as they are. Its
@@ -148,13 +136,18 @@ where excision is on after reset, and passes on the ECO levels' netlists.
 
 These points stay open without a failing check:
 
-- `rfix`'s skew of 0.418 ns at the slow corner by the clock report (0.396 ns
-  by sign-off) is over the plan's 0.4 ns. Its tree keeps release 1.0's
-  settings, and `rfix16`'s tree changes (`runs/rfix16_clock.rst`) were not
-  carried over to it.
-- Three SRAMs of `rfix16` lead by 0.46 to 0.49 ns, within the taps'
-  tolerance of 0.05 ns of the planned 0.5 ns, and `rfix`'s least lead is
-  0.406 ns.
+- At `rfix16`, five late free-running clock nets found no tap nearer the
+  root before the skew floor, so the floor put a buffer in front of 2,193
+  registers, about 3 mW at the screen (`runs/power.rst`). A tap one floor
+  stage early was not tried.
+- The least SRAM lead is 0.447 ns at `rfix` and 0.463 ns at `rfix16`,
+  against the plan's about 0.5 ns; `rfix`'s is 0.003 ns outside the taps'
+  tolerance of 0.05 ns.
+- `RFIX_REROUTE_NETS` names a net of `rfix`'s present netlist. A changed
+  netlist stops the stage until the list is taken again from sign-off's
+  DRC report, and the ECO stage's incremental routing of that net also
+  moved the wiring of 90 other nets, the clock roots among them
+  (`runs/release.rst`).
 - One compare point of `rtl` (`u_window.coefficient_code_q[10]`) rests on
   random cycles at both levels.
 - Five mutants of `rfix` and six of `rfix16` survive the default draw, none
@@ -262,7 +255,7 @@ views against the integration notes (`views-pins-check`) and the grouping of
 failing paths by unit and cause (`triage`). An ECO level runs the first
 three in the patched copy, on its bench and RTL, and adds the comparison of
 its abstract with its base level's (`eco1-lef-check`). All four levels took
-2 hours 15 minutes in the release run of 1.2.
+2 hours 50 minutes in the release run of 1.3.
 `make LEVEL=rfix16 signoff-level` runs one base level alone. The thread
 counts are part of the result: global placement of `rfix` diverged
 (GPL-0304) on four threads in a trial of CI, so CI and `make signoff` keep
