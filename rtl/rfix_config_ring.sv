@@ -174,8 +174,8 @@ module rfix_config_ring (
   end
 
   // Status snapshot
-  // The hold register has no reset, so a core reset never changes it while
-  // the ring copies it.
+  // No reset, and rst_n spans three ring_clk edges (specification, Section
+  // 8.2), so no capture reloads it while the ring copies an older snapshot.
   always_ff @(posedge clk) begin
     if (capture) begin
       status_hold <= {flagged, saturated, malformed, records};

@@ -111,7 +111,7 @@ reason = "four-phase configuration handshake between ring_clk and clk"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config_ring.shadow*", "u_config_ring.status_hold*"]
-reason = "held while the request or the acknowledge that qualifies it is high"
+reason = "held while the request or the acknowledge that qualifies it is high, and a core reset spans three ring_clk edges (specification, Section 8.2), so the ring has copied the status hold register on any acknowledge from before the reset, and dropped its request, before a capture can follow the reset"
 
 # ------------------------------------------------------------------------------
 # Scan
