@@ -718,6 +718,9 @@ divider. The clocks of each mode are listed below.
 frequency relation between them. The configuration crosses by a four-phase
 request and acknowledge, each through a two-flop synchronizer, and the words
 that they qualify are held while they cross (specification, Section 4.1).
+The status word is held across a core reset too, since a core reset of the
+minimum length (Section 5) outlasts the ring's copying on an acknowledge from
+before it.
 The block's constraints bound each crossing to one ``clk`` period without
 clock latency and without a hold check. The views carry no arc from one clock
 to the other.
@@ -758,7 +761,8 @@ the block. Section 8 gives the hold that it sets at the inputs.
 
 Each reset is active low, asserts asynchronously and releases through a
 two-flop reset synchronizer in its own domain. The minimum lengths cover the
-synchronizers of both handshakes. The resets are listed below.
+synchronizers of both handshakes (specification, Section 8.2). The resets
+are listed below.
 
 .. table:: Resets
 
@@ -766,13 +770,19 @@ synchronizers of both handshakes. The resets are listed below.
    Reset             Minimum length     Effect of this reset alone
    ================  =================  ===========================================================
    ``rst_n``         4 ``clk`` cycles   clears the ``clk`` domain and restores the default
-                                        configuration (``0x70A0`` at ``rfix`` and ``rfix16``,
-                                        ``0x60A0`` at ``rfix_eco1`` and ``rfix16_eco1``),
-                                        ``s_axis_tready`` and ``m_axis_tvalid`` low, a ring
+                     and 3              configuration (``0x70A0`` at ``rfix`` and ``rfix16``,
+                     ``ring_clk``       ``0x60A0`` at ``rfix_eco1`` and ``rfix16_eco1``),
+                     cycles             ``s_axis_tready`` and ``m_axis_tvalid`` low, a ring
                                         request still pending at release is captured
-   ``ring_rst_n``    4 ``ring_clk``     clears the ring register and its request, ``ring_dout``
-                     cycles             low, shift and update ignored, never causes a capture
+   ``ring_rst_n``    4 ``ring_clk``     clears the ring register, its status register and the
+                     cycles             request, ``ring_dout`` low, shift and update ignored,
+                                        never causes a capture
    ================  =================  ===========================================================
+
+A core reset must span at least four rising ``clk`` edges and three rising
+``ring_clk`` edges (150 ns at the 50 ns ``ring_clk``), so ``ring_clk`` must run
+while ``rst_n`` is low. A shorter core reset can let a configuration be
+captured twice and the ring's status word be copied as it changes.
 
 After ``rst_n`` rises, the internal reset releases at the second rising
 ``clk`` edge and ``s_axis_tready`` can rise at the third. After ``ring_rst_n``
@@ -1012,8 +1022,8 @@ each rising edge of its clock, and ``scan_en`` low captures. Both shift
 clocks have a period of 50 ns and may run together, and a full load takes
 696 cycles in ``rfix`` and 746 in ``rfix16``. ``scan_en`` also opens every
 clock gate. ``scan_out`` is low while ``scan_mode`` is low, so it is
-constant in operation, and ``scan_mode`` must be tied low or driven low by
-the chip's test controller in normal use.
+constant in operation. ``scan_mode`` and ``scan_en`` must be tied low or
+driven low by the chip's test controller in normal use.
 
 ``scan_en`` is timed in the shift mode against both shift clocks with the
 22 ns budget of Section 7, and the functional mode holds it low by case

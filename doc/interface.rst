@@ -38,7 +38,7 @@ apply to both directions of a handshake.
    ``ring_update``      in    1      south  22 ns            update request
    ``ring_dout``        out   1      south  22 ns            ring serial output
    ``scan_mode``        in    1      south  static           test mode, 0 in normal operation
-   ``scan_en``          in    1      south  22 ns (shift)    scan shift enable
+   ``scan_en``          in    1      south  22 ns (shift)    scan shift enable, 0 in normal operation
    ``scan_in``          in    8      south  22 ns (shift)    scan chain inputs
    ``scan_out``         out   8      south  22 ns (shift)    scan chain outputs, 0 while ``scan_mode`` is 0
    ===================  ====  =====  =====  ===============  =======================================================
@@ -49,6 +49,10 @@ except the record outputs, which see 20 fF. The ring ports are timed against
 against the 50 ns shift clock on ``clk`` and those of chain 7
 (``scan_in[7]``, ``scan_out[7]``) against ``ring_clk``. ``scan_en`` reaches every
 chain and is timed against both clocks.
+
+``rst_n`` must be held low for at least 4 ``clk`` cycles and 3 ``ring_clk``
+cycles, with both clocks running, and ``ring_rst_n`` for at least 4
+``ring_clk`` cycles. The specification derives these lengths in Section 8.2.
 
 2 Sample stream
 ===============
@@ -98,10 +102,13 @@ specification. The table below gives its bit map once more for the host.
    13       ``neighbour``    RW      neighbour masking enable, default 1
    14       ``frame``        RW      frame masking enable, default 1
    15       ``clear``        RW      clear the sticky status bits at capture, default 0
-   27:16    ``records``      RO      records sent modulo 4096
-   28       ``malformed``    RO      a short or long dwell was seen (sticky)
-   29       ``saturated``    RO      a record with a saturation flag was sent (sticky)
-   30       ``flagged``      RO      a flagged cell was seen (sticky)
+   27:16    ``records``      RO      records taken at the record port
+                                     (``m_axis_tvalid`` and ``m_axis_tready`` high),
+                                     modulo 4096
+   28       ``malformed``    RO      a record with ``short`` or ``long`` was taken
+                                     (sticky)
+   29       ``saturated``    RO      a record with a saturation flag was taken (sticky)
+   30       ``flagged``      RO      a record with ``flagged`` was taken (sticky)
    31       ``busy``         RO      the update that loaded this word was refused
    =======  ===============  ======  ==================================================
 
@@ -154,7 +161,10 @@ Where two requests can meet on one resource, the outcome is fixed as below.
    Output back-pressure at a window start                 A dwell's first frame is not taken until the tile pair
                                                           that it will fill is free. Windows with frames in flight
                                                           still run, and a started window runs to its end.
-   ``rst_n`` while a ring request is pending              The request is captured after the reset ends.
+   ``rst_n`` while a ring request is pending              The request is captured after the reset ends, unless
+                                                          its acknowledge reached the ring before the reset.
+                                                          The ring then drops it during the reset, and the
+                                                          default configuration stays.
    ``ring_rst_n`` during a transfer                       The request drops. A capture already under way in
                                                           ``clk`` completes with the shadow, which has no reset.
    =====================================================  ===========================================================

@@ -262,7 +262,7 @@ The status flags are listed in the next table.
    2      ``empty``            no cell was kept (``n = 0``)
    3      ``short``            ``tlast`` came before the 128th pulse, and the dwell was padded
    4      ``long``             the 128th pulse lacked ``tlast``, and the dwell was cut there
-   5      ``frame_masked``     at least one whole frame was masked
+   5      ``frame_masked``     at least one whole frame was masked, 0 with excision disabled
    6      ``flagged``          at least one cell was flagged
    7      ``new_config``       the dwell is the first computed with a newly captured configuration
    =====  ===================  ===================================================================
@@ -276,7 +276,8 @@ whichever comes first.
 
 - If ``tlast`` comes at pulse ``p < 127``, the dwell is completed with
   ``127 - p`` zero samples, which the buffer writes on its own while
-  ``s_axis_tready`` is low, and the record has ``short`` set.
+  ``s_axis_tready`` is low, and the record has ``short`` set. One more sample
+  can be accepted after the ``tlast`` before the padding starts.
 - If the 128th sample lacks ``tlast``, the dwell ends there and its record has
   ``long`` set. The samples that follow are accepted and discarded, up to and
   including the next one with ``tlast``, and the next dwell starts after it.
@@ -302,10 +303,13 @@ the defaults of the base levels and of the ECO 1 levels.
    13       ``neighbour``    neighbour masking enable                                 1        1
    14       ``frame``        frame masking enable                                     1        1
    15       ``clear``        clear the sticky status bits at capture                  0        0
-   27:16    ``records``      records sent, modulo 4096 (status)                       ``-``    ``-``
-   28       ``malformed``    a short or long dwell was seen (status, sticky)          ``-``    ``-``
-   29       ``saturated``    a saturation flag was sent (status, sticky)              ``-``    ``-``
-   30       ``flagged``      a flagged cell was seen (status, sticky)                 ``-``    ``-``
+   27:16    ``records``      records taken at the record port (``m_axis_tvalid``      ``-``    ``-``
+                             and ``m_axis_tready`` high), modulo 4096 (status)
+   28       ``malformed``    a record with ``short`` or ``long`` was taken            ``-``    ``-``
+                             (status, sticky)
+   29       ``saturated``    a record with a saturation flag was taken                ``-``    ``-``
+                             (status, sticky)
+   30       ``flagged``      a record with ``flagged`` was taken (status, sticky)     ``-``    ``-``
    31       ``busy``         the last ``ring_update`` was refused (status)            ``-``    ``-``
    =======  ===============  =======================================================  =======  =======
 
@@ -344,6 +348,12 @@ The host repeats a refused update. A host that reads the ring after every
 update sees the outcome of that update in bit 31. The other status bits
 loaded at an update hold the snapshot of the previous completed transfer,
 so they lag by one update.
+
+The status hold register changes only at a capture, at least two
+``ring_clk`` periods before the ring can copy it on the acknowledge raised
+there. A core reset lasts until the ring has stopped copying on an
+acknowledge from before it (Section 8.2), so the ring copies one snapshot
+whole.
 
 4.2 Configuration in use
 ------------------------
@@ -505,20 +515,32 @@ clears that domain alone.
    Reset             Minimum length   Effect
    ================  ===============  ===========================================================
    ``rst_n``         4 ``clk``        clears the ``clk`` domain, restores the default
-                     cycles           configuration, ``s_axis_tready`` and ``m_axis_tvalid``
-                                      low; a ring request still pending at release is captured
-   ``ring_rst_n``    4 ``ring_clk``   clears the ring register and request; ``ring_dout`` low;
-                     cycles           shift and update ignored; never causes a capture
+                     cycles and 3     configuration, ``s_axis_tready`` and ``m_axis_tvalid``
+                     ``ring_clk``     low; a ring request still pending at release is captured
+                     cycles
+   ``ring_rst_n``    4 ``ring_clk``   clears the ring register, its status register and the
+                     cycles           request; ``ring_dout`` low; shift and update ignored;
+                                      never causes a capture
    ================  ===============  ===========================================================
 
-The minimum lengths cover the synchronizers of both handshakes, since 4
-``ring_clk`` cycles (200 ns) exceed the 3 ``clk`` cycles that the acknowledge
-needs to follow a dropped request. The internal ``clk`` reset releases at the
-second rising ``clk`` edge after ``rst_n`` rises, and ``s_axis_tready`` can rise
-at the third. The ring accepts ``ring_shift`` and ``ring_update`` from the
-third rising ``ring_clk`` edge after ``ring_rst_n`` rises, and ignores them at
-the first two. A record on ``m_axis_tdata`` when ``rst_n`` falls may or may
-not have been taken by the consumer, and ``m_axis_tdata`` has no reset.
+The minimum lengths cover the synchronizers of both handshakes. A core
+reset must span at least four rising ``clk`` edges and three rising
+``ring_clk`` edges (150 ns with ``ring_clk`` at 50 ns). An acknowledge that
+reached the ring's synchronizer before the reset is then seen by the ring,
+which copies the status hold register and drops its request while the reset
+lasts, so no capture follows the reset for that request. A request whose
+acknowledge did not reach the ring stays high and is captured after the
+reset. With a shorter core reset a request can be captured twice, and the
+status hold register can change at an edge at which the ring copies it. A
+ring reset of 4 ``ring_clk`` cycles (200 ns) exceeds the 3 ``clk`` cycles that
+the acknowledge needs to follow a dropped request.
+
+The internal ``clk`` reset releases at the second rising ``clk`` edge after
+``rst_n`` rises, and ``s_axis_tready`` can rise at the third. The ring accepts
+``ring_shift`` and ``ring_update`` from the third rising ``ring_clk`` edge
+after ``ring_rst_n`` rises, and ignores them at the first two. A record on
+``m_axis_tdata`` when ``rst_n`` falls may or may not have been taken by the
+consumer, and ``m_axis_tdata`` has no reset.
 
 8.3 Scan
 --------

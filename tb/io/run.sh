@@ -22,6 +22,7 @@ gate="$root/tb/models/sg13g2_slgcp_1.v $rtl/rfix_clock_gate.sv"
 
 declare -A sources
 sources[tb_config_ring]="$rtl/rfix_sync.sv $rtl/rfix_reset_sync.sv $rtl/rfix_config_ring.sv"
+sources[tb_config_ring_reset]="$rtl/rfix_sync.sv $rtl/rfix_reset_sync.sv $rtl/rfix_config_ring.sv"
 sources[tb_input_buffer]="$gate $rtl/rfix_reset_sync.sv $rtl/rfix_sram_512x32.sv $rtl/rfix_input_buffer.sv
   $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 sources[tb_power]="$rtl/rfix_power.sv"
@@ -31,7 +32,7 @@ sources[tb_record_out]="$gate $rtl/rfix_reset_sync.sv $rtl/rfix_record_out.sv"
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(tb_config_ring tb_input_buffer tb_power tb_tile_buffer tb_record_out)
+  benches=(tb_config_ring tb_config_ring_reset tb_input_buffer tb_power tb_tile_buffer tb_record_out)
 fi
 
 # ============================================================================

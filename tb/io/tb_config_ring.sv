@@ -239,11 +239,21 @@ module tb_config_ring;
     ring_rst_port_n = 1'b1;
   endtask
 
-  task automatic core_reset(input int cycles);
+  // Minimum-length core reset, low across three rising ring_clk edges and
+  // four clk cycles. The ring clock wanders, so its edges are counted.
+  task automatic hold_core_reset();
+    fork
+      repeat (3) @(posedge ring_clk);
+      repeat (4) @(negedge clk);
+    join
+    @(negedge clk);
+    rst_port_n = 1'b1;
+  endtask
+
+  task automatic core_reset();
     @(negedge clk);
     rst_port_n = 1'b0;
-    repeat (cycles) @(negedge clk);
-    rst_port_n = 1'b1;
+    hold_core_reset();
   endtask
 
   // Shift in a word, update and let the handshake finish
@@ -347,10 +357,7 @@ module tb_config_ring;
     check("status after the clear", 64'(previous[31:16]), 64'h2006);
 
     // A record in the first clk cycle after a core reset counts
-    @(negedge clk);
-    rst_port_n = 1'b0;
-    repeat (4) @(negedge clk);
-    rst_port_n = 1'b1;
+    core_reset();
     while (rst_n !== 1'b1) @(negedge clk);
     record_sent = 1'b1;
     sent_flags  = 8'h40;
@@ -415,7 +422,7 @@ module tb_config_ring;
       write_config(16'h2222);
     end
     captures_before = captures;
-    core_reset(4);
+    core_reset();
     ring_idle(12);
     check($sformatf("core reset after %0d updates, captures", updates), 64'(captures - captures_before), 64'd0);
     check($sformatf("core reset after %0d updates, configuration", updates), 64'(config_word), 64'(DEFAULT_CONFIG));
@@ -480,10 +487,10 @@ module tb_config_ring;
         rst_port_n = 1'b0;
       end
       if (which == 1) begin
-        repeat (4) @(negedge clk);
-        rst_port_n = 1'b1;
+        hold_core_reset();
       end else begin
-        ring_idle(4);
+        repeat (4) @(posedge ring_clk);
+        ring_idle(1);
         ring_rst_port_n = 1'b1;
         rst_port_n      = 1'b1;
       end

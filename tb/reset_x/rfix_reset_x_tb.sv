@@ -11,11 +11,15 @@ module rfix_reset_x_tb;
   localparam realtime     RING_NS      = 50.0;
   localparam realtime     RING_PHASE   = 3.1;
   localparam realtime     LIMIT_NS     = 40000.0;
-  localparam int          RESET_CYCLES = 4;
   localparam int          PULSES       = 128;
   localparam int          ERROR_LIMIT  = 5;
   localparam logic [31:0] RING_WORD    = 32'h0000_70C4;
   localparam logic [15:0] DWELL_USER   = 16'h3_2A5;
+
+  // rst_n must span three rising ring_clk edges as well as 4 clk cycles,
+  // and the ring edges take longer
+  localparam realtime     CORE_RESET_NS = 3 * RING_NS;
+  localparam realtime     RING_RESET_NS = 4 * RING_NS;
 
   // --------------------------------------------------------------------------
   // Design under test
@@ -234,11 +238,11 @@ module rfix_reset_x_tb;
 
     fork
       begin
-        #(RESET_CYCLES * CLK_NS - CLK_NS / 2.0);
+        #(CORE_RESET_NS - CLK_NS / 2.0);
         rst_n = 1'b1;
       end
       begin
-        #(RESET_CYCLES * RING_NS - CLK_NS / 2.0);
+        #(RING_RESET_NS - CLK_NS / 2.0);
         ring_rst_n = 1'b1;
       end
     join
