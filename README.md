@@ -102,6 +102,14 @@ Section 8), whose 5 nm off-track Metal2 leg broke the kit's rule M2.b in
 the fourth release run of 1.3 (route-15), a rule that the detailed router
 does not check.
 
+The core reset must span at least four rising `clk` edges and three rising
+`ring_clk` edges, 150 ns at the 50 ns ring clock (specification,
+Section 8.2). A shorter one could let the ring copy its status word as a
+second capture after the reset reloaded it. The unit bench
+`tb_config_ring_reset` sweeps the ring phase and the moment of such a reset
+and fails at the former 4 `clk` cycles, and `make reset-min` runs the
+top-level bench's core reset runs at the new length (`runs/ring_reset.rst`).
+
 The RTL of release 1.3, both outlines and the pins are frozen, and nothing
 is listed in `signoff/pending`. `rfix16`'s settings beyond `rfix`'s are held in
 `flow/levels/rfix16.mk` and described in Section 9.10 of the
@@ -148,6 +156,12 @@ These points stay open without a failing check:
   DRC report, and the ECO stage's incremental routing of that net also
   moved the wiring of 90 other nets, the clock roots among them
   (`runs/release.rst`).
+- The locked top-level bench, which sign-off runs on the RTL and both
+  netlists, holds `rst_n` for 4 `clk` cycles in its core resets and for 8
+  at power-up, below the core reset's minimum. Its core reset runs pass at
+  the minimum in a copy on the RTL only (`make reset-min`), and the sweep
+  that shows the status copy across a core reset runs on the RTL in
+  zero-delay simulation (`runs/ring_reset.rst`).
 - One compare point of `rtl` (`u_window.coefficient_code_q[10]`) rests on
   random cycles at both levels.
 - Five mutants of `rfix` and six of `rfix16` survive the default draw, none
@@ -172,7 +186,7 @@ These points stay open without a failing check:
 | `eco/`      | ECO 1: the patch of RTL, model, bench and vectors, the ECO levels' design JSONs, the metal-only ECO scripts and their make targets |
 | `model/`    | bit-exact reference model, FFT schedule generator and checker, vector generator |
 | `tests/`    | vectors written by the model, damaged inputs for the project's checks (`cases/`) |
-| `tb/`       | top-level bench, FFT engine bench, unit benches, four-state reset check, scan shift simulation |
+| `tb/`       | top-level bench, FFT engine bench, unit benches, four-state reset check, core reset runs at the minimum length, scan shift simulation |
 | `flow/`     | constraints by mode, OpenROAD-flow-scripts settings and the settings of each level (`levels/`), hooks, floorplan generator, ECO, own checks, release equivalence proof |
 | `signoff/`  | sign-off configuration of each level, the specification's limits, open items |
 | `runs/`     | table of runs, run records, layout pictures |
@@ -198,6 +212,9 @@ and applies the ECO 1 patch to a copy of the checkout (`make eco1-src`,
 which fails if the patch does not apply, with a damaged patch that must
 fail, and the patched model's check of the patched vectors). Then for both
 levels side by side, each on seven threads: the four-state reset check, the
+top-level bench's core reset runs with `rst_n` at its minimum length and
+their damaged case (`make reset-min reset-min-damaged`, and
+`make eco1-reset-min` on the patched copy), the
 top-level bench with its mutants and coverage through `signoff`, the flow
 through global placement with its constraint checks and their damaged case,
 `signoff run --early` on the placed database, the floorplan check on the
