@@ -8,10 +8,35 @@
 rfix release notes
 ===========================
 
-1 Release 1.3
+1 Changes after release 1.3
+===========================
+
+The block and its views are those of release 1.3. The specification now
+gives the core reset a minimum length of 4 ``clk`` cycles and 3
+``ring_clk`` cycles (Section 8.2), where release 1.3 and earlier gave
+4 ``clk`` cycles. ``rst_n`` must span three rising ``ring_clk`` edges, so a
+chip whose reset controller drives a shorter core reset must lengthen it.
+No RTL, constraint or flow setting changed apart from a comment, and
+``make signoff`` from commit c360243 in a fresh clone built all four
+levels again with SIGNOFF PASS and the figures of release 1.3 (route-17,
+rfix16-route-13, rfix-eco1-6 and rfix16-eco1-6, ``runs/ring_reset.rst``).
+The release bars passed at all four levels on that build, and ``make
+views`` read back their views.
+
+The documents also state the following, which release 1.3 left open.
+
+- The ring's ``records``, ``malformed``, ``saturated`` and ``flagged`` bits
+  count records taken at the record port.
+- Record status bit 5 (``frame_masked``) is 0 with excision disabled.
+- One more sample can be accepted after a short dwell's ``tlast`` before
+  the padding starts.
+- ``scan_en`` must be held low with ``scan_mode`` in normal use.
+- ``ring_rst_n`` also clears the ring's status register.
+
+2 Release 1.3
 =============
 
-1.1 Release
+2.1 Release
 -----------
 
 Release 1.3 holds the four levels of release 1.2 with their workload power
@@ -54,7 +79,7 @@ signoff``. Every run gave SIGNOFF PASS, every one of the project's own
 checks passed at all four levels, and ``make views`` read back the views
 of all four (``runs/release.rst``).
 
-1.2 Changes since 1.2
+2.2 Changes since 1.2
 ---------------------
 
 The changes since release 1.2 are listed below. Each answers a line of the
@@ -101,14 +126,14 @@ ports. ``u_config_ring`` and the register file are unchanged (P5), and
 both default mutant draws gave 26 of 30 again, with release 1.2's
 survivors and no new one.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The figures of all four levels, with power before and after by group, are
 given in the README's table of targets and in ``runs/signoff.csv``, which
 sign-off wrote with ``--record`` in the release run (``runs/release.rst``).
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Nothing is listed as pending. The points that stay open without a failing
@@ -120,7 +145,7 @@ point of ``rtl`` on random cycles, the surviving mutants, no metal or
 active fill, the kit's extra DRC rules not run, and views not yet read by
 a chip-level flow.
 
-1.5 Rebuilding the views
+2.5 Rebuilding the views
 ------------------------
 
 Every view of the four levels is rebuilt from a clone at the release commit
@@ -138,10 +163,10 @@ The views are then in ``build/flow/views/`` (``rfix``),
 the same file names. A finished build gives the views of all four levels
 alone, read back, with ``make views``.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 holds four levels signed off from one commit: ``rfix`` and
@@ -177,7 +202,7 @@ run gave SIGNOFF PASS, every one of the project's own checks passed at all
 four levels, and ``make views`` read back the views of all four
 (``runs/release.rst``).
 
-2.2 Changes since 1.1
+3.2 Changes since 1.1
 ---------------------
 
 The RTL, the flow settings and the scripts that build ``rfix`` and
@@ -203,21 +228,21 @@ final databases byte for byte. The changes are listed below.
    for all four levels
    ==========================================  ===============================================  =============================
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The figures of all four levels are given in the README's table of targets
 and in ``runs/signoff.csv``, which sign-off wrote with ``--record`` in the
 release run (``runs/release.rst``).
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Nothing is listed as pending. The points that stay open without a failing
 check are those of release 1.1, which hold for the ECO levels as for their
 base levels, and are listed in the README's status section.
 
-2.5 Rebuilding the views
+3.5 Rebuilding the views
 ------------------------
 
 Every view of the four levels is rebuilt from a clone at the release commit
@@ -235,10 +260,10 @@ The views are then in ``build/flow/views/`` (``rfix``),
 the same file names. A finished build gives the views of all four levels
 alone, read back, with ``make views``.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 holds both levels of the block, signed off from one commit:
@@ -270,7 +295,7 @@ The release bars ran side by side on the same build folder after ``make
 signoff``. Every run gave SIGNOFF PASS, and every one of the project's own
 checks passed at both levels (``runs/release.rst``).
 
-3.2 Changes since 1.0
+4.2 Changes since 1.0
 ---------------------
 
 The changes since release 1.0 are listed below. Each came from a failing
@@ -304,14 +329,14 @@ signed off again in route-11, with setup slack +0.404 ns and hold slack
 +0.010 ns against route-9's +0.079 ns and +0.034 ns. The other changes are
 held to ``rfix16`` by its level settings or leave ``rfix``'s flow unchanged.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The figures of both levels are given in the README's table of targets and
 in ``runs/signoff.csv``, which sign-off wrote with ``--record`` in the
 release run.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 Nothing is listed as pending. The points that stay open without a failing
@@ -321,7 +346,7 @@ compare point of ``rtl`` on random cycles, the surviving mutants, no metal
 or active fill, the kit's extra DRC rules not run, and views not yet read
 by a chip-level flow.
 
-3.5 Rebuilding the views
+4.5 Rebuilding the views
 ------------------------
 
 Every view of both levels is rebuilt from a clone at the release commit with
@@ -338,10 +363,10 @@ The views are then in ``build/flow/views/`` for ``rfix`` and
 finished build gives the views of both levels alone, read back, with
 ``make views``.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of ``rfix`` is the block hardened flat on IHP SG13G2 at
@@ -365,7 +390,7 @@ passing, in 2 hours 22 minutes on six threads. ``signoff run
 signoff/rfix.toml --release`` on its build folder then gave SIGNOFF PASS
 (30 checks passed, 824 s), with the same figures (``runs/release.rst``).
 
-4.2 Contents
+5.2 Contents
 ------------
 
 The release contains the items listed in the table below. The views are
@@ -392,7 +417,7 @@ built, never committed.
                                      netlists, SPEF at both corners, SDC of each mode
    ================================  ===============================================================
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The figures of route-9 are given in the README's table of targets and in
@@ -402,7 +427,7 @@ fast corner, no slew, capacitance or fanout pin over its limit, 0 DRC
 markers, LVS clean, 0.048% static IR drop, 54.5 mW on the workload at the
 typical corner, and 384.00 cycles per record.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 Nothing is listed as pending. The points below stay open without a failing
@@ -418,7 +443,7 @@ check:
 - The two-lane build (16 channels) was not hardened. The release serves 13
   of the 16 channels at 384 cycles per record.
 
-4.5 Rebuilding the views
+5.5 Rebuilding the views
 ------------------------
 
 Every view is rebuilt from a clone at the release commit with the IHP

@@ -100,7 +100,39 @@ the first record after a core reset in mid-traffic. The four-state reset
 check holds ``rst_n`` for three ``ring_clk`` periods. ``tb_config_ring``'s
 core resets now last the new minimum, counted on ring edges.
 
-5 Not checked
+5 Layout and sign-off
+=====================
+
+The fix changes a comment of the RTL and the crossing's reason in the
+sign-off configurations, so every level was built and signed off again.
+``make signoff LEVEL_CORES=7 SIGNOFF_FLAGS=--record`` from a fresh clone of
+commit c360243 with an empty build folder, on a machine other than that of
+release 1.3, took 4 h 42 min while a run of the test command and the bench
+runs of the fix shared the machine. It gave SIGNOFF PASS at all four levels
+with every own check passing (run table, Section 5). The release bars
+(``signoff run signoff/LEVEL.toml --release``, six threads for the base
+levels and four for the ECO levels) then passed at all four levels on the
+same build, and ``make views`` read back the views of all four. The rows
+that sign-off's ``--record`` wrote in ``runs/signoff.csv`` equal release
+1.3's byte for byte, so the README's figures stand.
+
+.. code-block:: text
+
+   SIGNOFF PASS rfix: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rfix_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS rfix16: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rfix16_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The release bars ended as follows.
+
+.. code-block:: text
+
+   SIGNOFF PASS rfix: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS rfix16: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS rfix_eco1: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS rfix16_eco1: 32 passed; not applicable: rebuilt, levels
+
+6 Not checked
 =============
 
 - The sweep runs on the RTL in zero-delay simulation and shows no

@@ -222,3 +222,28 @@ Section 8). Route-16 and rfix16-route-12 are the release run of 1.3, from
 commit c9db94c: their routed databases equal route-15's and
 rfix16-route-11's byte for byte, and the ECO stage of route-16 routed the
 marked net again.
+
+5 Rebuild of 1.3
+================
+
+The table lists the build of all four levels from commit c360243, which
+changes only the comment on the ring's status hold register and the
+crossing's reason in the sign-off configurations against release 1.3
+(run record of the ring status copy across a core reset). Slack, hold and
+DRC are sign-off's.
+
+.. table:: Rebuild of release 1.3
+
+   ===============  ======================  ===========  ===========  =============  ========  =====  ==================================  ==========
+   Run              Stage reached           WNS (ns)     TNS (ns)     Hold (ns)      Overflow  DRC    Area                                Record
+   ===============  ======================  ===========  ===========  =============  ========  =====  ==================================  ==========
+   route-17         GDS, make signoff       +0.143       0.00         +0.041         0         0      40.97 mW; 1802.88 x 1202.04 um,     ring_reset
+                                                                                                      51.3%
+   rfix16-route-13  GDS, make signoff       +0.282       0.00         +0.030         0         0      50.87 mW; 1888.32 x 1258.74 um,     ring_reset
+                                                                                                      50.9%
+   rfix-eco1-6      GDS, make signoff       +0.143       0.00         +0.041         0         0      no cell changed; 4 nets rerouted    ring_reset
+   rfix16-eco1-6    GDS, make signoff       +0.282       0.00         +0.030         0         0      no cell changed; 4 nets rerouted    ring_reset
+   ===============  ======================  ===========  ===========  =============  ========  =====  ==================================  ==========
+
+Sign-off's ``--record`` wrote the same rows of all four levels in
+``runs/signoff.csv`` as the release run of 1.3, byte for byte.

@@ -45,7 +45,14 @@ all four levels, and `make views` read back the views of all four
 (`runs/release.rst`). Release 1.3 is the commit whose message begins
 "Release 1.3"; release 1.2 is commit 793dcf4, and releases 1.1 and 1.0 are
 the commits whose messages begin "Release 1.1" and "Release 1.0". Each
-stays buildable from its own commit.
+stays buildable from its own commit. Commit c360243 then changed a comment
+of the RTL and the crossing's reason in the sign-off configurations for the
+core reset's new minimum length, and `make signoff` from a fresh clone of
+it built all four levels again with SIGNOFF PASS and every own check
+passing, the release bars passing and the views read back. Sign-off's
+recorded figures equal those of the table byte for byte
+(route-17, rfix16-route-13, rfix-eco1-6 and rfix16-eco1-6,
+`runs/ring_reset.rst`).
 
 | Target | Specification | `rfix` | `rfix16` | `rfix_eco1` | `rfix16_eco1` |
 |--------|---------------|--------|----------|-------------|---------------|
