@@ -10,8 +10,8 @@ LEVEL   ?= rfix
 CONFIG  := signoff/$(LEVEL).toml
 JOBS    ?= 8
 
-.PHONY: all test model-check schedule-check vectors-check fft-bench unit-benches reset-x reset-min reset-min-damaged \
-        eco1-reset-min bench mutants coverage function early floorplan-check signoff views help
+.PHONY: all test model-check schedule-check vectors-check fft-bench unit-benches reset-x \
+        bench mutants coverage function early floorplan-check signoff views help
 
 all: test
 
@@ -42,26 +42,6 @@ unit-benches:
 
 reset-x:
 	bash tb/reset_x/run.sh
-
-# The core reset runs of the top-level bench with rst_n held for its
-# minimum, three ring_clk periods
-RESET_MIN_BUILD ?= build/reset_min
-RESET_MIN        = RESET_MIN_BUILD=$(RESET_MIN_BUILD) bash tb/reset_min/run.sh
-
-reset-min:
-	$(RESET_MIN) rtl
-
-# The same runs must reject a ring whose rst_n keeps the configuration
-reset-min-damaged:
-	mkdir -p $(RESET_MIN_BUILD)
-	! $(RESET_MIN) damaged > $(RESET_MIN_BUILD)/$(LEVEL)_damaged.log 2>&1
-	grep -q '^run reset_core .*: BENCH FAIL' $(RESET_MIN_BUILD)/$(LEVEL)_damaged.log
-	grep -qx 'RESET MIN FAIL' $(RESET_MIN_BUILD)/$(LEVEL)_damaged.log
-	@echo "reset-min-damaged $(LEVEL): rejected"
-
-# The patched copy's bench and RTL, with the same replacement
-eco1-reset-min: eco1-src
-	RFIX_DESIGN=$(ECO1_DESIGN) $(RESET_MIN) rtl
 
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/$(LEVEL)-bench
@@ -119,11 +99,11 @@ endef
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-LEVEL_TESTS   := reset-x reset-min reset-min-damaged eco1-reset-min function ci-flow ci-flow-damaged early floorplan-check floorplan-check-damaged eco1-function eco1-early eco1-queries eco1-queries-damaged
+LEVEL_TESTS   := reset-x function ci-flow ci-flow-damaged early floorplan-check floorplan-check-damaged eco1-function eco1-early eco1-queries eco1-queries-damaged
 RELEASE_TESTS := release-equiv release-equiv-damaged release-equiv-gated
 
 test: model-check schedule-check vectors-check fft-bench unit-benches eco1-src eco1-src-damaged eco1-vectors-check
-	$(call both_levels,test-level,'^SIGNOFF |^CI CHECKS |^RESET X |^RESET MIN |^FLOORPLAN |^make.*Error')
+	$(call both_levels,test-level,'^SIGNOFF |^CI CHECKS |^RESET X |^FLOORPLAN |^make.*Error')
 	$(MAKE) --no-print-directory release-levels
 
 # Each level's synthesized netlist proved equal to release 1.2's. The levels

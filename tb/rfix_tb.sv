@@ -926,8 +926,17 @@ module rfix_tb;
     core_reset_asserted();
   endtask
 
+  // rst_n spans the given clk cycles and at least three rising ring_clk
+  // edges, the core reset's minimum length. It rises a quarter ring period
+  // after the third edge, away from the edge.
   task automatic core_reset_release(real cycles);
-    #(cycles * period_ns);
+    fork
+      #(cycles * period_ns);
+      begin
+        repeat (3) @(posedge ring_clk);
+        #(ring_ns / 4.0);
+      end
+    join
     rst_n             = 1'b1;
     core_release_time = $realtime;
   endtask
@@ -1519,10 +1528,16 @@ module rfix_tb;
     if (test_name == "reset_both") scan_flush_phase();
     start_time = $realtime;
 
-    // Both resets from the start
+    // Both resets from the start, rst_n over three ring_clk edges at least
     #(2.0 * period_ns);
     checks_on = 1'b1;
-    #(6.0 * period_ns);
+    fork
+      #(6.0 * period_ns);
+      begin
+        repeat (3) @(posedge ring_clk);
+        #(ring_ns / 4.0);
+      end
+    join
     rst_n             = 1'b1;
     core_release_time = $realtime;
     #(start_time + 5.3 * ring_ns - $realtime);
