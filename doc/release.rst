@@ -16,12 +16,17 @@ gives the core reset a minimum length of 4 ``clk`` cycles and 3
 ``ring_clk`` cycles (Section 8.2), where release 1.3 and earlier gave
 4 ``clk`` cycles. ``rst_n`` must span three rising ``ring_clk`` edges, so a
 chip whose reset controller drives a shorter core reset must lengthen it.
-No RTL, constraint or flow setting changed apart from a comment, and
-``make signoff`` from commit c360243 in a fresh clone built all four
-levels again with SIGNOFF PASS and the figures of release 1.3 (route-17,
-rfix16-route-13, rfix-eco1-6 and rfix16-eco1-6, ``runs/ring_reset.rst``).
-The release bars passed at all four levels on that build, and ``make
-views`` read back their views.
+No RTL, constraint or flow setting changed apart from a comment. The
+top-level bench holds ``rst_n`` over at least three rising ``ring_clk``
+edges in every core reset and at power-up, so sign-off runs each core
+reset at the minimum length on the RTL and both netlists of every level.
+``make signoff`` from commit c5696ce in a fresh clone built all four
+levels again with SIGNOFF PASS and the figures of release 1.3, but for
+the workload power of ``rfix16``, ``rfix_eco1`` and ``rfix16_eco1``, each
+0.0001 mW lower (50.8682, 40.3565 and 49.6328 mW), the same figures when
+rounded (route-18, rfix16-route-14, rfix-eco1-7 and rfix16-eco1-7,
+``runs/ring_reset.rst``). The release bars passed at all four levels on
+that build, and ``make views`` read back their views.
 
 The documents also state the following, which release 1.3 left open.
 

@@ -170,8 +170,8 @@ an accumulation pass within hundreds of cycles of that edge.
 
 A stale value would need a reset that no ``clk`` edge sees. The
 specification's minimum for ``rst_n`` is 4 ``clk`` cycles and 3 ``ring_clk``
-cycles, and the bench's shortest core reset is 4 ``clk`` cycles, so it
-applies no such pulse. Such a pulse between two
+cycles, and the bench's shortest core reset spans three ``ring_clk``
+edges and 13 ``clk`` edges, so it applies no such pulse. Such a pulse between two
 edges would still not leave the register stale, because it clears both
 flops of ``rfix_reset_sync`` at once and the internal reset then releases
 only at the second edge after ``rst_n`` rises. With ``scan_mode`` high the

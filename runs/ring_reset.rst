@@ -88,17 +88,26 @@ period close to the reset's length. The sweep takes 13 s.
 4 Resets of the top-level bench
 ===============================
 
-The locked top-level bench holds ``rst_n`` for 4 ``clk`` cycles in its core
-resets and for 8 ``clk`` cycles at power-up, both below the new minimum.
-``make reset-min`` runs a copy in which its four
-``core_reset_release(4.0)`` calls hold ``rst_n`` for three ``ring_clk``
-periods. The runs ``reset_core``, ``reset_both`` and ``config_reset`` passed
-on the RTL of ``rfix`` and ``rfix16`` and, as ``make eco1-reset-min``, on the
-patched RTL of both ECO levels. ``make reset-min-damaged`` rejects a ring
-whose ``rst_n`` keeps the configuration, on which ``reset_core`` failed at
-the first record after a core reset in mid-traffic. The four-state reset
-check holds ``rst_n`` for three ``ring_clk`` periods. ``tb_config_ring``'s
-core resets now last the new minimum, counted on ring edges.
+The top-level bench's ``core_reset_release`` holds ``rst_n`` for the given
+``clk`` cycles and for at least three rising ``ring_clk`` edges, and
+releases it a quarter ring period after the third edge. Its power-up
+sequence holds ``rst_n`` in the same way. Every core reset of the bench
+therefore spans at least three ``ring_clk`` edges and 13 ``clk`` edges, and
+sign-off runs each at the minimum length on the RTL and both netlists of
+every level (Section 6). The four-state reset check holds ``rst_n`` for
+three ``ring_clk`` periods, and ``tb_config_ring``'s core resets last the
+new minimum, counted on ring edges.
+
+Before the lock's bench was updated it held ``rst_n`` for 4 ``clk`` cycles
+in its core resets and for 8 at power-up. Until then a patched copy of it
+(``make reset-min``, ``make eco1-reset-min``) ran the
+runs ``reset_core``, ``reset_both`` and ``config_reset`` with three
+``ring_clk`` periods on the RTL of all four levels, and passed; its damaged
+case (``make reset-min-damaged``) rejected a ring whose ``rst_n`` keeps the
+configuration, at the first record after a core reset in mid-traffic. The
+copy no longer matched the bench that it edited once the bench changed,
+and the bench itself now applies the minimum, so the copy and its targets
+were removed from the build and CI.
 
 5 Layout and sign-off
 =====================
@@ -132,7 +141,59 @@ The release bars ended as follows.
    SIGNOFF PASS rfix_eco1: 32 passed; not applicable: rebuilt, levels
    SIGNOFF PASS rfix16_eco1: 32 passed; not applicable: rebuilt, levels
 
-6 Not checked
+6 Sign-off with the updated bench
+=================================
+
+The bench of Section 4 replaced the locked bench in commit c5696ce, which
+also removed the patched copy. ``make signoff LEVEL_CORES=7
+SIGNOFF_FLAGS=--record`` from a fresh clone of c5696ce with an empty build
+folder built all four levels (route-18, rfix16-route-14, rfix-eco1-7 and
+rfix16-eco1-7; run table, Section 6) in 4 h 24 min, while a run of the test
+command shared the machine for its first hour. The flow inputs equal those
+of Section 5's build, and every level gave SIGNOFF PASS with every own
+check passing.
+
+.. code-block:: text
+
+   SIGNOFF PASS rfix: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rfix_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS rfix16: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rfix16_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+At each level the bench's twelve runs passed on the RTL, and the gate-level
+check passed on the synthesized and the final netlist (24 of 24), among
+them ``reset_core``, ``reset_both`` and ``config_reset`` with every core
+reset at the minimum. Sign-off's bench check found ``rst_n`` low for
+0.00913 % to 4.93 % of a run at ``rfix`` and 0.0155 % to 8.21 % at
+``rfix16``, against 0.00359 % to 4.91 % and 0.00609 % to 8.18 % in
+Section 5's build. Coverage (98.776 % of lines and 98.131 % of branches at
+``rfix`` and ``rfix_eco1``, 99.016 % and 98.418 % at ``rfix16`` and
+``rfix16_eco1``) and the mutants (26 of 30 at every level, 19 of 20 in
+control at ``rfix`` and ``rfix_eco1``, 18 of 20 at ``rfix16`` and
+``rfix16_eco1``, the same survivors as in Section 5's build) met their
+bars unchanged.
+
+The workload run's power is that of Section 5 to four figures. In
+``runs/signoff.csv`` the row of ``rfix`` is unchanged at 40.9711 mW, and
+those of ``rfix16``, ``rfix_eco1`` and ``rfix16_eco1`` moved by
+0.0001 mW, to 50.8682, 40.3565 and 49.6328 mW. The longer power-up reset
+changes the activity before the workload's window, not its length
+(164,666 ns at ``rfix`` and 112,966 ns at ``rfix16`` in both builds).
+Every other recorded row is unchanged.
+
+The release bars (``signoff run signoff/LEVEL.toml --release``, six
+threads for the base levels and four for the ECO levels) then passed at all
+four levels on the same build in 43 min, and ``make views`` read back the
+views of all four.
+
+.. code-block:: text
+
+   SIGNOFF PASS rfix: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS rfix16: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS rfix_eco1: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS rfix16_eco1: 32 passed; not applicable: rebuilt, levels
+
+7 Not checked
 =============
 
 - The sweep runs on the RTL in zero-delay simulation and shows no
@@ -141,9 +202,3 @@ The release bars ended as follows.
 - Sign-off's crossing check does not follow a reset of one domain through a
   handshake into the other, so it did not flag the fault and does not check
   the fix.
-- The core reset runs at the new minimum run on the RTL only. The locked
-  bench, which sign-off runs on the RTL and both netlists, still applies the
-  shorter resets, which the design meets there because zero-delay
-  simulation loads the hold register cleanly.
-- The power-up reset of the locked bench (8 ``clk`` cycles) is not run at
-  the new minimum. At power-up no acknowledge can be in flight.

@@ -247,3 +247,31 @@ DRC are sign-off's.
 
 Sign-off's ``--record`` wrote the same rows of all four levels in
 ``runs/signoff.csv`` as the release run of 1.3, byte for byte.
+
+6 Rebuild with the updated bench
+================================
+
+The table lists the build of all four levels from commit c5696ce, whose
+flow inputs equal commit c360243's and whose top-level bench holds
+``rst_n`` over at least three ``ring_clk`` edges in every core reset and at
+power-up (run record of the ring status copy across a core reset,
+Section 6). Slack, hold, DRC and power are sign-off's.
+
+.. table:: Rebuild with the updated bench
+
+   ===============  ======================  ===========  ===========  =============  ========  =====  ==================================  ==========
+   Run              Stage reached           WNS (ns)     TNS (ns)     Hold (ns)      Overflow  DRC    Area                                Record
+   ===============  ======================  ===========  ===========  =============  ========  =====  ==================================  ==========
+   route-18         GDS, make signoff       +0.143       0.00         +0.041         0         0      40.97 mW; 1802.88 x 1202.04 um,     ring_reset
+                                                                                                      51.3%
+   rfix16-route-14  GDS, make signoff       +0.282       0.00         +0.030         0         0      50.87 mW; 1888.32 x 1258.74 um,     ring_reset
+                                                                                                      50.9%
+   rfix-eco1-7      GDS, make signoff       +0.143       0.00         +0.041         0         0      40.36 mW; no cell changed; 4 nets   ring_reset
+                                                                                                      rerouted
+   rfix16-eco1-7    GDS, make signoff       +0.282       0.00         +0.030         0         0      49.63 mW; no cell changed; 4 nets   ring_reset
+                                                                                                      rerouted
+   ===============  ======================  ===========  ===========  =============  ========  =====  ==================================  ==========
+
+Sign-off's ``--record`` wrote the rows of Section 5 again, but for the
+workload power of ``rfix16``, ``rfix_eco1`` and ``rfix16_eco1``: 50.8682,
+40.3565 and 49.6328 mW in place of 50.8683, 40.3566 and 49.6329 mW.

@@ -22,7 +22,7 @@ rfix16,exceptions,13
 rfix16,hold_slack_ns,0.029862
 rfix16,max_delays_ns,58.333
 rfix16,period_ns,8.333
-rfix16,power_mw,50.8683
+rfix16,power_mw,50.8682
 rfix16,setup_slack_ns,0.282031
 rfix16,synth_cells,54352
 rfix16,timed_endpoints,28044
@@ -36,7 +36,7 @@ rfix16_eco1,exceptions,13
 rfix16_eco1,hold_slack_ns,0.029862
 rfix16_eco1,max_delays_ns,58.333
 rfix16_eco1,period_ns,8.333
-rfix16_eco1,power_mw,49.6329
+rfix16_eco1,power_mw,49.6328
 rfix16_eco1,setup_slack_ns,0.282031
 rfix16_eco1,synth_cells,54347
 rfix16_eco1,timed_endpoints,28044
@@ -50,7 +50,7 @@ rfix_eco1,exceptions,13
 rfix_eco1,hold_slack_ns,0.041242
 rfix_eco1,max_delays_ns,58.333
 rfix_eco1,period_ns,8.333
-rfix_eco1,power_mw,40.3566
+rfix_eco1,power_mw,40.3565
 rfix_eco1,setup_slack_ns,0.142506
 rfix_eco1,synth_cells,50209
 rfix_eco1,timed_endpoints,26311

@@ -45,14 +45,15 @@ all four levels, and `make views` read back the views of all four
 (`runs/release.rst`). Release 1.3 is the commit whose message begins
 "Release 1.3"; release 1.2 is commit 793dcf4, and releases 1.1 and 1.0 are
 the commits whose messages begin "Release 1.1" and "Release 1.0". Each
-stays buildable from its own commit. Commit c360243 then changed a comment
-of the RTL and the crossing's reason in the sign-off configurations for the
-core reset's new minimum length, and `make signoff` from a fresh clone of
-it built all four levels again with SIGNOFF PASS and every own check
-passing, the release bars passing and the views read back. Sign-off's
-recorded figures equal those of the table byte for byte
-(route-17, rfix16-route-13, rfix-eco1-6 and rfix16-eco1-6,
-`runs/ring_reset.rst`).
+stays buildable from its own commit. The present flow inputs and
+top-level bench, whose core resets span the core reset's minimum length,
+were built again by `make signoff` from a fresh clone of commit c5696ce:
+SIGNOFF PASS at all four levels with every own check passing, the release
+bars passing and the views read back (route-18, rfix16-route-14,
+rfix-eco1-7 and rfix16-eco1-7, `runs/ring_reset.rst`). Sign-off's recorded
+figures equal those of the table but for the workload power of `rfix16`,
+`rfix_eco1` and `rfix16_eco1`, each 0.0001 mW lower in the fourth decimal
+place (50.8682, 40.3565 and 49.6328 mW), the same figures when rounded.
 
 | Target | Specification | `rfix` | `rfix16` | `rfix_eco1` | `rfix16_eco1` |
 |--------|---------------|--------|----------|-------------|---------------|
@@ -114,8 +115,10 @@ The core reset must span at least four rising `clk` edges and three rising
 Section 8.2). A shorter one could let the ring copy its status word as a
 second capture after the reset reloaded it. The unit bench
 `tb_config_ring_reset` sweeps the ring phase and the moment of such a reset
-and fails at the former 4 `clk` cycles, and `make reset-min` runs the
-top-level bench's core reset runs at the new length (`runs/ring_reset.rst`).
+and fails at the former 4 `clk` cycles. The top-level bench holds `rst_n`
+over at least three `ring_clk` edges in every core reset and at power-up,
+so sign-off runs each core reset at the minimum length on the RTL and both
+netlists (`runs/ring_reset.rst`).
 
 The RTL of release 1.3, both outlines and the pins are frozen, and nothing
 is listed in `signoff/pending`. `rfix16`'s settings beyond `rfix`'s are held in
@@ -163,12 +166,10 @@ These points stay open without a failing check:
   DRC report, and the ECO stage's incremental routing of that net also
   moved the wiring of 90 other nets, the clock roots among them
   (`runs/release.rst`).
-- The locked top-level bench, which sign-off runs on the RTL and both
-  netlists, holds `rst_n` for 4 `clk` cycles in its core resets and for 8
-  at power-up, below the core reset's minimum. Its core reset runs pass at
-  the minimum in a copy on the RTL only (`make reset-min`), and the sweep
-  that shows the status copy across a core reset runs on the RTL in
-  zero-delay simulation (`runs/ring_reset.rst`).
+- The sweep that shows the status copy across a core reset runs on the
+  RTL in zero-delay simulation, and sign-off's crossing check does not
+  follow a reset of one domain through the handshake
+  (`runs/ring_reset.rst`).
 - One compare point of `rtl` (`u_window.coefficient_code_q[10]`) rests on
   random cycles at both levels.
 - Five mutants of `rfix` and six of `rfix16` survive the default draw, none
@@ -193,7 +194,7 @@ These points stay open without a failing check:
 | `eco/`      | ECO 1: the patch of RTL, model, bench and vectors, the ECO levels' design JSONs, the metal-only ECO scripts and their make targets |
 | `model/`    | bit-exact reference model, FFT schedule generator and checker, vector generator |
 | `tests/`    | vectors written by the model, damaged inputs for the project's checks (`cases/`) |
-| `tb/`       | top-level bench, FFT engine bench, unit benches, four-state reset check, core reset runs at the minimum length, scan shift simulation |
+| `tb/`       | top-level bench, FFT engine bench, unit benches, four-state reset check, scan shift simulation |
 | `flow/`     | constraints by mode, OpenROAD-flow-scripts settings and the settings of each level (`levels/`), hooks, floorplan generator, ECO, own checks, release equivalence proof |
 | `signoff/`  | sign-off configuration of each level, the specification's limits, open items |
 | `runs/`     | table of runs, run records, layout pictures |
@@ -219,9 +220,6 @@ and applies the ECO 1 patch to a copy of the checkout (`make eco1-src`,
 which fails if the patch does not apply, with a damaged patch that must
 fail, and the patched model's check of the patched vectors). Then for both
 levels side by side, each on seven threads: the four-state reset check, the
-top-level bench's core reset runs with `rst_n` at its minimum length and
-their damaged case (`make reset-min reset-min-damaged`, and
-`make eco1-reset-min` on the patched copy), the
 top-level bench with its mutants and coverage through `signoff`, the flow
 through global placement with its constraint checks and their damaged case,
 `signoff run --early` on the placed database, the floorplan check on the
